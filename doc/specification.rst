@@ -1,0 +1,423 @@
+.. ==============================================================================
+.. specification.rst : LDPC decoder pool datasheet
+.. ==============================================================================
+
+==============================================
+LDPC decoder pool ``ldpc_pool``: specification
+==============================================
+
+1 Design
+========
+
+``ldpc_pool`` decodes a quasi-cyclic non-binary LDPC code over GF(64) for a
+deep-space telemetry receiver. It is built in IHP SG13G2 and runs at 120 MHz.
+Channel LLRs arrive from the demodulator on a 128-bit valid/ready port. Each
+codeword is decoded by layered extended min-sum in one of four identical
+hardened engine partitions (``ldpc_engine``, instances ``u_engine0`` to
+``u_engine3``). Decoded codewords leave in arrival order on a 64-bit
+valid/ready port toward the frame processor, each with its iteration count and
+a pass flag.
+
+The top level holds the intake sorter, the dispatcher, the reorder buffer, a
+daisy-chained register ring, the clock and reset unit and the PLL, which is a
+black box. There are 17 SRAMs, one at the top and four in each engine.
+
+The table gives the main figures.
+
+========================================  ==============================
+Figure                                    Value
+========================================  ==============================
+Core clock                                120 MHz (8.333 ns)
+Code                                      88 GF(64) symbols, rate 1/2
+Message truncation ``NM``                 16 pairs
+Cycles per check                          ``NM`` + 2 = 18
+Cycles per iteration                      44 x 18 = 792
+Iteration cap                             20
+Codeword interval at 8 iterations         1,650 cycles at most
+Decoded throughput at 8 iterations        about 19 Mb/s
+========================================  ==============================
+
+2 Code
+======
+
+2.1 Structure
+-------------
+
+The code has N = 88 symbols of GF(64), K = 44 information symbols and 44
+parity checks. It is quasi-cyclic with lifting size Z = 22 over a base matrix
+of 2 rows and 4 column blocks, all entries nonzero. Variable ``v = 22 j + k``
+lies in column block ``j`` (0 to 3) at position ``k`` (0 to 21). Check
+``c = 22 r + i`` lies in layer ``r`` (0 or 1) at position ``i``.
+
+Check (r, i) joins one variable in each column block:
+
+.. code-block:: text
+
+   v(r, i, j) = 22 j + (i + S[r][j]) mod 22
+
+Its parity equation is the GF(64) sum over ``j`` of ``H[r][j] * x[v(r, i, j)]``,
+which must be zero. Every variable has exactly one edge in each layer, so there
+are 176 edges.
+
+2.2 Shifts and coefficients
+---------------------------
+
+The field is GF(2)[x] modulo x^6 + x + 1, with alpha = 2 as its primitive
+element. Addition is a bitwise XOR of the 6-bit symbols. The coefficients are
+constant over each circulant.
+
+=========  ====================  ============================
+Layer      Shifts S[r][0..3]     Coefficients H[r][0..3]
+=========  ====================  ============================
+0          0, 4, 10, 17          alpha^0, alpha^1, alpha^2, alpha^3 (1, 2, 4, 8)
+1          14, 17, 20, 3         alpha^3, alpha^5, alpha^1, alpha^0 (8, 32, 2, 1)
+=========  ====================  ============================
+
+The inverses used after the check node are 1, 33, 49, 57 for layer 0 and
+57, 63, 33, 1 for layer 1.
+
+The shift differences ``S[0][j] - S[1][j]`` are 8, 9, 12 and 14 modulo 22.
+They are distinct, so the graph has no 4-cycles, and no two pairs of them have
+equal sums modulo 22, so it has no 8-cycles. The coefficient exponent
+differences (-3, -4, 1, 3) are distinct, so no short cycle satisfies its own
+parity equations. Column blocks 2 and 3 form an invertible parity part, so
+symbols 0 to 43 carry the information and symbols 44 to 87 the parity. The
+reference model checks both properties.
+
+2.3 Check order and pipeline hazard
+-----------------------------------
+
+Each iteration processes layer 0 checks 0 to 21 and then layer 1 checks 0 to
+21, one check per slot of 18 cycles, and the next iteration follows without a
+gap. A check reads the message on the other edge of each of its variables,
+which a check of the other layer wrote. With these shifts the nearest later
+reader of any message is 8 slots after its writer, across the layer boundary
+and across the iteration boundary. A check must therefore finish writing its
+messages within the 7 slots that follow the slot in which it reads. The engine
+asserts this in the RTL, and the reference model checks the distance.
+
+3 Message format
+================
+
+A pair is a 6-bit symbol and a 5-bit LLR, packed as ``{symbol[5:0], llr[4:0]}``
+in 11 bits. A smaller LLR is more likely. A list holds pairs sorted by LLR
+with its first LLR equal to 0. An LLR of 31 marks an invalid pair, which is
+always stored as symbol 0, LLR 31. Sums are saturated at 31, so a saturated
+candidate is invalid.
+
+An intrinsic list has 16 pairs and holds 16 distinct symbols. Only the
+intrinsic list keeps real symbols on pairs with LLR 31. A message has ``NM``
+pairs, and a stored message is always 16 pairs (176 bits, 11 half-words),
+padded with invalid pairs when ``NM`` is below 16. Pair ``p`` of a list lies
+at bits ``11 p + 10`` to ``11 p``.
+
+A lookup of symbol ``s`` in a message returns the LLR of the valid pair that
+holds ``s``. A symbol that no valid pair holds takes the LLR of the message's
+last pair (pair ``NM`` - 1), which is 31 where that pair is invalid.
+
+4 Decoding algorithm
+====================
+
+The reference model implements each step below exactly, and the RTL matches
+it bit for bit.
+
+4.1 Intake
+----------
+
+Each symbol arrives as 64 unsigned 8-bit channel LLRs, where element ``e`` is
+the LLR of symbol value ``e``. The intake keeps the 16 elements with the
+smallest LLR, ordered by LLR and, for equal LLRs, by element index. It
+subtracts the smallest LLR from all 16 and saturates the result at 31.
+
+4.2 Variable-node update
+------------------------
+
+For variable ``v`` at check ``c`` of layer ``r``, the variable-to-check list
+combines the intrinsic list ``I`` with the message ``C`` on the variable's
+other edge (layer 1 - r). On the first iteration in layer 0 that message does
+not exist yet, and every symbol counts 0 in it.
+
+1. For each intrinsic pair ``p`` (0 to 15), the sum is ``I[p].llr`` plus the
+   lookup of ``I[p].symbol`` in ``C``. Sums range from 0 to 62.
+2. The ``NM`` smallest sums are kept, ordered by sum and, for equal sums, by
+   ``p``.
+3. The first kept sum is subtracted from all of them, and the results are
+   saturated at 31. Pairs at 31 become invalid.
+4. Each valid symbol is multiplied by ``H[r][j]``, which gives the check-node
+   input ``U[j]``.
+
+4.3 Elementary check node
+-------------------------
+
+An elementary check node combines two normalised lists ``A`` and ``B`` of
+``NM`` pairs. A candidate ``(x, y)`` has LLR ``A[x].llr + B[y].llr``,
+saturated at 31, and symbol ``A[x].symbol XOR B[y].symbol``. Four streams walk
+the first two rows and columns of the candidate matrix, each candidate once.
+
+======  ==========================  ==============
+Stream  Candidates in order         First
+======  ==========================  ==============
+0       (0, y) for y = 0, 1, ...    (0, 0)
+1       (x, 0) for x = 1, 2, ...    (1, 0)
+2       (1, y) for y = 1, 2, ...    (1, 1)
+3       (x, 1) for x = 2, 3, ...    (2, 1)
+======  ==========================  ==============
+
+Each stream is sorted because ``A`` and ``B`` are. The node runs exactly
+``NM`` + 2 steps. In each step it takes the smallest head among the streams
+that are not spent (a stream is spent once its index passes ``NM`` - 1), the
+lowest stream number winning a tie, and advances that stream. The candidate
+is appended to the output unless it is invalid, its symbol is already in the
+output, or the output already holds ``NM`` pairs. After the last step the
+output is padded with invalid pairs. Its first pair is always (A[0].symbol XOR
+B[0].symbol, 0), so it is normalised.
+
+4.4 Check-node unit
+-------------------
+
+The check-node unit is a forward-backward network of six elementary check
+nodes for row weight 4. The first argument is ``A``, since ties depend on the
+order.
+
+.. code-block:: text
+
+   F = ECN(U0, U1)       B = ECN(U2, U3)
+   O0 = ECN(U1, B)       O1 = ECN(U0, B)
+   O2 = ECN(F, U3)       O3 = ECN(F, U2)
+
+The message written back on the edge of column block ``j`` is ``O[j]`` with
+each valid symbol multiplied by the inverse of ``H[r][j]``.
+
+4.5 Decision
+------------
+
+The decision for variable ``v[j]`` is taken from ``U[j]`` and ``O[j]``, both in
+the check's multiplied domain. For each valid pair ``p`` of ``U[j]`` the value
+is ``U[j][p].llr`` plus the lookup of ``U[j][p].symbol`` in ``O[j]``. The
+smallest value wins, the lowest ``p`` on a tie, and the hard decision is the
+winning symbol multiplied by the inverse of ``H[r][j]``. Each variable is
+decided twice in an iteration, and the later decision stands.
+
+4.6 Syndrome and stop
+---------------------
+
+At the end of every iteration all 44 parity equations are evaluated on the 88
+hard decisions. If every equation holds, decoding stops with the pass flag
+set. Otherwise, if the iteration count has reached the cap, decoding stops
+with the pass flag clear. The cap is taken from the ring's ``ITER_CAP`` field
+when the codeword starts decoding. A value of 0 counts as 1 and a value above
+20 counts as 20. The iteration count reported is the number of iterations
+run, 1 to 20.
+
+4.7 Result
+----------
+
+The result is the 44 information symbols, which are the hard decisions of
+variables 0 to 43. Word ``w`` (0 to 4) holds symbol ``10 w + k`` at bits
+``6 k + 5`` to ``6 k`` for ``k`` = 0 to 9 where ``10 w + k`` is below 44. All
+other bits are 0.
+
+5 Memories
+==========
+
+All SRAMs are IHP macros with their pins on the bottom edge, faced toward the
+logic. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are held
+inactive. Every SRAM output is registered next to its pins, because the read
+access is 5.2 ns at the slow corner.
+
+=====================  =================================  =====  =================
+Use                    Macro                              Count  Words used
+=====================  =================================  =====  =================
+Reorder buffer         ``RM_IHPSG13_1P_64x64_c2_bm_bist``  1      60 of 64
+Intrinsic store        ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 8      242 of 256
+Message store          ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 8      484 of 512
+=====================  =================================  =====  =================
+
+5.1 Intrinsic store
+-------------------
+
+A codeword's 88 intrinsic lists form a 15,488-bit stream with variable ``v`` at
+bits ``176 v + 175`` to ``176 v``. Word ``w`` (0 to 241) of the stream is bits
+``64 w + 63`` to ``64 w`` and is stored at address ``w`` of one buffer. Each
+engine has two buffers, one SRAM each. A variable spans three or four words,
+so a check reads at most 16 words.
+
+5.2 Message store
+-----------------
+
+SRAM A holds the messages of column blocks 0 and 1 (variables 0 to 43), and
+SRAM B those of blocks 2 and 3 (variables 44 to 87). Variable ``v`` has local
+index ``u = v mod 44`` and owns words ``11 u`` to ``11 u + 10``. Those 352
+bits hold the layer 0 message at bits 175 to 0 and the layer 1 message at
+bits 351 to 176, where bit ``b`` is bit ``b mod 32`` of word ``11 u + b / 32``.
+Word 5 of a variable is shared by its two messages, and the bit mask writes
+one half. Port A reads and port B writes. Because a word is shared only within
+one variable, and the hazard rule keeps a variable's reader and writer 8 slots
+apart, the two ports never address the same word in one cycle. The RTL asserts
+this.
+
+Per check, each SRAM reads two messages (12 words) and writes two (12 masked
+words) within the 18-cycle slot.
+
+5.3 Reorder buffer
+------------------
+
+The reorder buffer SRAM holds 12 slots of 5 words. Slot ``t`` (the tag) holds
+result word ``w`` at address ``5 t + w``. Each slot's iteration count, pass
+flag and full flag are registers.
+
+6 Engine
+========
+
+6.1 Pipeline
+------------
+
+An engine decodes one codeword at a time from one intrinsic buffer while the
+other is loaded. Checks run in the order of section 2.3 at one slot of
+``NM`` + 2 cycles each. The units are below.
+
+===================  ==============  ====================================================
+Unit                 Module          Function
+===================  ==============  ====================================================
+Intrinsic store      ``istore``      Two 256x64 SRAMs, written from ``in_data``, read by the decoder
+Message store        ``mstore``      Two 512x32 two-port SRAMs, read on port A, written on port B
+Variable-node update ``vnu``         Section 4.2, with the GF(64) multiply by ``H``
+Check-node unit      ``cnu``         Six elementary check nodes, section 4.3 and 4.4
+Decision             ``decision``    Section 4.5, with the divide by ``H``
+Syndrome test        ``syndrome``    88 hard decisions, 44 parity equations, section 4.6
+Control              ``engine_ctrl`` Check order, iteration count, buffers, credits, result burst
+===================  ==============  ====================================================
+
+6.2 Codeword sequence
+---------------------
+
+1. The dispatcher streams 242 words into the free buffer, the last with
+   ``in_last``. A stream that ends with ``in_abort`` is dropped, and the
+   engine returns that buffer's credit.
+2. Full buffers are decoded in the order they were loaded. ``cfg_iter_cap`` and
+   the tag are taken when decoding starts.
+3. When decoding stops, the 44 decisions, the iteration count and the pass flag
+   move to the result buffer, and the intrinsic buffer's credit is returned.
+   The next codeword may start decoding at once. If the result buffer is still
+   occupied, decoding of the next codeword waits for it.
+4. The engine requests the reorder buffer and sends its result burst when
+   granted.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks
+----------
+
+The clocks carry the same names in every SDC.
+
+===========  ==========================  =========  ======================
+Clock        Source                      Period     Modes
+===========  ==========================  =========  ======================
+``clk_core`` ``u_pll/CLK_OUT``           8.333 ns   func
+``clk_ref``  ``ref_clk``                 40 ns      all; clocks the core in bypass
+``clk_ring`` ``ring_clk``                50 ns      func, bypass
+``clk_scan`` ``scan_clk``                40 ns      shift
+===========  ==========================  =========  ======================
+
+The PLL output has 0.6 ns of source latency. ``clk_ring`` is asynchronous to
+the core. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every
+clock. The engine's SDC creates ``clk_core`` (func), ``clk_ref`` (bypass) and
+``clk_scan`` (shift) on its ``clk`` port.
+
+7.2 Modes
+---------
+
+==========  ===========================================  =======================
+Mode        Straps                                       Core clock
+==========  ===========================================  =======================
+func        ``pll_bypass`` = 0, ``test_mode`` = 0        ``u_pll/CLK_OUT``
+bypass      ``pll_bypass`` = 1, ``test_mode`` = 0        ``ref_clk``
+shift       ``test_mode`` = 1, ``scan_en`` = 1           ``scan_clk``
+==========  ===========================================  =======================
+
+``pll_bypass`` and ``test_mode`` are straps that change only while both
+``core_rst_n`` and ``ring_rst_n`` are asserted. In test mode every clock,
+the ring's included, is taken from ``scan_clk``, every reset from
+``core_rst_n``, and the PLL is held in reset.
+
+7.3 PLL
+-------
+
+The PLL divides its reference by ``REFDIV``, multiplies it by ``FBDIV`` in
+the VCO and divides the VCO by ``POSTDIV``. The reset values 5, 96 and 4 give
+120 MHz from 25 MHz through a 480 MHz VCO. The PLL is held in reset while
+``ring_rst_n`` is asserted or its synchronized release is pending, while the
+ring's ``PLL_RST`` bit is set, and while ``test_mode`` is 1. ``CLK_OUT`` is
+low in reset. ``LOCK`` rises 64 reference cycles after reset is released and
+falls at once when reset is asserted.
+
+The divider fields change only while the PLL is held in reset, so they are
+timed as quasi-static (section 8 of the interface document gives the ring
+rules that ensure this).
+
+7.4 Resets
+----------
+
+=============  ===================  ===============================================  ===========================
+Reset          Minimum low time     Clears                                           Keeps
+=============  ===================  ===============================================  ===========================
+``core_rst_n`` 4 core clock cycles  Intake, dispatcher, engines, reorder buffer,     Ring registers, PLL
+                                    decoded port FIFO, core side of the cap crossing
+``ring_rst_n`` 4 ``ring_clk`` cycles Ring registers (to reset values), ring side of    Core state in bypass mode
+                                    every crossing; holds the PLL in reset
+=============  ===================  ===============================================  ===========================
+
+Both resets are asserted asynchronously and released through two-stage
+synchronizers on the clock of their domain. In func mode the core reset is
+also asserted at once by a PLL reset request and by ``LOCK`` low, and is
+released only after ``LOCK`` has been synchronized into the core domain. A
+ring reset alone therefore also resets the core in func mode, for the PLL
+lock time and the synchronizer delay. In bypass the core ignores the PLL.
+
+A core reset drops any codeword in flight, including one that is half
+received on the LLR port. ``llr_ready`` stays low until the core holds the
+current iteration cap from the ring (interface document, section 8). A core
+reset alone keeps the ring registers, the sticky frame error flag among them.
+
+A ring reset restores the ring registers. The PLL reset is asserted at once,
+and the divider registers return to their reset values two ``ring_clk``
+cycles later, while the PLL is still held. The minimum length of four cycles
+covers those two cycles and the release synchronizer.
+
+8 Floorplan and clocking
+========================
+
+The outline is an L in a bounding box of about 3.4 x 3.6 mm. The demodulator
+owns the northeast quarter, which is a placement and routing blockage in the
+flow and lies outside the hand-off LEF and GDS.
+
+==============  ================================  ======================================
+Region          Place (x, y in um)                Contents
+==============  ================================  ======================================
+``u_engine2``   15 to 1,615, 15 to 1,115          Orientation N
+West band       0 to 1,615, 1,115 to 1,345        PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,615, 1,345 to 2,445       Orientation N
+``u_engine0``   15 to 1,615, 2,475 to 3,575       Orientation N
+Lane            1,615 to 1,695 above 1,115,       Engine buses, pipeline registers, decoded port FIFO
+                1,615 to 1,765 below it
+Hub             1,695 to 3,390, 1,115 to 1,795    Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   1,765 to 3,365, 15 to 1,115       Orientation FN
+==============  ================================  ======================================
+
+An engine is planned at 1,600 x 1,100 um until RTL freeze, when its outline is
+set for 52% utilization of standard cells and SRAMs over the core. In its own
+frame it has two SRAM strips along its north edge and two along its south
+edge, pins facing the logic band between them. Its pins, the clock among
+them, are on its east edge within the logic band, on Metal3 and Metal5.
+
+The PLL output feeds the core clock multiplexers in the west band and a trunk
+on TopMetal1 to the hub and lane. Top registers and the four engine clock pins
+are balanced to the engines' internal insertion delay. Insertion from
+``u_pll/CLK_OUT`` to any register or SRAM is at most 5.1 ns at the slow
+corner: about 0.6 ns of multiplexers, 1.3 ns of trunk and 2.0 ns inside an
+engine.
+
+Dispatch from the dispatcher's output register to the farthest intrinsic store
+(``u_engine0``) has at most four register stages, and a result reaches the
+reorder buffer in at most four.
