@@ -1,0 +1,61 @@
+# ==============================================================================
+# ldpc_engine.toml : engine partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/ldpc_engine.limits.toml"
+design  = "designs/ldpc_engine.json"
+patience = 2
+
+[files]
+synth = "build/ldpc_engine/synth.v"
+odb   = "build/ldpc_engine/final.odb"
+gds   = "build/ldpc_engine/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ldpc_engine.sdc"]
+
+[[mode]]
+name = "bypass"
+sdc  = ["constraints/ldpc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ldpc_engine.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Every engine port is registered inside the partition, and the lane adds
+# registers at the top, so each side takes half of the period.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "sg13g2_buf_4"
+load_ff    = 25.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched in the flow after synthesis"
