@@ -1,0 +1,104 @@
+.. ==============================================================================
+.. design_review.rst : design review findings and their cover
+.. ==============================================================================
+
+==============================================
+LDPC decoder pool ``ldpc_pool``: design review
+==============================================
+
+1 Findings
+==========
+
+``ldpc_pool`` is a pool of four GF(64) LDPC decoder engines behind one
+dispatcher and one reorder buffer, with a register ring and a PLL, in IHP
+SG13G2 at 120 MHz. The plan was reviewed before design work against the
+requirements alone. Each finding below was shown with a concrete failing case,
+and the plan was changed before the RTL was written, except where the table
+gives the reason for no change. R15 and R16 were found later, when the port
+definitions were written, and were reviewed the same way.
+
+The table lists each finding with its fix and the test or run that covers it.
+
+=====  ========  ===================================================  ===================================================  ==================================================
+ID     Severity  Failing case                                         Fix or reason for none                               Covering test or run
+=====  ========  ===================================================  ===================================================  ==================================================
+R1     high      With one reorder slot per intrinsic buffer (eight),  Twelve reorder slots of five words in the 64x64      ``test=workload`` (``FIGURE cycles_per_codeword``
+                 a group of eight codewords taking 20, 8, 6, 6, 6,    SRAM, addressed by a 4-bit tag. Iteration count and  at most 1,650), the Murphi models, sign-off of
+                 6, 6 and 6 iterations lets the capped codeword hold  pass flag are registers. Slots and buffers are       ``ldpc_pool``
+                 its tag for about 16,000 cycles. New codewords wait  counted separately.
+                 for a tag, and the pool releases one codeword every
+                 2,045 cycles instead of 1,650.
+R2     high      For random 16-pair lists, 17% of elementary check    Every node examines exactly ``NM`` + 2 candidates,   The model's unit vectors, bit-exact against the
+                 nodes need more than 18 candidates to find 16        drops repeated symbols and pads a short list with    RTL on lists with many repeated symbols, and the
+                 distinct symbols. The 18-cycle check either          invalid pairs. The model does the same and reports   frame error study (``model/fer.py``), which
+                 overruns or returns a short list.                    the loss against an exact list.                      reports both rates
+R3     medium    The syndrome test needs the posterior I + C0 + C1,   A decision unit keeps the lists sent to each         ``test=workload`` (hard decisions and iteration
+                 but no posterior is stored and each new message      check in flight and adds the returning               counts against the model), ``test=caps``, the
+                 goes straight to the message store.                  message to find the best symbol.                     model's unit vectors (a clean codeword passes in
+                                                                                                                           one iteration)
+R4     medium    A plain sorted merge of I = (5,0), (9,3), (12,4)     The variable-node update looks up each intrinsic     The model's unit vectors with symbols absent from
+                 and C = (9,0), (12,2) emits symbol 5 first,          symbol in the other message, uses the last pair's    one list, bit-exact against the RTL
+                 although symbol 5 is absent from C and its true sum  LLR for an absent symbol, then sorts and cuts. Its
+                 is large.                                            latency is counted in the hazard rule.
+R5     medium    Messages of 5.5 words share a word. A write of one   The two edges of a variable share its own 11 words,  The RTL assertion on message store reads and
+                 variable's tail and a read of the next variable's    so a shared word is never read and written in one    writes of one word, in every testbench run, and
+                 head address the same word on both ports in one      cycle. An assertion holds this.                      the hazard distance in ``model/check_code.py``
+                 cycle, which the SRAM does not resolve.
+R6     medium    A frame error found after 137 of 242 words were      ``in_abort`` ends the stream. The engine drops the   ``test=frame_errors``, ``test=core_reset,seed=2``,
+                 sent leaves the engine no way to drop them. It       buffer and returns its credit, and the tag is given  the Murphi models
+                 decodes stale data or keeps the credit, and eight    to the next codeword.
+                 such errors stop the pool.
+R7     medium    In func mode a PLL reset stops the clock on which    The PLL reset request and ``LOCK`` low assert the    ``test=pll_reset``, ``test=ring_reset,seed=3``,
+                 ``LOCK`` is synchronized, so the core never sees     core reset at once, and its release waits for        ``test=resets,seed=4``, ``test=bypass``
+                 the loss of lock or runs on an unlocked clock.       synchronized lock. The PLL model holds ``CLK_OUT``
+                                                                      low in reset.
+R8     high      One ring update writes new dividers and clears       Dividers are taken only by an update that finds      The divider rule assertions in the PLL model and
+                 ``PLL_RST``, so both change on the same              ``PLL_RST`` set and leaves it set. A ring reset      the ring, ``test=ring``,
+                 ``ring_clk`` edge. A ring reset and scan shift       restores the dividers two cycles after it asserts    ``test=ring_reset,seed=3``
+                 change them together as well.                        the PLL reset. ``test_mode`` holds the PLL in
+                                                                      reset.
+R9     medium    With ``dec_ready`` registered at the pin and four    A FIFO of at least six words at the decoded pins,    ``test=stalls,seed=1``, the Murphi pipeline model
+                 reads in flight from the reorder buffer, a single    and release reads only against free FIFO entries,
+                 skid register loses three words of a codeword.       counting reads in flight.
+R10    medium    The top's Metal1 rails are 3.78 um apart and         Metal4 straps over the top's own rows connect the    The CI flow through global placement (fails on an
+                 horizontal. A horizontal TopMetal2 grid at its 4 um  rails to TopMetal2 and are spaced to leave the       unconnected supply), sign-off of ``ldpc_pool``
+                 minimum pitch reaches almost none of them, so the    lane's Metal4 tracks free.                           (grid and static IR drop)
+                 flow stops on unconnected supplies.
+R11    medium    The SRAMs take 487,661 um2 of a 1,600 x 1,000 um     Engine planned at about 1,600 x 1,100 um and die at  The CI floorplan check
+                 engine. At 52% utilization that leaves 20 um2 a      about 3.4 x 3.6 mm. The outline is set from the      (``scripts/check_floorplan.py``, utilization), the
+                 cell, which fails once about a quarter of the cells  measured area at RTL freeze.                         outline calculation at RTL freeze, sign-off of
+                 are 63.5 um2 scan flops and SRAM inputs need hold                                                         ``ldpc_engine``
+                 buffers.
+R12    medium    A rectangular die gives a rectangular hand-off LEF   The hand-off LEF and GDS carry the L outline, and    The CI floorplan check (notch empty), the hand-off
+                 and GDS, which overlap the demodulator's quarter at  nothing lies in the notch.                           LEF read back by the make target that writes it
+                 chip level.
+R13    none      The decoded port appears 0.5 to 0.7 ns late when     No change. The port budgets count from the mean      Sign-off of ``ldpc_pool`` (SDC, clocks and skew at
+                 its 4.5 ns is read from the PLL pin while the port   clock arrival at the port registers, so the          the port registers)
+                 registers are balanced to the engines at about 3.6   insertion cancels. The port registers must lie
+                 ns.                                                  within 300 ps of that mean, and the integration
+                                                                      notes give its value.
+R14    medium    The SRAM read access is 5.15 ns at the slow corner,  Every SRAM output goes straight to a register next   Placed timing at the slow corner in milestone
+                 so any logic between an SRAM output and its          to its pins. Hold buffers on SRAM inputs are         runs, setup and hold slack in sign-off of each
+                 register breaks the 8.333 ns period. The SRAM        counted in the cell estimate.                        level
+                 inputs need about 0.85 ns of hold.
+R15    medium    The demodulator and the frame processor have no      ``llr_clk`` and ``dec_clk`` forward the core clock   ``test=clocks``, sign-off of ``ldpc_pool`` (clocks
+                 clock output of the block to time ``llr_*`` and      beside their pins, taken from the tree at the port   and skew at the port registers)
+                 ``dec_*`` against, so the port budgets cannot be     registers' mean clock arrival.
+                 met at chip level.
+R16    medium    After a codeword without ``llr_last``, the start of  A codeword ends at ``llr_last`` or at beat 352,      ``test=frame_errors``, the Murphi models
+                 the next codeword is undefined, so one missing       whichever comes first. The next accepted beat
+                 ``llr_last`` can shift every later codeword.         starts a new codeword.
+=====  ========  ===================================================  ===================================================  ==================================================
+
+2 Figures checked without a finding
+===================================
+
+The review recomputed the following figures and found them sound: the memory
+capacities (242 and 484 words), the reads per check, the 800-cycle iteration,
+the divider reset values, the pin tracks on every edge, the lane cross-sections,
+the dispatch distances, the 5.1 ns insertion cap (3.6 to 4.3 ns estimated), the
+split of the IR-drop target and the PLL strap. A check order free of hazards
+exists for up to nine checks in flight.
+
+The dispatch protocol was model-checked after the review. What the models found
+is given in section 9 of the specification.
