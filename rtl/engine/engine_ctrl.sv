@@ -1,0 +1,448 @@
+// ==============================================================================
+// engine_ctrl.sv : check schedule, buffers, credits, result burst
+// ==============================================================================
+
+module engine_ctrl
+    import ldpc_pkg::*;
+(
+    input  logic                clk,
+    input  logic                rst_n,
+
+    input  logic                in_valid,
+    input  logic                in_last,
+    input  logic                in_abort,
+    input  logic [3:0]          in_tag,
+    input  logic                out_grant,
+    input  logic [4:0]          cfg_iter_cap,
+
+    output logic                istore_write_enable,
+    output logic                istore_write_buffer,
+    output logic [7:0]          istore_write_address,
+    output logic                istore_read_enable,
+    output logic                istore_read_buffer,
+    output logic [7:0]          istore_read_address,
+    output logic [2:0]          istore_capture,
+    output logic [1:0]          istore_offset,
+
+    output logic                mstore_read_enable,
+    output logic [1:0][8:0]     mstore_read_address,
+    output logic                mstore_read_layer,
+    output logic                mstore_capture_first,
+    output logic                mstore_capture_second,
+    output logic                mstore_write_enable,
+    output logic [1:0][8:0]     mstore_write_address,
+    output logic                mstore_write_layer,
+    output logic                mstore_write_second,
+    output logic [2:0]          mstore_write_word,
+
+    output logic                run,
+    output logic [4:0]          phase,
+    output logic                vnu_layer,
+    output logic [4:0]          vnu_index,
+    output logic                vnu_no_message,
+    output logic                decision_layer,
+    output logic [4:0]          decision_index,
+
+    output logic                decision_write,
+    output logic [3:0][4:0]     decision_position,
+    input  logic                parity_ok,
+    input  logic [6*K_VARS-1:0] information,
+
+    output logic                credit_next,
+    output logic                out_req_next,
+    output logic                out_valid_next,
+    output logic                out_last_next,
+    output logic [3:0]          out_tag_next,
+    output logic [63:0]         out_data_next,
+    output logic [4:0]          out_iter_next,
+    output logic                out_pass_next,
+    output logic                busy_next
+);
+
+    // ==========================================================================
+    // Graph helpers
+    // ==========================================================================
+
+    function automatic logic [4:0] position_of(input logic layer, input logic [4:0] index, input int block);
+        logic [5:0] sum;
+        sum = {1'b0, index} + 6'(shift_of(int'(layer), block));
+        return (sum >= 6'd22) ? 5'(sum - 6'd22) : sum[4:0];
+    endfunction
+
+    function automatic logic [9:0] stream_bit16(input logic layer, input logic [4:0] index, input int block);
+        logic [6:0] variable;
+        variable = 7'(LIFT * block) + 7'(position_of(layer, index, block));
+        return 10'(variable) * 10'd11;
+    endfunction
+
+    function automatic logic [8:0] message_base(input logic layer, input logic [4:0] index, input int block);
+        logic [5:0] local_index;
+        local_index = 6'(LIFT * (block % 2)) + 6'(position_of(layer, index, block));
+        return 9'(local_index) * 9'd11;
+    endfunction
+
+    // ==========================================================================
+    // Intrinsic stream
+    // ==========================================================================
+
+    logic       write_buffer;
+    logic [7:0] write_address;
+    logic [1:0] buffer_full;
+    logic [3:0] buffer_tag [2];
+    logic       read_buffer;
+    logic       release_buffer;
+
+    assign istore_write_enable  = in_valid && !in_abort;
+    assign istore_write_buffer  = write_buffer;
+    assign istore_write_address = write_address;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_buffer  <= 1'b0;
+            write_address <= 8'd0;
+            buffer_full   <= 2'b00;
+            buffer_tag[0] <= 4'd0;
+            buffer_tag[1] <= 4'd0;
+        end else begin
+            if (in_valid && in_abort) begin
+                write_address <= 8'd0;
+            end else if (in_valid && in_last) begin
+                write_address            <= 8'd0;
+                buffer_full[write_buffer] <= 1'b1;
+                buffer_tag[write_buffer]  <= in_tag;
+                write_buffer             <= ~write_buffer;
+            end else if (in_valid) begin
+                write_address <= write_address + 8'd1;
+            end
+            if (release_buffer) begin
+                buffer_full[read_buffer] <= 1'b0;
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Decode sequence
+    // ==========================================================================
+
+    typedef enum logic [1:0] {
+        IDLE,
+        DECODE,
+        FINISH
+    } state_t;
+
+    state_t     state;
+    logic [4:0] cap;
+    logic [3:0] decode_tag;
+    logic [4:0]      stage_valid;
+    logic [4:0]      stage_layer;
+    logic [4:0][4:0] stage_index;
+    logic [4:0][4:0] stage_iteration;
+    logic            upcoming_layer;
+    logic [4:0]      upcoming_index;
+    logic [4:0]      upcoming_iteration;
+    logic       iteration_end;
+    logic [4:0] iteration_count;
+    logic       stop;
+    logic       advance;
+    logic       start;
+    logic       result_full;
+    logic [4:0] effective_cap;
+
+    assign run     = (state == DECODE);
+    assign advance = run && (phase == 5'(SLOT_CYCLES - 1));
+    assign start   = (state == IDLE) && buffer_full[read_buffer];
+    assign stop    = run && (phase == 5'd0) && iteration_end &&
+                     (parity_ok || iteration_count >= cap);
+    assign release_buffer = (state == FINISH) && !result_full;
+
+    always_comb begin
+        if (cfg_iter_cap == 5'd0) begin
+            effective_cap = 5'd1;
+        end else if (cfg_iter_cap > 5'(MAX_ITER)) begin
+            effective_cap = 5'(MAX_ITER);
+        end else begin
+            effective_cap = cfg_iter_cap;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= IDLE;
+            phase           <= 5'd0;
+            read_buffer     <= 1'b0;
+            cap             <= 5'd1;
+            decode_tag      <= 4'd0;
+            upcoming_layer     <= 1'b0;
+            upcoming_index     <= 5'd0;
+            upcoming_iteration <= 5'd0;
+            iteration_end   <= 1'b0;
+            iteration_count <= 5'd0;
+            stage_valid     <= '0;
+            stage_layer     <= '0;
+            stage_index     <= '0;
+            stage_iteration <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state       <= DECODE;
+                        phase       <= 5'd0;
+                        cap         <= effective_cap;
+                        decode_tag  <= buffer_tag[read_buffer];
+                        stage_valid[0]     <= 1'b1;
+                        stage_layer[0]     <= 1'b0;
+                        stage_index[0]     <= 5'd0;
+                        stage_iteration[0] <= 5'd1;
+                        upcoming_layer     <= 1'b0;
+                        upcoming_index     <= 5'd1;
+                        upcoming_iteration <= 5'd1;
+                        stage_valid[4:1]   <= 4'd0;
+                        iteration_end <= 1'b0;
+                    end
+                end
+
+                DECODE: begin
+                    phase <= advance ? 5'd0 : phase + 5'd1;
+
+                    if (advance) begin
+                        stage_valid        <= {stage_valid[3:0], 1'b1};
+                        stage_layer        <= {stage_layer[3:0], upcoming_layer};
+                        stage_index        <= {stage_index[3:0], upcoming_index};
+                        stage_iteration    <= {stage_iteration[3:0], upcoming_iteration};
+                        if (upcoming_index == 5'(LIFT - 1)) begin
+                            upcoming_index <= 5'd0;
+                            upcoming_layer <= ~upcoming_layer;
+                            if (upcoming_layer) begin
+                                upcoming_iteration <= upcoming_iteration + 5'd1;
+                            end
+                        end else begin
+                            upcoming_index <= upcoming_index + 5'd1;
+                        end
+                        iteration_end   <= stage_valid[4] && stage_layer[4] && (stage_index[4] == 5'(LIFT - 1));
+                        iteration_count <= stage_iteration[4];
+                    end
+
+                    // Checks of the next iteration already in flight are dropped
+                    if (stop) begin
+                        state <= FINISH;
+                        phase <= 5'd0;
+                        stage_valid <= 5'd0;
+                    end
+                end
+
+                FINISH: begin
+                    if (!result_full) begin
+                        state       <= IDLE;
+                        read_buffer <= ~read_buffer;
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ==========================================================================
+    // Fetch, stage 0
+    // ==========================================================================
+
+    logic [3:0][9:0] fetch_bit16;
+    logic [3:0][8:0] fetch_message;
+    logic       fetch_messages;
+    logic       read_second;
+    logic [3:0] read_word;
+    logic [9:0] read_bit16;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            fetch_bit16[j]   = stream_bit16(stage_layer[0], stage_index[0], j);
+            fetch_message[j] = message_base(stage_layer[0], stage_index[0], j) +
+                               (stage_layer[0] ? 9'd0 : 9'd5);
+        end
+    end
+
+    assign fetch_messages = !(stage_layer[0] == 1'b0 && stage_iteration[0] == 5'd1);
+
+    assign istore_read_enable  = run && stage_valid[0] && (phase < 5'd16);
+    assign istore_read_buffer  = read_buffer;
+    assign read_bit16          = fetch_bit16[phase[3:2]];
+    assign istore_read_address = read_bit16[9:2] + 8'(phase[1:0]);
+
+    assign istore_capture[0] = (phase == 5'd5);
+    assign istore_capture[1] = (phase == 5'd9);
+    assign istore_capture[2] = (phase == 5'd13);
+
+    always_comb begin
+        if (phase <= 5'd5) begin
+            istore_offset = fetch_bit16[0][1:0];
+        end else if (phase <= 5'd9) begin
+            istore_offset = fetch_bit16[1][1:0];
+        end else if (phase <= 5'd13) begin
+            istore_offset = fetch_bit16[2][1:0];
+        end else begin
+            istore_offset = fetch_bit16[3][1:0];
+        end
+    end
+
+    assign read_second = (phase >= 5'd6);
+    assign read_word   = read_second ? 4'(phase - 5'd6) : phase[3:0];
+
+    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase < 5'd12);
+    assign mstore_read_address[0] = (read_second ? fetch_message[1] : fetch_message[0]) + 9'(read_word);
+    assign mstore_read_address[1] = (read_second ? fetch_message[3] : fetch_message[2]) + 9'(read_word);
+    assign mstore_read_layer      = ~stage_layer[0];
+    assign mstore_capture_first   = (phase == 5'd7);
+    assign mstore_capture_second  = (phase == 5'd13);
+
+    // ==========================================================================
+    // Unit controls
+    // ==========================================================================
+
+    assign vnu_layer      = stage_layer[1];
+    assign vnu_index      = stage_index[1];
+    assign vnu_no_message = (stage_layer[1] == 1'b0) && (stage_iteration[1] == 5'd1);
+    assign decision_layer = stage_layer[3];
+    assign decision_index = stage_index[3];
+
+    // ==========================================================================
+    // Write-back, stage 4
+    // ==========================================================================
+
+    logic [3:0][8:0] write_message;
+    logic [3:0] write_slot;
+    logic       write_second;
+    logic [2:0] write_word;
+
+    always_comb begin
+        for (int j = 0; j < 4; j++) begin
+            write_message[j]     = message_base(stage_layer[4], stage_index[4], j) +
+                                   (stage_layer[4] ? 9'd5 : 9'd0);
+            decision_position[j] = position_of(stage_layer[4], stage_index[4], j);
+        end
+    end
+
+    assign write_slot   = 4'(phase - 5'd1);
+    assign write_second = (write_slot >= 4'd6);
+    assign write_word   = write_second ? 3'(write_slot - 4'd6) : write_slot[2:0];
+
+    assign mstore_write_enable     = run && stage_valid[4] && (phase >= 5'd1) && (phase <= 5'd12);
+    assign mstore_write_address[0] = (write_second ? write_message[1] : write_message[0]) + 9'(write_word);
+    assign mstore_write_address[1] = (write_second ? write_message[3] : write_message[2]) + 9'(write_word);
+    assign mstore_write_layer      = stage_layer[4];
+    assign mstore_write_second     = write_second;
+    assign mstore_write_word       = write_word;
+
+    assign decision_write = run && stage_valid[4] && (phase == 5'd16);
+
+    // A check reads no message that a check still in flight will write
+    always_ff @(posedge clk) begin
+        if (run && phase == 5'd0 && stage_valid[0] && fetch_messages) begin
+            for (int s = 1; s < 5; s++) begin
+                if (stage_valid[s] && stage_layer[s] != stage_layer[0]) begin
+                    for (int j = 0; j < 4; j++) begin
+                        assert (position_of(stage_layer[s], stage_index[s], j) !=
+                                position_of(stage_layer[0], stage_index[0], j));
+                    end
+                end
+            end
+        end
+    end
+
+    // ==========================================================================
+    // Result buffer and burst
+    // ==========================================================================
+
+    logic [6*K_VARS-1:0] result_symbols;
+    logic [4:0]          result_iteration;
+    logic                result_pass;
+    logic [3:0]          result_tag;
+    logic                sending;
+    logic [2:0]          send_word;
+    logic                take;
+    logic [2:0]          word_index;
+    logic                result_pass_next;
+
+    assign take       = out_grant && result_full && !sending;
+    assign word_index = sending ? send_word : 3'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            result_full      <= 1'b0;
+            result_iteration <= 5'd0;
+            result_pass      <= 1'b0;
+            result_tag       <= 4'd0;
+            sending          <= 1'b0;
+            send_word        <= 3'd0;
+            result_pass_next <= 1'b0;
+        end else begin
+            if (stop) begin
+                result_pass_next <= parity_ok;
+            end
+            if (release_buffer) begin
+                result_full      <= 1'b1;
+                result_iteration <= iteration_count;
+                result_pass      <= result_pass_next;
+                result_tag       <= decode_tag;
+            end
+            if (take) begin
+                sending   <= 1'b1;
+                send_word <= 3'd1;
+            end else if (sending) begin
+                if (send_word == 3'd4) begin
+                    sending     <= 1'b0;
+                    result_full <= 1'b0;
+                end else begin
+                    send_word <= send_word + 3'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (release_buffer) begin
+            result_symbols <= information;
+        end
+    end
+
+    logic [299:0] result_padded;
+
+    assign result_padded = {36'd0, result_symbols};
+    assign out_data_next = out_valid_next ? {4'd0, result_padded[60*word_index +: 60]} : 64'd0;
+
+    assign out_valid_next = take || sending;
+    assign out_last_next  = sending && (send_word == 3'd4);
+    assign out_tag_next   = out_valid_next ? result_tag : 4'd0;
+    assign out_iter_next  = out_valid_next ? result_iteration : 5'd0;
+    assign out_pass_next  = out_valid_next && result_pass;
+    assign out_req_next   = result_full && !sending && !out_grant;
+
+    // ==========================================================================
+    // Credits and status
+    // ==========================================================================
+
+    logic [1:0] credit_pending;
+    logic       credit_pulse;
+    logic       credit_gap;
+    logic [1:0] credit_add;
+
+    // Pulses are kept one cycle apart so that each is seen as one credit
+    assign credit_pulse = (credit_pending != 2'd0) && !credit_gap;
+    assign credit_add   = 2'(in_valid && in_abort) + 2'(release_buffer);
+    assign credit_next  = credit_pulse;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            credit_pending <= 2'd0;
+            credit_gap     <= 1'b0;
+        end else begin
+            credit_pending <= credit_pending + credit_add - 2'(credit_pulse);
+            credit_gap     <= credit_pulse;
+        end
+    end
+
+    assign busy_next = (|buffer_full) || (write_address != 8'd0) || (state != IDLE) ||
+                       result_full || (credit_pending != 2'd0);
+
+endmodule
