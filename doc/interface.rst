@@ -122,7 +122,7 @@ Port                Dir    Width  Function
 Words of one codeword arrive with ``in_valid``, at most one a cycle, in order
 0 to 241. A stream ends with exactly one word that carries ``in_last`` or
 ``in_abort``. ``in_last`` comes only on word 241. ``in_abort`` may come in
-place of any word, the first included. The dispatcher sends a stream only
+place of any word, the first included, and counts only with ``in_valid``. The dispatcher sends a stream only
 against a credit, so a free buffer always waits for it. The engine writes
 buffer 0 first and turns to the other buffer after each complete stream. An
 aborted stream leaves the write buffer where it is, and its credit pulse
@@ -139,10 +139,13 @@ decoding of a buffer stops.
 4.3 Result burst
 ----------------
 
-``out_req`` rises when the result buffer is occupied and falls in the cycle
-after ``out_grant`` is seen. The burst starts 1 to 3 cycles after
-``out_grant`` and is five consecutive words with ``out_valid``, the fifth with
-``out_last``. ``out_grant`` is only given to an engine whose ``out_req`` is
+``out_req`` rises when the result buffer is occupied and falls when the
+registered ``out_grant`` is seen. The burst starts 1 to 3 cycles after
+``out_grant`` at the port and is five consecutive words with ``out_valid``,
+the fifth with ``out_last``. While ``out_valid`` is low, ``out_data``,
+``out_tag``, ``out_iter`` and ``out_pass`` are 0. ``stat_busy`` is high while
+a buffer is loading or full, a decode runs, a result waits or a credit pulse
+is pending. ``out_grant`` is only given to an engine whose ``out_req`` is
 high, and never to a second engine before the last word of the first burst has
 arrived at the reorder buffer.
 
@@ -156,6 +159,8 @@ Reorder SRAM write and read            A burst word writes in its cycle; a relea
 Message store read and write           Never the same word, by the hazard rule; the RTL asserts it
 Intrinsic buffer write and read        Never the same SRAM: a buffer is written only while free
 Credit pulse and stream start          Both counted in one cycle; the order is free
+Two buffer releases in one engine      One ``in_credit`` pulse a cycle, the second in a later cycle
+``llr_ready`` and same-cycle updates   The next ``llr_ready`` counts the credit and tag taken by a beat accepted in this cycle
 Two engines requesting at once         The lowest-numbered engine is granted first
 Engine choice for a new codeword       An idle engine (two credits) first, lowest number first; else the lowest with one credit
 Tag release and tag allocation         A tag freed in a cycle may be allocated in the next
@@ -190,25 +195,28 @@ appears before edge ``k + 1`` of the frame. At the first edge with
 (update). A frame of any other length changes nothing.
 
 A read shifts 32 bits out. A write shifts in the new values, and the old
-values come out at the same time. Software writes back what it reads to leave
-fields unchanged.
+values come out at the same time. To leave fields unchanged, software writes
+back what it reads with bit 24 cleared, since a 1 there clears ``FRAME_ERR``.
+The frame logic itself has no reset, so a frame may start at the first
+``ring_clk`` edge after ``ring_rst_n`` rises. An update during a ring reset
+changes nothing, because the registers are held.
 
 7.2 Registers
 -------------
 
-===========  ===========  ======  =====  ======================================================
-Bits         Field        Access  Reset  Function
-===========  ===========  ======  =====  ======================================================
-0            ``PLL_RST``  RW      0      1 holds the PLL in reset
-6:1          ``REFDIV``   RW      5      Reference divider
-14:7         ``FBDIV``    RW      96     Feedback divider
-18:15        ``POSTDIV``  RW      4      Output divider
-23:19        ``ITER_CAP`` RW      20     Iteration cap; 0 counts as 1, above 20 as 20
-24           ``FRAME_ERR`` RW1C   0      Sticky frame error; writing 1 clears it
-25           ``LOCK``     RO      0      PLL lock, synchronized to ``ring_clk``
-29:26        ``BUSY``     RO      0      ``stat_busy`` of engines 3 to 0, synchronized
-31:30        reserved     RO      0      Read as 0, writes ignored
-===========  ===========  ======  =====  ======================================================
+============  =============  ======  =====  ======================================================
+Bits          Field          Access  Reset  Function
+============  =============  ======  =====  ======================================================
+0             ``PLL_RST``    RW      0      1 holds the PLL in reset
+6:1           ``REFDIV``     RW      5      Reference divider
+14:7          ``FBDIV``      RW      96     Feedback divider
+18:15         ``POSTDIV``    RW      4      Output divider
+23:19         ``ITER_CAP``   RW      20     Iteration cap; 0 counts as 1, above 20 as 20
+24            ``FRAME_ERR``  RW1C    0      Sticky frame error; writing 1 clears it
+25            ``LOCK``       RO      0      PLL lock, synchronized to ``ring_clk``
+29:26         ``BUSY``       RO      0      ``stat_busy`` of engines 3 to 0, synchronized
+31:30         reserved       RO      0      Read as 0, writes ignored
+============  =============  ======  =====  ======================================================
 
 The divider fields are taken only by an update that finds ``PLL_RST`` set and
 leaves it set. An update that also changes ``PLL_RST`` takes the new

@@ -55,7 +55,7 @@ Check (r, i) joins one variable in each column block:
 
    v(r, i, j) = 22 j + (i + S[r][j]) mod 22
 
-Its parity equation is the GF(64) sum over ``j`` of ``H[r][j] * x[v(r, i, j)]``,
+Its parity equation is the GF(64) sum over ``j`` of ``H[r][i][j] * x[v(r, i, j)]``,
 which must be zero. Every variable has exactly one edge in each layer, so there
 are 176 edges.
 
@@ -63,26 +63,58 @@ are 176 edges.
 ---------------------------
 
 The field is GF(2)[x] modulo x^6 + x + 1, with alpha = 2 as its primitive
-element. Addition is a bitwise XOR of the 6-bit symbols. The coefficients are
+element. Addition is a bitwise XOR of the 6-bit symbols. The shifts are
 constant over each circulant.
 
-=========  ====================  ============================
-Layer      Shifts S[r][0..3]     Coefficients H[r][0..3]
-=========  ====================  ============================
-0          0, 4, 10, 17          alpha^0, alpha^1, alpha^2, alpha^3 (1, 2, 4, 8)
-1          14, 17, 20, 3         alpha^3, alpha^5, alpha^1, alpha^0 (8, 32, 2, 1)
-=========  ====================  ============================
+=========  ====================
+Layer      Shifts S[r][0..3]
+=========  ====================
+0          0, 4, 10, 17
+1          14, 17, 20, 3
+=========  ====================
 
-The inverses used after the check node are 1, 33, 49, 57 for layer 0 and
-57, 63, 33, 1 for layer 1.
+The coefficient of each edge is ``H[r][i][j] = alpha^E[r][i][j]``, where the
+exponent depends on the layer, the check position and the column block. The
+table gives ``E[r][i][0..3]``.
+
+=====  ==================  ==================
+Index  Layer 0 exponents   Layer 1 exponents
+=====  ==================  ==================
+0      20,  1, 40,  4      17, 27, 16, 41
+1       3,  9, 38, 17      29, 27,  9, 13
+2      16, 13, 23, 39       2,  3, 18, 47
+3      56, 39, 61, 13      18, 59, 25, 32
+4       2,  5, 59, 58      26, 11, 28, 23
+5       8, 15, 40, 11      18, 24, 37, 47
+6      27,  3, 49, 36      19, 24, 16, 35
+7       7, 55, 14, 40      48,  2, 34, 45
+8       0,  1, 52, 31      14, 32, 58, 12
+9      36, 37, 23, 36      15, 31, 43, 12
+10     62, 22, 14, 22      40, 50, 39, 35
+11      0,  2, 19, 35      16, 15, 49, 17
+12      9, 46,  0, 17      54, 36, 44,  0
+13     13, 17, 30,  6       5, 44, 24,  7
+14      5,  6, 39, 36      41,  8, 46, 26
+15     40, 62, 57, 11      57, 53, 61, 24
+16     39, 62, 14, 60      56, 42, 62,  1
+17     58,  9, 16, 26       4, 51, 18, 10
+18      1, 28,  0, 58      51, 44, 31, 39
+19     26, 43, 49, 21      13, 28, 18,  8
+20     56,  5, 40, 52      47,  2, 25, 15
+21      1, 47, 39,  5      49, 37,  3,  5
+=====  ==================  ==================
 
 The shift differences ``S[0][j] - S[1][j]`` are 8, 9, 12 and 14 modulo 22.
 They are distinct, so the graph has no 4-cycles, and no two pairs of them have
-equal sums modulo 22, so it has no 8-cycles. The coefficient exponent
-differences (-3, -4, 1, 3) are distinct, so no short cycle satisfies its own
-parity equations. Column blocks 2 and 3 form an invertible parity part, so
-symbols 0 to 43 carry the information and symbols 44 to 87 the parity. The
-reference model checks both properties.
+equal sums modulo 22, so it has no 8-cycles and its girth is 12. With a
+coefficient constant over each circulant, every 12-cycle that runs through
+three column blocks in both directions satisfies its own parity equations,
+which gives 110 codewords of weight 6. The exponents above were drawn at
+random and corrected until no cycle of length 12 or 16 carries a codeword.
+Column blocks 2 and 3 form an invertible parity part, so symbols 0 to 43 carry
+the information and symbols 44 to 87 the parity. The code check
+(``model/check_code.py``) verifies the girth, the cycle codewords, the parity
+rank and the hazard distance below.
 
 2.3 Check order and pipeline hazard
 -----------------------------------
@@ -143,8 +175,8 @@ not exist yet, and every symbol counts 0 in it.
    ``p``.
 3. The first kept sum is subtracted from all of them, and the results are
    saturated at 31. Pairs at 31 become invalid.
-4. Each valid symbol is multiplied by ``H[r][j]``, which gives the check-node
-   input ``U[j]``.
+4. Each valid symbol is multiplied by ``H[r][i][j]``, which gives the
+   check-node input ``U[j]``.
 
 4.3 Elementary check node
 -------------------------
@@ -186,7 +218,7 @@ order.
    O2 = ECN(F, U3)       O3 = ECN(F, U2)
 
 The message written back on the edge of column block ``j`` is ``O[j]`` with
-each valid symbol multiplied by the inverse of ``H[r][j]``.
+each valid symbol multiplied by the inverse of ``H[r][i][j]``.
 
 4.5 Decision
 ------------
@@ -195,7 +227,7 @@ The decision for variable ``v[j]`` is taken from ``U[j]`` and ``O[j]``, both in
 the check's multiplied domain. For each valid pair ``p`` of ``U[j]`` the value
 is ``U[j][p].llr`` plus the lookup of ``U[j][p].symbol`` in ``O[j]``. The
 smallest value wins, the lowest ``p`` on a tie, and the hard decision is the
-winning symbol multiplied by the inverse of ``H[r][j]``. Each variable is
+winning symbol multiplied by the inverse of ``H[r][i][j]``. Each variable is
 decided twice in an iteration, and the later decision stands.
 
 4.6 Syndrome and stop
@@ -225,13 +257,13 @@ logic. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are held
 inactive. Every SRAM output is registered next to its pins, because the read
 access is 5.2 ns at the slow corner.
 
-=====================  =================================  =====  =================
-Use                    Macro                              Count  Words used
-=====================  =================================  =====  =================
-Reorder buffer         ``RM_IHPSG13_1P_64x64_c2_bm_bist``  1      60 of 64
-Intrinsic store        ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 8      242 of 256
-Message store          ``RM_IHPSG13_2P_512x32_c2_bm_bist`` 8      484 of 512
-=====================  =================================  =====  =================
+=====================  ===================================  =====  =================
+Use                    Macro                                Count  Words used
+=====================  ===================================  =====  =================
+Reorder buffer         ``RM_IHPSG13_1P_64x64_c2_bm_bist``   1      60 of 64
+Intrinsic store        ``RM_IHPSG13_1P_256x64_c2_bm_bist``  8      242 of 256
+Message store          ``RM_IHPSG13_2P_512x32_c2_bm_bist``  8      484 of 512
+=====================  ===================================  =====  =================
 
 5.1 Intrinsic store
 -------------------
@@ -276,17 +308,17 @@ An engine decodes one codeword at a time from one intrinsic buffer while the
 other is loaded. Checks run in the order of section 2.3 at one slot of
 ``NM`` + 2 cycles each. The units are below.
 
-===================  ==============  ====================================================
-Unit                 Module          Function
-===================  ==============  ====================================================
-Intrinsic store      ``istore``      Two 256x64 SRAMs, written from ``in_data``, read by the decoder
-Message store        ``mstore``      Two 512x32 two-port SRAMs, read on port A, written on port B
-Variable-node update ``vnu``         Section 4.2, with the GF(64) multiply by ``H``
-Check-node unit      ``cnu``         Six elementary check nodes, section 4.3 and 4.4
-Decision             ``decision``    Section 4.5, with the divide by ``H``
-Syndrome test        ``syndrome``    88 hard decisions, 44 parity equations, section 4.6
-Control              ``engine_ctrl`` Check order, iteration count, buffers, credits, result burst
-===================  ==============  ====================================================
+=====================  ===============  ==========================================================
+Unit                   Module           Function
+=====================  ===============  ==========================================================
+Intrinsic store        ``istore``       Two 256x64 SRAMs, written from ``in_data``, read by the decoder
+Message store          ``mstore``       Two 512x32 two-port SRAMs, read on port A, written on port B
+Variable-node update   ``vnu``          Section 4.2, with the GF(64) multiply by ``H``
+Check-node unit        ``cnu``          Six elementary check nodes, sections 4.3 and 4.4
+Decision               ``decision``     Section 4.5, with the divide by ``H``
+Syndrome test          ``syndrome``     88 hard decisions, 44 parity equations, section 4.6
+Control                ``engine_ctrl``  Check order, iteration count, buffers, credits, result burst
+=====================  ===============  ==========================================================
 
 6.2 Codeword sequence
 ---------------------
@@ -311,14 +343,14 @@ Control              ``engine_ctrl`` Check order, iteration count, buffers, cred
 
 The clocks carry the same names in every SDC.
 
-===========  ==========================  =========  ======================
-Clock        Source                      Period     Modes
-===========  ==========================  =========  ======================
-``clk_core`` ``u_pll/CLK_OUT``           8.333 ns   func
-``clk_ref``  ``ref_clk``                 40 ns      all; clocks the core in bypass
-``clk_ring`` ``ring_clk``                50 ns      func, bypass
-``clk_scan`` ``scan_clk``                40 ns      shift
-===========  ==========================  =========  ======================
+============  ===================  ========  ===================================
+Clock         Source               Period    Modes
+============  ===================  ========  ===================================
+``clk_core``  ``u_pll/CLK_OUT``    8.333 ns  func
+``clk_ref``   ``ref_clk``          40 ns     all, and clocks the core in bypass
+``clk_ring``  ``ring_clk``         50 ns     func, bypass
+``clk_scan``  ``scan_clk``         40 ns     shift
+============  ===================  ========  ===================================
 
 The PLL output has 0.6 ns of source latency. ``clk_ring`` is asynchronous to
 the core. Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every
@@ -359,14 +391,18 @@ rules that ensure this).
 7.4 Resets
 ----------
 
-=============  ===================  ===============================================  ===========================
-Reset          Minimum low time     Clears                                           Keeps
-=============  ===================  ===============================================  ===========================
-``core_rst_n`` 4 core clock cycles  Intake, dispatcher, engines, reorder buffer,     Ring registers, PLL
-                                    decoded port FIFO, core side of the cap crossing
-``ring_rst_n`` 4 ``ring_clk`` cycles Ring registers (to reset values), ring side of    Core state in bypass mode
-                                    every crossing; holds the PLL in reset
-=============  ===================  ===============================================  ===========================
+Each reset, its minimum low time and its effect are given below.
+
+==============  ======================  ====================================================
+Reset           Minimum low time        Effect
+==============  ======================  ====================================================
+``core_rst_n``  4 core clock cycles     Clears the intake, dispatcher, engines, reorder
+                                        buffer, decoded port FIFO and the core side of the
+                                        cap crossing. Keeps the ring registers and the PLL
+``ring_rst_n``  4 ``ring_clk`` cycles   Restores the ring registers and the ring side of
+                                        every crossing and holds the PLL in reset. Keeps
+                                        the core state in bypass mode
+==============  ======================  ====================================================
 
 Both resets are asserted asynchronously and released through two-stage
 synchronizers on the clock of their domain. In func mode the core reset is
@@ -421,3 +457,111 @@ engine.
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``) has at most four register stages, and a result reaches the
 reorder buffer in at most four.
+
+9 Dispatch protocol
+===================
+
+9.1 Rules
+---------
+
+The dispatcher, the engines and the reorder buffer share intrinsic buffers
+through credits and reorder slots through tags. The rules below complete the
+interface document, sections 4 to 6, and were model-checked in Murphi before
+the RTL was written.
+
+1. The engine and the tag are chosen when the first beat of a codeword is
+   accepted, and the credit is spent in that cycle. Every stream then ends
+   with exactly one word that carries ``in_last`` or ``in_abort``.
+2. A codeword that ends on its first beat is a frame error whose stream is a
+   single ``in_abort`` word. The engine accepts ``in_abort`` on a free write
+   buffer and returns the credit as for any aborted stream.
+3. A frame error returns its tag in the cycle that it is found, and the next
+   codeword takes the same tag.
+4. The next value of ``llr_ready`` is computed from the credit and tag counts
+   after the updates of the current cycle. These include the credit and tag
+   taken by a beat accepted in that cycle, a tag returned by a frame error,
+   a tag freed by the reorder buffer and a credit pulse that arrives.
+5. An engine counts its buffer releases and pulses ``in_credit`` at most once
+   a cycle. A release in a cycle in which another is pulsed is pulsed in a
+   following cycle, within the 8 cycles that the interface document allows.
+   At most two releases are ever due.
+6. Decoding stops only into a free result buffer. The intrinsic buffer is
+   released in the cycle that decoding stops.
+7. The reorder buffer grants at most one engine from the grant until the
+   last word of that burst has been written. ``out_req`` runs through the
+   same lane stages as the burst, so a request that has fallen is never seen
+   high after the burst.
+8. A release read waits in a cycle with a burst write. It is issued only
+   while the FIFO count plus the reads in flight is below the FIFO depth. A
+   slot is freed when the read of its last word is issued.
+
+Tags are allocated and released in one rotation, so the tags in use always
+form one window from the next slot to be released up to the next tag to be
+allocated. This is what keeps codewords in arrival order.
+
+9.2 Models
+----------
+
+Both models are in ``model/murphi`` and are run by ``make model`` with Rumur.
+They have two engines of two buffers each and three tags, which is the
+smallest size at which codewords wait for tags and engines request at once.
+The message model takes every order of the messages between the units. The
+pipeline model advances every unit by one core clock cycle per step, with
+``llr_valid``, ``llr_last``, ``dec_ready`` and the end of decoding in each
+engine chosen freely in every cycle.
+
+Both models check the properties below.
+
+============  ===============================================================
+Property      Check
+============  ===============================================================
+Ownership     No stream into a buffer in use, no tag allocated while its slot
+              is in use, no slot written twice, credits conserved per engine
+Data          Each burst carries the tag and codeword of the buffer it was
+              decoded from, and each slot releases that codeword
+Order         Tags in use form one window, and decoded words leave in tag and
+              word order (pipeline model)
+Deadlock      A decoded codeword can be delivered from every reachable state
+============  ===============================================================
+
+The pipeline model is smaller than the design in the ways listed below,
+so that it finishes in less than five minutes.
+
+=====================================  ==============  ============
+Figure                                 Design          Model
+=====================================  ==============  ============
+Engines, buffers per engine, tags      4, 2, 12        2, 2, 3
+Beats per codeword                     352             2
+Words per result burst                 5               2
+Decoded port FIFO                      6 words         3 words
+Lane stages to ``u_engine0``           up to 4         2
+Lane stages to the nearest engine      up to 4         1
+Release reads in flight                up to 4         2
+Burst start after ``out_grant``        1 to 3 cycles   1 cycle
+=====================================  ==============  ============
+
+Neither model covers a core reset, the iteration cap crossing, the intake
+latency (the first word is sent with the first beat) or data values. A
+generation bit per tag stands for the codeword.
+
+9.3 Counterexamples
+-------------------
+
+The pipeline model fails in the two ways below when rule 4 or rule 5 is left
+out. Each failing case is a testbench case.
+
+====  =============================================  ==============================================
+No.   Failing case                                   Test
+====  =============================================  ==============================================
+C1    A codeword whose first beat carries            ``test=frame_errors``: hold every buffer but
+      ``llr_last`` takes the last free buffer.       one, send a codeword with ``llr_last`` on its
+      ``llr_ready`` was computed before that spend,  first beat and keep ``llr_valid`` high. Check
+      so the next beat is accepted with no buffer.   that ``llr_ready`` is low in the next cycle
+                                                     and that no beat is taken until the credit
+                                                     returns
+C2    An aborted stream reaches an engine in the     ``test=frame_errors``: end a stream with
+      cycle in which its other buffer stops          ``in_abort`` in every cycle of a window around
+      decoding. Two buffers are released and one     the end of decoding in the same engine. Check
+      pulse is lost, so the engine is left with one  that both credits return and that the engine
+      usable buffer.                                 takes two codewords again
+====  =============================================  ==============================================

@@ -15,6 +15,7 @@ import ldpc_model as m
 
 ITERATIONS = 3
 GIRTH_MIN = 12
+CYCLE_LENGTHS = (12, 16)
 
 
 def parse_rows(text, name):
@@ -100,7 +101,7 @@ def cycle_codewords(shifts, exponents, length):
             row = []
             for variable in sorted(variables):
                 block = variable // m.LIFT
-                row.append(m.GF_EXP[exponents[layer][block]]
+                row.append(m.GF_EXP[exponents[layer][index][block]]
                            if variable in checks[(layer, index)] else 0)
             rows.append(row)
         if encoder.gf_rank(rows) < len(rows):
@@ -143,15 +144,19 @@ def describe(slot):
 def main():
     parser = argparse.ArgumentParser(description="check the code and its check order")
     parser.add_argument("--shifts", help='shift rows, e.g. "0,4,10,17;14,17,20,3"')
-    parser.add_argument("--exponents", help='coefficient exponent rows, e.g. "0,1,2,3;3,5,1,0"')
+    parser.add_argument("--exponents", help='one exponent row per layer for every check, e.g. "0,1,2,3;3,5,1,0"')
     parser.add_argument("--iterations", type=int, default=ITERATIONS)
     args = parser.parse_args()
     shifts = parse_rows(args.shifts, "shifts") if args.shifts else m.SHIFT
-    exponents = parse_rows(args.exponents, "exponents") if args.exponents else m.COEFF_EXP
+    if args.exponents:
+        circulant = parse_rows(args.exponents, "exponents")
+        exponents = tuple(tuple(row for _ in range(m.LIFT)) for row in circulant)
+    else:
+        exponents = m.COEFF_EXP
     if args.iterations < 2:
         sys.exit("check_code: the hazard check needs at least two iterations")
     print("shifts    %s" % "; ".join(",".join(str(v) for v in row) for row in shifts))
-    print("exponents %s" % "; ".join(",".join(str(v) for v in row) for row in exponents))
+    print("exponents %s" % ("given per circulant" if args.exponents else "per edge, the code's table"))
     failed = []
 
     # Parity part rank
@@ -171,10 +176,14 @@ def main():
     if not ok:
         failed.append("graph has cycles of length %d" % length)
 
-    # Weight-6 codewords on 12-cycles, reported and not judged
-    cycles, codewords = cycle_codewords(shifts, exponents, GIRTH_MIN)
-    print("note %d cycles of length %d, %d of them carry a codeword of weight %d"
-          % (cycles, GIRTH_MIN, codewords, GIRTH_MIN // 2))
+    # Low-weight codewords on the shortest cycles
+    for cycle_length in CYCLE_LENGTHS:
+        cycles, codewords = cycle_codewords(shifts, exponents, cycle_length)
+        ok = codewords == 0
+        print("%-4s %d cycles of length %d, %d of them carry a codeword of weight %d"
+              % ("pass" if ok else "FAIL", cycles, cycle_length, codewords, cycle_length // 2))
+        if not ok:
+            failed.append("%d codewords of weight %d" % (codewords, cycle_length // 2))
 
     # Read-after-write distance over several iterations
     least = hazard_distance(shifts, args.iterations)

@@ -17,7 +17,7 @@ def parity_matrix(shifts=m.SHIFT, exponents=m.COEFF_EXP):
             row = [0] * m.N_SYMBOLS
             for block in range(m.ROW_WEIGHT):
                 variable = m.LIFT * block + (index + shifts[layer][block]) % m.LIFT
-                row[variable] = m.GF_EXP[exponents[layer][block]]
+                row[variable] = m.GF_EXP[exponents[layer][index][block]]
             rows.append(row)
     return rows
 

@@ -59,8 +59,10 @@ def exact_decode(channel_llrs, cap=m.MAX_ITERATIONS):
             v2c = intrinsic[variables] + messages[1 - layer][variables]
             v2c -= v2c.min(axis=2, keepdims=True)
             inputs = numpy.empty_like(v2c)
-            for block in range(m.ROW_WEIGHT):
-                inputs[:, block, MULTIPLY[m.coefficient(layer, block)]] = v2c[:, block]
+            for index in range(m.LIFT):
+                for block in range(m.ROW_WEIGHT):
+                    factor = m.coefficient(layer, index, block)
+                    inputs[index, block, MULTIPLY[factor]] = v2c[index, block]
 
             # Forward-backward check node
             u0, u1, u2, u3 = (inputs[:, block] for block in range(m.ROW_WEIGHT))
@@ -72,7 +74,9 @@ def exact_decode(channel_llrs, cap=m.MAX_ITERATIONS):
             # Divide by H, store and decide
             for block, output in enumerate(outputs):
                 output = output - output.min(axis=1, keepdims=True)
-                message = output[:, MULTIPLY[m.coefficient(layer, block)]]
+                message = numpy.empty_like(output)
+                for index in range(m.LIFT):
+                    message[index] = output[index, MULTIPLY[m.coefficient(layer, index, block)]]
                 messages[layer][variables[:, block]] = message
                 decisions[variables[:, block]] = (v2c[:, block] + message).argmin(axis=1)
         if not any(m.syndrome(list(decisions))):

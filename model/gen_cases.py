@@ -154,7 +154,7 @@ def trace_records(candidates):
                 assert m.vnu(candidate["intrinsics"][variable], other) == record["v2c"][block]
                 others.append(other)
             for block, variable in enumerate(record["variables"]):
-                inverse = m.gf_inv(m.coefficient(layer, block))
+                inverse = m.gf_inv(m.coefficient(layer, record["index"], block))
                 messages[(variable, layer)] = m.multiply(record["outputs"][block], inverse)
             records.append((candidate["intrinsics"], others, record))
     return records
@@ -427,13 +427,13 @@ def write_top_set(out, name, chosen, caps=(m.MAX_ITERATIONS,)):
 
 # Iteration counts wanted per set, None for a codeword failing at the cap
 ENGINE_TARGETS = (1, 2, 4, 7, 12, None)
-WORKLOAD_TARGETS = (2, 3, 3, 4, 4, 4, 5, 5, 5, 5, 6, 6, 6, 7, 7, 8, 9, 10, 11,
-                    12, 14, 16, None, None)
+WORKLOAD_TARGETS = (2, 3, 3, 4, 4, 5, 5, 5, 5, 6, 6, 6, 7, 7, 8, 9, 10, 11,
+                    12, 13, 14, 16, None, None)
 SHORT_TARGETS = (1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3)
 CAPSRC_TARGETS = (1, 2, 5, 8, 11, None, None, None)
 CAPSRC_CAPS = (0, 1, 8, 20, 25)
-POOL_EBN0 = (2.5, 3.0, 3.5, 4.5)
-POOL_SEEDS = 80
+POOL_EBN0 = (1.5, 2.0, 2.5, 3.0, 3.5, 4.5)
+POOL_SEEDS = 120
 TRACE_KEYS = [("trace", 2.5, seed) for seed in range(3)] + [("trace", 3.5, 0)]
 
 

@@ -30,9 +30,57 @@ SHIFT = (
     (14, 17, 20, 3),
 )
 
+# Exponent of alpha for each edge: [layer][check index][column block]. Chosen
+# so that no cycle of length 12 or 16 carries a codeword.
 COEFF_EXP = (
-    (0, 1, 2, 3),
-    (3, 5, 1, 0),
+    (
+        (20,  1, 40,  4),
+        ( 3,  9, 38, 17),
+        (16, 13, 23, 39),
+        (56, 39, 61, 13),
+        ( 2,  5, 59, 58),
+        ( 8, 15, 40, 11),
+        (27,  3, 49, 36),
+        ( 7, 55, 14, 40),
+        ( 0,  1, 52, 31),
+        (36, 37, 23, 36),
+        (62, 22, 14, 22),
+        ( 0,  2, 19, 35),
+        ( 9, 46,  0, 17),
+        (13, 17, 30,  6),
+        ( 5,  6, 39, 36),
+        (40, 62, 57, 11),
+        (39, 62, 14, 60),
+        (58,  9, 16, 26),
+        ( 1, 28,  0, 58),
+        (26, 43, 49, 21),
+        (56,  5, 40, 52),
+        ( 1, 47, 39,  5),
+    ),
+    (
+        (17, 27, 16, 41),
+        (29, 27,  9, 13),
+        ( 2,  3, 18, 47),
+        (18, 59, 25, 32),
+        (26, 11, 28, 23),
+        (18, 24, 37, 47),
+        (19, 24, 16, 35),
+        (48,  2, 34, 45),
+        (14, 32, 58, 12),
+        (15, 31, 43, 12),
+        (40, 50, 39, 35),
+        (16, 15, 49, 17),
+        (54, 36, 44,  0),
+        ( 5, 44, 24,  7),
+        (41,  8, 46, 26),
+        (57, 53, 61, 24),
+        (56, 42, 62,  1),
+        ( 4, 51, 18, 10),
+        (51, 44, 31, 39),
+        (13, 28, 18,  8),
+        (47,  2, 25, 15),
+        (49, 37,  3,  5),
+    ),
 )
 
 GF_POLY = 0x43              # x^6 + x + 1
@@ -71,8 +119,8 @@ def gf_inv(a):
     return GF_EXP[(GF_ORDER - GF_LOG[a]) % GF_ORDER]
 
 
-def coefficient(layer, block):
-    return GF_EXP[COEFF_EXP[layer][block]]
+def coefficient(layer, index, block):
+    return GF_EXP[COEFF_EXP[layer][index][block]]
 
 
 # ------------------------------------------------------------------------------
@@ -96,7 +144,7 @@ def syndrome(decisions):
     for layer, index in check_order():
         total = 0
         for block, variable in enumerate(check_variables(layer, index)):
-            total ^= gf_mul(coefficient(layer, block), decisions[variable])
+            total ^= gf_mul(coefficient(layer, index, block), decisions[variable])
         bits.append(1 if total else 0)
     return bits
 
@@ -269,11 +317,11 @@ def decode(intrinsics, cap=MAX_ITERATIONS, nm=MESSAGE_PAIRS, trace=None):
             for block, variable in enumerate(variables):
                 other = messages.get((variable, 1 - layer))
                 v2c.append(vnu(intrinsics[variable], other, nm))
-            inputs = [multiply(v2c[block], coefficient(layer, block))
+            inputs = [multiply(v2c[block], coefficient(layer, index, block))
                       for block in range(ROW_WEIGHT)]
             outputs, forward, backward = cnu(inputs, nm)
             for block, variable in enumerate(variables):
-                inverse = gf_inv(coefficient(layer, block))
+                inverse = gf_inv(coefficient(layer, index, block))
                 messages[(variable, layer)] = multiply(outputs[block], inverse)
                 decisions[variable] = gf_mul(inverse, decide(inputs[block], outputs[block]))
             if trace is not None:
