@@ -76,6 +76,31 @@ def make_codeword(key):
     }
 
 
+def make_directed(key):
+    """key is (Eb/N0 in dB, LLR gain, LLR clip, seed)."""
+    ebn0, gain, clip, seed = key
+    rng = channel.new_rng("directed", ebn0, gain, seed)
+    information = [rng.randrange(64) for _ in range(m.K_SYMBOLS)]
+    codeword = encoder.encode(information)
+
+    # A gain above 1 is a demodulator that takes the noise variance as too small
+    sigma = channel.sigma_for(ebn0)
+    llrs = []
+    for symbol in codeword:
+        received = [level + rng.gauss(0.0, sigma) for level in channel.modulate(symbol)]
+        llrs.append([min(llr, clip) for llr in channel.symbol_llrs(received, sigma / gain ** 0.5)])
+
+    intrinsics = [m.intake(symbol) for symbol in llrs]
+    decisions, iterations, passed = m.decode(intrinsics)
+    return {
+        "key": ("directed", ebn0, seed), "gain": gain, "clip": clip,
+        "codeword": codeword, "channel": llrs, "intrinsics": intrinsics,
+        "iterations": iterations, "passed": passed,
+        "correct": decisions == codeword,
+        "errors": channel.hard_errors(codeword, llrs),
+    }
+
+
 def decode_at(candidate, cap):
     return m.decode(candidate["intrinsics"], cap=cap)
 
@@ -389,7 +414,11 @@ def write_engine(out, chosen):
 
 def quality(candidate):
     ebn0 = candidate["key"][1]
-    return "noiseless" if ebn0 is None else "Eb/N0 %.1f dB" % ebn0
+    if ebn0 is None:
+        return "noiseless"
+    if "gain" in candidate:
+        return "Eb/N0 %.1f dB  LLR gain %.0f  clip %3d" % (ebn0, candidate["gain"], candidate["clip"])
+    return "Eb/N0 %.1f dB" % ebn0
 
 
 def llr_entries(chosen):
@@ -434,6 +463,15 @@ CAPSRC_TARGETS = (1, 2, 5, 8, 11, None, None, None)
 CAPSRC_CAPS = (0, 1, 8, 20, 25)
 POOL_EBN0 = (1.5, 2.0, 2.5, 3.0, 3.5, 4.5)
 POOL_SEEDS = 120
+# Directed set as (Eb/N0, LLR gain, clip, seed). The seeds are picked so that an
+# intake saturating at 29, or a decision that skips pairs of LLR 15, changes the
+# result of every codeword.
+DIRECTED_KEYS = (
+    (1.5, 2.0, 30, 16),
+    (1.5, 4.0, 30, 20),
+    (2.0, 3.0, 30, 25),
+    (1.5, 4.0, 255, 29),
+)
 TRACE_KEYS = [("trace", 2.5, seed) for seed in range(3)] + [("trace", 3.5, 0)]
 
 
@@ -491,6 +529,9 @@ def main():
             and counts[5:] == [None] * 3):
         sys.exit("gen_cases: capsrc iteration counts %r are off target" % counts)
     write_top_set(out, "capsrc", capsrc, CAPSRC_CAPS)
+
+    directed = [make_directed(key) for key in DIRECTED_KEYS]
+    write_top_set(out, "directed", directed)
 
 
 if __name__ == "__main__":
