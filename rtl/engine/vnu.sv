@@ -59,13 +59,18 @@ module vnu
     assign other_llr   = no_message ? 5'd0 : list_lookup(message, head_symbol, M);
     assign sum         = {1'b0, head_llr} + {1'b0, other_llr};
 
+    logic [5:0] coefficient;
     logic [5:0] new_sum;
     logic [5:0] new_symbol;
 
+    assign coefficient = coeff_of(int'(layer), int'(index), BLOCK);
+
+    // Symbols are multiplied by H before insertion, so one multiplier serves
+    // the whole list
     always_ff @(posedge clk) begin
         if (summing) begin
             new_sum    <= sum;
-            new_symbol <= head_symbol;
+            new_symbol <= gf_mul(head_symbol, coefficient);
         end
     end
 
@@ -109,14 +114,11 @@ module vnu
     end
 
     // ==========================================================================
-    // Normalise, saturate, multiply
+    // Normalise and saturate
     // ==========================================================================
 
-    logic [5:0]        coefficient;
     logic [LIST_W-1:0] u_next;
     logic [5:0]        difference;
-
-    assign coefficient = coeff_of(int'(layer), int'(index), BLOCK);
 
     always_comb begin
         u_next = '0;
@@ -126,7 +128,7 @@ module vnu
         for (int k = 0; k < M; k++) begin
             difference = entry_sum[k] - entry_sum[0];
             if (entry_live[k] && difference < 6'd31) begin
-                u_next[PAIR_W*k +: PAIR_W] = {gf_mul(entry_symbol[k], coefficient), difference[4:0]};
+                u_next[PAIR_W*k +: PAIR_W] = {entry_symbol[k], difference[4:0]};
             end
         end
     end
