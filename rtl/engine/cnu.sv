@@ -11,6 +11,7 @@ module cnu
     input  logic                run,
     input  logic [4:0]          phase,
     input  logic [4*LIST_W-1:0] u_in,
+    input  logic [3:0][5:0]     o_factor,
     output logic [4*LIST_W-1:0] u_hold,
     output logic [4*LIST_W-1:0] o_result
 );
@@ -34,6 +35,7 @@ module cnu
         .phase  (phase),
         .first  (u_in[0*LIST_W +: LIST_W]),
         .second (u_in[1*LIST_W +: LIST_W]),
+        .factor (6'd1),
         .result (forward_result)
     );
 
@@ -43,6 +45,7 @@ module cnu
         .phase  (phase),
         .first  (u_in[2*LIST_W +: LIST_W]),
         .second (u_in[3*LIST_W +: LIST_W]),
+        .factor (6'd1),
         .result (backward_result)
     );
 
@@ -58,39 +61,45 @@ module cnu
     // Outputs
     // ==========================================================================
 
-    ecn #(.M(M)) u_output0 (
+    // Each output is divided by its edge's H as it is formed
+
+    ecn #(.M(M), .SCALE(1'b1)) u_output0 (
         .clk    (clk),
         .run    (run),
         .phase  (phase),
         .first  (u_hold[1*LIST_W +: LIST_W]),
         .second (backward),
+        .factor (o_factor[0]),
         .result (o_result[0*LIST_W +: LIST_W])
     );
 
-    ecn #(.M(M)) u_output1 (
+    ecn #(.M(M), .SCALE(1'b1)) u_output1 (
         .clk    (clk),
         .run    (run),
         .phase  (phase),
         .first  (u_hold[0*LIST_W +: LIST_W]),
         .second (backward),
+        .factor (o_factor[1]),
         .result (o_result[1*LIST_W +: LIST_W])
     );
 
-    ecn #(.M(M)) u_output2 (
+    ecn #(.M(M), .SCALE(1'b1)) u_output2 (
         .clk    (clk),
         .run    (run),
         .phase  (phase),
         .first  (forward),
         .second (u_hold[3*LIST_W +: LIST_W]),
+        .factor (o_factor[2]),
         .result (o_result[2*LIST_W +: LIST_W])
     );
 
-    ecn #(.M(M)) u_output3 (
+    ecn #(.M(M), .SCALE(1'b1)) u_output3 (
         .clk    (clk),
         .run    (run),
         .phase  (phase),
         .first  (forward),
         .second (u_hold[2*LIST_W +: LIST_W]),
+        .factor (o_factor[3]),
         .result (o_result[3*LIST_W +: LIST_W])
     );
 

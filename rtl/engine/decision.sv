@@ -19,8 +19,8 @@ module decision
     output logic [5:0]        symbol
 );
 
-    // The message is divided by H on entry and each v2c symbol as it is
-    // looked up. The division maps symbols one to one, so the lookups and
+    // The message arrives divided by H, and each v2c symbol is divided as it
+    // is looked up. The division maps symbols one to one, so the lookups and
     // the winner match those of the check's domain.
 
     logic       advance;
@@ -35,7 +35,7 @@ module decision
     always_ff @(posedge clk) begin
         if (advance) begin
             v2c     <= u_in;
-            message <= list_scale(o_in, coeff_inverse_of(int'(layer_in), int'(index_in), BLOCK));
+            message <= o_in;
             layer   <= layer_in;
             index   <= index_in;
         end else if (run) begin

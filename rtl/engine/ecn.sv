@@ -5,13 +5,15 @@
 module ecn
     import ldpc_pkg::*;
 #(
-    parameter int M = NM
+    parameter int M     = NM,
+    parameter bit SCALE = 1'b0
 ) (
     input  logic              clk,
     input  logic              run,
     input  logic [4:0]        phase,
     input  logic [LIST_W-1:0] first,
     input  logic [LIST_W-1:0] second,
+    input  logic [5:0]        factor,
     output logic [LIST_W-1:0] result
 );
 
@@ -19,6 +21,8 @@ module ecn
     // so pair 0 is formed directly and the remaining M + 1 steps run in
     // phases 0 to M. The last candidate is appended in phase M + 1, and
     // result already includes that append, for the consumer to sample there.
+    // With SCALE set, every symbol of the output is multiplied by factor as it
+    // is taken, and the repeat filter compares in that domain.
 
     localparam logic [PAIRS-1:0] LIVE_MASK = PAIRS'((1 << M) - 1);
 
@@ -102,6 +106,7 @@ module ecn
 
     logic [5:0] winner_key;
     logic [5:0] winner_symbol;
+    logic [5:0] taken_symbol;
 
     always_comb begin
         winner_key    = '0;
@@ -111,6 +116,8 @@ module ecn
             winner_symbol = winner_symbol | ({6{winner[s]}} & head_symbol[s]);
         end
     end
+
+    assign taken_symbol = SCALE ? gf_mul(winner_symbol, factor) : winner_symbol;
 
     always_ff @(posedge clk) begin
         if (closing) begin
@@ -131,7 +138,7 @@ module ecn
         if (run) begin
             candidate_ok     <= stepping && (winner_key != 6'd31) && !winner_key[5];
             candidate_llr    <= winner_key[4:0];
-            candidate_symbol <= winner_symbol;
+            candidate_symbol <= taken_symbol;
         end
     end
 
@@ -139,7 +146,10 @@ module ecn
     // Repeat filter and append
     // ==========================================================================
 
-    assign first_symbol = pair_symbol(first, 0) ^ pair_symbol(second, 0);
+    logic [5:0] origin_symbol;
+
+    assign origin_symbol = pair_symbol(first, 0) ^ pair_symbol(second, 0);
+    assign first_symbol  = SCALE ? gf_mul(origin_symbol, factor) : origin_symbol;
 
     always_comb begin
         repeat_symbol = (candidate_symbol == first_symbol);

@@ -218,6 +218,7 @@ module ldpc_engine
     logic [4*LIST_W-1:0] u_hold;
     logic [4*LIST_W-1:0] o_result;
     logic [3:0][5:0]     decided;
+    logic [3:0][5:0]     o_factor;
 
     for (genvar j = 0; j < 4; j++) begin : g_edge
         vnu #(.BLOCK(j)) u_vnu (
@@ -231,6 +232,8 @@ module ldpc_engine
             .message_in   (message[j]),
             .u_out        (u_list[j*LIST_W +: LIST_W])
         );
+
+        assign o_factor[j] = coeff_inverse_of(int'(decision_layer), int'(decision_index), j);
 
         decision #(.BLOCK(j)) u_decision (
             .clk      (clk),
@@ -250,6 +253,7 @@ module ldpc_engine
         .run      (run),
         .phase    (phase),
         .u_in     (u_list),
+        .o_factor (o_factor),
         .u_hold   (u_hold),
         .o_result (o_result)
     );

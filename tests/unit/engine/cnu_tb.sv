@@ -25,6 +25,7 @@ module cnu_tb;
         .run      (run),
         .phase    (phase),
         .u_in     (u_in),
+        .o_factor ({4{6'd1}}),
         .u_hold   (u_hold),
         .o_result (o_result)
     );

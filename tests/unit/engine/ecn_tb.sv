@@ -26,6 +26,7 @@ module ecn_tb;
         .phase  (phase),
         .first  (first),
         .second (second),
+        .factor (6'd1),
         .result (result)
     );
 
