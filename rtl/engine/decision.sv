@@ -16,7 +16,8 @@ module decision
     input  logic [LIST_W-1:0] u_in,
     input  logic [LIST_W-1:0] o_in,
     output logic [LIST_W-1:0] message,
-    output logic [5:0]        symbol
+    output logic [5:0]        symbol,
+    output logic [5:0]        check_symbol
 );
 
     // The message arrives divided by H, and each v2c symbol is divided as it
@@ -64,9 +65,10 @@ module decision
     always_ff @(posedge clk) begin
         if (run && phase < 5'(PAIRS)) begin
             if (head_valid && (phase == 5'd0 || !best_found || total < best)) begin
-                best       <= total;
-                best_found <= 1'b1;
-                symbol     <= head_symbol;
+                best         <= total;
+                best_found   <= 1'b1;
+                symbol       <= head_symbol;
+                check_symbol <= v2c[10:5];
             end else if (phase == 5'd0) begin
                 best_found <= 1'b0;
             end

@@ -44,6 +44,8 @@ module engine_ctrl
     output logic [4:0]          decision_index,
 
     output logic                decision_write,
+    output logic                decision_write_layer,
+    output logic                decision_write_first,
     output logic [3:0][4:0]     decision_position,
     input  logic                parity_ok,
     input  logic [6*K_VARS-1:0] information,
@@ -334,7 +336,9 @@ module engine_ctrl
     assign mstore_write_second     = write_second;
     assign mstore_write_word       = write_word;
 
-    assign decision_write = run && stage_valid[4] && (phase == 5'd16);
+    assign decision_write       = run && stage_valid[4] && (phase == 5'd16);
+    assign decision_write_layer = stage_layer[4];
+    assign decision_write_first = (stage_index[4] == 5'd0);
 
     // A check reads no message that a check still in flight will write
     always_ff @(posedge clk) begin

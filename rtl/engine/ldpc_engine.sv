@@ -109,6 +109,8 @@ module ldpc_engine
     logic                decision_layer;
     logic [4:0]          decision_index;
     logic                decision_write;
+    logic                decision_write_layer;
+    logic                decision_write_first;
     logic [3:0][4:0]     decision_position;
     logic                parity_ok;
     logic [6*K_VARS-1:0] information;
@@ -158,6 +160,8 @@ module ldpc_engine
         .decision_layer        (decision_layer),
         .decision_index        (decision_index),
         .decision_write        (decision_write),
+        .decision_write_layer  (decision_write_layer),
+        .decision_write_first  (decision_write_first),
         .decision_position     (decision_position),
         .parity_ok             (parity_ok),
         .information           (information),
@@ -218,6 +222,7 @@ module ldpc_engine
     logic [4*LIST_W-1:0] u_hold;
     logic [4*LIST_W-1:0] o_result;
     logic [3:0][5:0]     decided;
+    logic [3:0][5:0]     check_decided;
     logic [3:0][5:0]     o_factor;
 
     for (genvar j = 0; j < 4; j++) begin : g_edge
@@ -236,15 +241,16 @@ module ldpc_engine
         assign o_factor[j] = coeff_inverse_of(int'(decision_layer), int'(decision_index), j);
 
         decision #(.BLOCK(j)) u_decision (
-            .clk      (clk),
-            .run      (run),
-            .phase    (phase),
-            .layer_in (decision_layer),
-            .index_in (decision_index),
-            .u_in     (u_hold[j*LIST_W +: LIST_W]),
-            .o_in     (o_result[j*LIST_W +: LIST_W]),
-            .message  (outgoing[j]),
-            .symbol   (decided[j])
+            .clk          (clk),
+            .run          (run),
+            .phase        (phase),
+            .layer_in     (decision_layer),
+            .index_in     (decision_index),
+            .u_in         (u_hold[j*LIST_W +: LIST_W]),
+            .o_in         (o_result[j*LIST_W +: LIST_W]),
+            .message      (outgoing[j]),
+            .symbol       (decided[j]),
+            .check_symbol (check_decided[j])
         );
     end
 
@@ -261,8 +267,11 @@ module ldpc_engine
     syndrome u_syndrome (
         .clk          (clk),
         .write_enable (decision_write),
+        .write_layer  (decision_write_layer),
+        .write_first  (decision_write_first),
         .position     (decision_position),
         .symbol       (decided),
+        .check_symbol (check_decided),
         .information  (information),
         .parity_ok    (parity_ok)
     );

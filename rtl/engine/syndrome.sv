@@ -7,8 +7,11 @@ module syndrome
 (
     input  logic                clk,
     input  logic                write_enable,
+    input  logic                write_layer,
+    input  logic                write_first,
     input  logic [3:0][4:0]     position,
     input  logic [3:0][5:0]     symbol,
+    input  logic [3:0][5:0]     check_symbol,
     output logic [6*K_VARS-1:0] information,
     output logic                parity_ok
 );
@@ -35,26 +38,43 @@ module syndrome
     end
 
     // ==========================================================================
-    // Parity equations
+    // Layer 0 equations
     // ==========================================================================
 
-    logic [N_CHECKS-1:0] failing;
+    logic [LIFT-1:0] failing;
 
     always_comb begin
-        for (int r = 0; r < 2; r++) begin
-            for (int i = 0; i < LIFT; i++) begin
-                logic [5:0] total;
-                total = 6'd0;
-                for (int j = 0; j < 4; j++) begin
-                    total = total ^ gf_mul(decided[check_variable(r, i, j)], coeff_of(r, i, j));
-                end
-                failing[LIFT*r+i] = |total;
+        for (int i = 0; i < LIFT; i++) begin
+            logic [5:0] total;
+            total = 6'd0;
+            for (int j = 0; j < 4; j++) begin
+                total = total ^ gf_mul(decided[check_variable(0, i, j)], coeff_of(0, i, j));
             end
+            failing[i] = |total;
+        end
+    end
+
+    // ==========================================================================
+    // Layer 1 equations
+    // ==========================================================================
+
+    // A layer 1 check makes the last decision of the iteration on each of its
+    // variables, and H times that decision is the winning symbol in the check's
+    // domain. Its equation is therefore tested as it writes, on the four winners,
+    // and the flag collects the 22 checks from check 0 on.
+    logic [5:0] check_total;
+    logic       layer1_failing;
+
+    assign check_total = check_symbol[0] ^ check_symbol[1] ^ check_symbol[2] ^ check_symbol[3];
+
+    always_ff @(posedge clk) begin
+        if (write_enable && write_layer) begin
+            layer1_failing <= (layer1_failing && !write_first) || (|check_total);
         end
     end
 
     always_ff @(posedge clk) begin
-        parity_ok <= ~|failing;
+        parity_ok <= !(|failing) && !layer1_failing;
     end
 
 endmodule

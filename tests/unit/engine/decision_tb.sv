@@ -15,6 +15,7 @@ module decision_tb;
     logic [LIST_W-1:0] o_in;
     logic [LIST_W-1:0] message;
     logic [5:0]        symbol;
+    logic [5:0]        check_symbol;
 
     logic [2*LIST_W+7:0] vectors [0:MAX_ENTRIES];
 
@@ -23,15 +24,16 @@ module decision_tb;
 
     // Block 0 of layer 0, check 8, has coefficient 1, so the check's domain is kept
     decision #(.BLOCK(0)) dut (
-        .clk      (clk),
-        .run      (run),
-        .phase    (phase),
-        .layer_in (1'b0),
-        .index_in (5'd8),
-        .u_in     (u_in),
-        .o_in     (o_in),
-        .message  (message),
-        .symbol   (symbol)
+        .clk          (clk),
+        .run          (run),
+        .phase        (phase),
+        .layer_in     (1'b0),
+        .index_in     (5'd8),
+        .u_in         (u_in),
+        .o_in         (o_in),
+        .message      (message),
+        .symbol       (symbol),
+        .check_symbol (check_symbol)
     );
 
     always #5 clk = ~clk;
@@ -51,7 +53,7 @@ module decision_tb;
                 phase = 5'(p);
                 @(negedge clk);
             end
-            if (symbol !== vectors[e][2*LIST_W+5:2*LIST_W] || message !== o_in) begin
+            if (symbol !== vectors[e][2*LIST_W+5:2*LIST_W] || check_symbol !== symbol || message !== o_in) begin
                 errors++;
                 if (errors <= 5) begin
                     $display("entry %0d: got %h expected %h", e - 1, symbol, vectors[e][2*LIST_W+5:2*LIST_W]);
