@@ -28,7 +28,6 @@ module engine_ctrl
     output logic [1:0][8:0]     mstore_read_address,
     output logic                mstore_read_layer,
     output logic                mstore_capture_first,
-    output logic                mstore_capture_second,
     output logic                mstore_write_enable,
     output logic [1:0][8:0]     mstore_write_address,
     output logic                mstore_write_layer,
@@ -253,6 +252,7 @@ module engine_ctrl
     logic [3:0][9:0] fetch_bit16;
     logic [3:0][8:0] fetch_message;
     logic       fetch_messages;
+    logic [4:0] read_slot;
     logic       read_second;
     logic [3:0] read_word;
     logic [9:0] read_bit16;
@@ -288,15 +288,17 @@ module engine_ctrl
         end
     end
 
-    assign read_second = (phase >= 5'd6);
-    assign read_word   = read_second ? 4'(phase - 5'd6) : phase[3:0];
+    // Messages are read in phases 4 to 15, so the second one of each SRAM is
+    // complete at the slot edge and goes to the vnu without a capture register
+    assign read_slot   = phase - 5'd4;
+    assign read_second = (read_slot >= 5'd6);
+    assign read_word   = read_second ? 4'(read_slot - 5'd6) : read_slot[3:0];
 
-    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase < 5'd12);
+    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase >= 5'd4) && (phase < 5'd16);
     assign mstore_read_address[0] = (read_second ? fetch_message[1] : fetch_message[0]) + 9'(read_word);
     assign mstore_read_address[1] = (read_second ? fetch_message[3] : fetch_message[2]) + 9'(read_word);
     assign mstore_read_layer      = ~stage_layer[0];
-    assign mstore_capture_first   = (phase == 5'd7);
-    assign mstore_capture_second  = (phase == 5'd13);
+    assign mstore_capture_first   = (phase == 5'd11);
 
     // ==========================================================================
     // Unit controls

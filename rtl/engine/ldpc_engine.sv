@@ -95,7 +95,6 @@ module ldpc_engine
     logic [1:0][8:0]     mstore_read_address;
     logic                mstore_read_layer;
     logic                mstore_capture_first;
-    logic                mstore_capture_second;
     logic                mstore_write_enable;
     logic [1:0][8:0]     mstore_write_address;
     logic                mstore_write_layer;
@@ -146,7 +145,6 @@ module ldpc_engine
         .mstore_read_address   (mstore_read_address),
         .mstore_read_layer     (mstore_read_layer),
         .mstore_capture_first  (mstore_capture_first),
-        .mstore_capture_second (mstore_capture_second),
         .mstore_write_enable   (mstore_write_enable),
         .mstore_write_address  (mstore_write_address),
         .mstore_write_layer    (mstore_write_layer),
@@ -204,7 +202,6 @@ module ldpc_engine
         .read_address   (mstore_read_address),
         .read_layer     (mstore_read_layer),
         .capture_first  (mstore_capture_first),
-        .capture_second (mstore_capture_second),
         .message        (message),
         .write_enable   (mstore_write_enable),
         .write_address  (mstore_write_address),

@@ -11,7 +11,6 @@ module mstore
     input  logic [1:0][8:0]   read_address,
     input  logic              read_layer,
     input  logic              capture_first,
-    input  logic              capture_second,
     output logic [3:0][LIST_W-1:0] message,
 
     input  logic              write_enable,
@@ -90,10 +89,10 @@ module mstore
             if (capture_first) begin
                 message[2*s] <= assembled;
             end
-            if (capture_second) begin
-                message[2*s+1] <= assembled;
-            end
         end
+
+        // The second message is complete at the slot edge, when the vnu takes it
+        assign message[2*s+1] = assembled;
     end
 
 endmodule
