@@ -45,7 +45,6 @@ module engine_ctrl
     output logic                decision_write,
     output logic                decision_write_layer,
     output logic                decision_write_first,
-    output logic [3:0][4:0]     decision_position,
     input  logic                parity_ok,
     input  logic [6*K_VARS-1:0] information,
 
@@ -321,9 +320,8 @@ module engine_ctrl
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            write_message[j]     = message_base(stage_layer[4], stage_index[4], j) +
-                                   (stage_layer[4] ? 9'd5 : 9'd0);
-            decision_position[j] = position_of(stage_layer[4], stage_index[4], j);
+            write_message[j] = message_base(stage_layer[4], stage_index[4], j) +
+                               (stage_layer[4] ? 9'd5 : 9'd0);
         end
     end
 

@@ -110,7 +110,6 @@ module ldpc_engine
     logic                decision_write;
     logic                decision_write_layer;
     logic                decision_write_first;
-    logic [3:0][4:0]     decision_position;
     logic                parity_ok;
     logic [6*K_VARS-1:0] information;
 
@@ -160,7 +159,6 @@ module ldpc_engine
         .decision_write        (decision_write),
         .decision_write_layer  (decision_write_layer),
         .decision_write_first  (decision_write_first),
-        .decision_position     (decision_position),
         .parity_ok             (parity_ok),
         .information           (information),
         .credit_next           (credit_next),
@@ -266,7 +264,6 @@ module ldpc_engine
         .write_enable (decision_write),
         .write_layer  (decision_write_layer),
         .write_first  (decision_write_first),
-        .position     (decision_position),
         .symbol       (decided),
         .check_symbol (check_decided),
         .information  (information),

@@ -9,7 +9,6 @@ module syndrome
     input  logic                write_enable,
     input  logic                write_layer,
     input  logic                write_first,
-    input  logic [3:0][4:0]     position,
     input  logic [3:0][5:0]     symbol,
     input  logic [3:0][5:0]     check_symbol,
     output logic [6*K_VARS-1:0] information,
@@ -20,14 +19,24 @@ module syndrome
     // Decision registers
     // ==========================================================================
 
-    // Variable 22 j + k is written only by block j, so each register has one source
+    // Each block's 22 registers rotate by one place at every write, and a
+    // check of layer r writes at the fixed place (S[r][j] - 1) mod 22. An
+    // iteration makes 44 writes, so at its end, where the parity and the
+    // result are taken, register k of block j holds variable 22 j + k.
     logic [5:0] decided [N_VARS];
 
     for (genvar j = 0; j < 4; j++) begin : g_block
+        localparam int TAP0 = (shift_of(0, j) + LIFT - 1) % LIFT;
+        localparam int TAP1 = (shift_of(1, j) + LIFT - 1) % LIFT;
+
         for (genvar k = 0; k < LIFT; k++) begin : g_variable
             always_ff @(posedge clk) begin
-                if (write_enable && position[j] == 5'(k)) begin
-                    decided[LIFT*j+k] <= symbol[j];
+                if (write_enable) begin
+                    if ((k == TAP0 && !write_layer) || (k == TAP1 && write_layer)) begin
+                        decided[LIFT*j+k] <= symbol[j];
+                    end else begin
+                        decided[LIFT*j+k] <= decided[LIFT*j+(k+1)%LIFT];
+                    end
                 end
             end
         end
