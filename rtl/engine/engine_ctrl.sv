@@ -69,16 +69,13 @@ module engine_ctrl
         return (sum >= 6'd22) ? 5'(sum - 6'd22) : sum[4:0];
     endfunction
 
-    function automatic logic [9:0] stream_bit16(input logic layer, input logic [4:0] index, input int block);
-        logic [6:0] variable;
-        variable = 7'(LIFT * block) + 7'(position_of(layer, index, block));
-        return 10'(variable) * 10'd11;
+    // Word offset 11 p of the variable at position p of a block
+    function automatic logic [7:0] offset_first(input logic layer, input int block);
+        return 8'(11 * shift_of(int'(layer), block));
     endfunction
 
-    function automatic logic [8:0] message_base(input logic layer, input logic [4:0] index, input int block);
-        logic [5:0] local_index;
-        local_index = 6'(LIFT * (block % 2)) + 6'(position_of(layer, index, block));
-        return 9'(local_index) * 9'd11;
+    function automatic logic [7:0] offset_step(input logic [7:0] offset);
+        return (offset == 8'(11 * (LIFT - 1))) ? 8'd0 : offset + 8'd11;
     endfunction
 
     // ==========================================================================
@@ -245,6 +242,43 @@ module engine_ctrl
     end
 
     // ==========================================================================
+    // Variable offsets
+    // ==========================================================================
+
+    // Offsets of the checks in fetch and in write-back. Within a layer the
+    // position of every block steps by one modulo 22 from check to check.
+    logic [3:0][7:0] fetch_offset;
+    logic [3:0][7:0] write_offset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_offset <= '0;
+            write_offset <= '0;
+        end else begin
+            for (int j = 0; j < 4; j++) begin
+                if (start) begin
+                    fetch_offset[j] <= offset_first(1'b0, j);
+                end else if (advance) begin
+                    fetch_offset[j] <= (upcoming_index == 5'd0) ? offset_first(upcoming_layer, j)
+                                                                : offset_step(fetch_offset[j]);
+                    write_offset[j] <= (stage_index[3] == 5'd0) ? offset_first(stage_layer[3], j)
+                                                                : offset_step(write_offset[j]);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (run) begin
+            for (int j = 0; j < 4; j++) begin
+                assert (fetch_offset[j] == 8'(11 * position_of(stage_layer[0], stage_index[0], j)));
+                assert (!stage_valid[4] ||
+                        write_offset[j] == 8'(11 * position_of(stage_layer[4], stage_index[4], j)));
+            end
+        end
+    end
+
+    // ==========================================================================
     // Fetch, stage 0
     // ==========================================================================
 
@@ -258,8 +292,8 @@ module engine_ctrl
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            fetch_bit16[j]   = stream_bit16(stage_layer[0], stage_index[0], j);
-            fetch_message[j] = message_base(stage_layer[0], stage_index[0], j) +
+            fetch_bit16[j]   = 10'(fetch_offset[j]) + 10'(11 * LIFT * j);
+            fetch_message[j] = 9'(fetch_offset[j]) + 9'(11 * LIFT * (j % 2)) +
                                (stage_layer[0] ? 9'd0 : 9'd5);
         end
     end
@@ -320,7 +354,7 @@ module engine_ctrl
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            write_message[j] = message_base(stage_layer[4], stage_index[4], j) +
+            write_message[j] = 9'(write_offset[j]) + 9'(11 * LIFT * (j % 2)) +
                                (stage_layer[4] ? 9'd5 : 9'd0);
         end
     end

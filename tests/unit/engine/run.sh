@@ -62,7 +62,7 @@ for bench in "${benches[@]}"; do
         log="$build/$bench/run${args// /}.log"
         # shellcheck disable=SC2086
         "$build/$bench/V${bench}_tb" $args > "$log" 2>&1 || true
-        verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
+        verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1 || true)
         echo "$bench $args: $(grep -E "mismatches|errors|cycles per iteration" "$log" | tr '\n' ' ') ${verdict:-no verdict}"
         if [ "$verdict" != "BENCH PASS" ] || grep -qE "Assertion failed|%Error" "$log"; then
             status=1
