@@ -28,7 +28,6 @@ module engine_ctrl
     output logic [1:0][8:0]     mstore_read_address,
     output logic                mstore_read_layer,
     output logic                mstore_capture_first,
-    output logic                mstore_capture_second,
     output logic                mstore_write_enable,
     output logic [1:0][8:0]     mstore_write_address,
     output logic                mstore_write_layer,
@@ -44,7 +43,8 @@ module engine_ctrl
     output logic [4:0]          decision_index,
 
     output logic                decision_write,
-    output logic [3:0][4:0]     decision_position,
+    output logic                decision_write_layer,
+    output logic                decision_write_first,
     input  logic                parity_ok,
     input  logic [6*K_VARS-1:0] information,
 
@@ -69,16 +69,13 @@ module engine_ctrl
         return (sum >= 6'd22) ? 5'(sum - 6'd22) : sum[4:0];
     endfunction
 
-    function automatic logic [9:0] stream_bit16(input logic layer, input logic [4:0] index, input int block);
-        logic [6:0] variable;
-        variable = 7'(LIFT * block) + 7'(position_of(layer, index, block));
-        return 10'(variable) * 10'd11;
+    // Word offset 11 p of the variable at position p of a block
+    function automatic logic [7:0] offset_first(input logic layer, input int block);
+        return 8'(11 * shift_of(int'(layer), block));
     endfunction
 
-    function automatic logic [8:0] message_base(input logic layer, input logic [4:0] index, input int block);
-        logic [5:0] local_index;
-        local_index = 6'(LIFT * (block % 2)) + 6'(position_of(layer, index, block));
-        return 9'(local_index) * 9'd11;
+    function automatic logic [7:0] offset_step(input logic [7:0] offset);
+        return (offset == 8'(11 * (LIFT - 1))) ? 8'd0 : offset + 8'd11;
     endfunction
 
     // ==========================================================================
@@ -245,20 +242,58 @@ module engine_ctrl
     end
 
     // ==========================================================================
+    // Variable offsets
+    // ==========================================================================
+
+    // Offsets of the checks in fetch and in write-back. Within a layer the
+    // position of every block steps by one modulo 22 from check to check.
+    logic [3:0][7:0] fetch_offset;
+    logic [3:0][7:0] write_offset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_offset <= '0;
+            write_offset <= '0;
+        end else begin
+            for (int j = 0; j < 4; j++) begin
+                if (start) begin
+                    fetch_offset[j] <= offset_first(1'b0, j);
+                end else if (advance) begin
+                    fetch_offset[j] <= (upcoming_index == 5'd0) ? offset_first(upcoming_layer, j)
+                                                                : offset_step(fetch_offset[j]);
+                    write_offset[j] <= (stage_index[3] == 5'd0) ? offset_first(stage_layer[3], j)
+                                                                : offset_step(write_offset[j]);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (run) begin
+            for (int j = 0; j < 4; j++) begin
+                assert (fetch_offset[j] == 8'(11 * position_of(stage_layer[0], stage_index[0], j)));
+                assert (!stage_valid[4] ||
+                        write_offset[j] == 8'(11 * position_of(stage_layer[4], stage_index[4], j)));
+            end
+        end
+    end
+
+    // ==========================================================================
     // Fetch, stage 0
     // ==========================================================================
 
     logic [3:0][9:0] fetch_bit16;
     logic [3:0][8:0] fetch_message;
     logic       fetch_messages;
+    logic [4:0] read_slot;
     logic       read_second;
     logic [3:0] read_word;
     logic [9:0] read_bit16;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            fetch_bit16[j]   = stream_bit16(stage_layer[0], stage_index[0], j);
-            fetch_message[j] = message_base(stage_layer[0], stage_index[0], j) +
+            fetch_bit16[j]   = 10'(fetch_offset[j]) + 10'(11 * LIFT * j);
+            fetch_message[j] = 9'(fetch_offset[j]) + 9'(11 * LIFT * (j % 2)) +
                                (stage_layer[0] ? 9'd0 : 9'd5);
         end
     end
@@ -286,15 +321,17 @@ module engine_ctrl
         end
     end
 
-    assign read_second = (phase >= 5'd6);
-    assign read_word   = read_second ? 4'(phase - 5'd6) : phase[3:0];
+    // Messages are read in phases 4 to 15, so the second one of each SRAM is
+    // complete at the slot edge and goes to the vnu without a capture register
+    assign read_slot   = phase - 5'd4;
+    assign read_second = (read_slot >= 5'd6);
+    assign read_word   = read_second ? 4'(read_slot - 5'd6) : read_slot[3:0];
 
-    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase < 5'd12);
+    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase >= 5'd4) && (phase < 5'd16);
     assign mstore_read_address[0] = (read_second ? fetch_message[1] : fetch_message[0]) + 9'(read_word);
     assign mstore_read_address[1] = (read_second ? fetch_message[3] : fetch_message[2]) + 9'(read_word);
     assign mstore_read_layer      = ~stage_layer[0];
-    assign mstore_capture_first   = (phase == 5'd7);
-    assign mstore_capture_second  = (phase == 5'd13);
+    assign mstore_capture_first   = (phase == 5'd11);
 
     // ==========================================================================
     // Unit controls
@@ -317,9 +354,8 @@ module engine_ctrl
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            write_message[j]     = message_base(stage_layer[4], stage_index[4], j) +
-                                   (stage_layer[4] ? 9'd5 : 9'd0);
-            decision_position[j] = position_of(stage_layer[4], stage_index[4], j);
+            write_message[j] = 9'(write_offset[j]) + 9'(11 * LIFT * (j % 2)) +
+                               (stage_layer[4] ? 9'd5 : 9'd0);
         end
     end
 
@@ -334,7 +370,9 @@ module engine_ctrl
     assign mstore_write_second     = write_second;
     assign mstore_write_word       = write_word;
 
-    assign decision_write = run && stage_valid[4] && (phase == 5'd16);
+    assign decision_write       = run && stage_valid[4] && (phase == 5'd16);
+    assign decision_write_layer = stage_layer[4];
+    assign decision_write_first = (stage_index[4] == 5'd0);
 
     // A check reads no message that a check still in flight will write
     always_ff @(posedge clk) begin

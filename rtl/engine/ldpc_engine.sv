@@ -95,7 +95,6 @@ module ldpc_engine
     logic [1:0][8:0]     mstore_read_address;
     logic                mstore_read_layer;
     logic                mstore_capture_first;
-    logic                mstore_capture_second;
     logic                mstore_write_enable;
     logic [1:0][8:0]     mstore_write_address;
     logic                mstore_write_layer;
@@ -109,7 +108,8 @@ module ldpc_engine
     logic                decision_layer;
     logic [4:0]          decision_index;
     logic                decision_write;
-    logic [3:0][4:0]     decision_position;
+    logic                decision_write_layer;
+    logic                decision_write_first;
     logic                parity_ok;
     logic [6*K_VARS-1:0] information;
 
@@ -144,7 +144,6 @@ module ldpc_engine
         .mstore_read_address   (mstore_read_address),
         .mstore_read_layer     (mstore_read_layer),
         .mstore_capture_first  (mstore_capture_first),
-        .mstore_capture_second (mstore_capture_second),
         .mstore_write_enable   (mstore_write_enable),
         .mstore_write_address  (mstore_write_address),
         .mstore_write_layer    (mstore_write_layer),
@@ -158,7 +157,8 @@ module ldpc_engine
         .decision_layer        (decision_layer),
         .decision_index        (decision_index),
         .decision_write        (decision_write),
-        .decision_position     (decision_position),
+        .decision_write_layer  (decision_write_layer),
+        .decision_write_first  (decision_write_first),
         .parity_ok             (parity_ok),
         .information           (information),
         .credit_next           (credit_next),
@@ -200,7 +200,6 @@ module ldpc_engine
         .read_address   (mstore_read_address),
         .read_layer     (mstore_read_layer),
         .capture_first  (mstore_capture_first),
-        .capture_second (mstore_capture_second),
         .message        (message),
         .write_enable   (mstore_write_enable),
         .write_address  (mstore_write_address),
@@ -218,6 +217,8 @@ module ldpc_engine
     logic [4*LIST_W-1:0] u_hold;
     logic [4*LIST_W-1:0] o_result;
     logic [3:0][5:0]     decided;
+    logic [3:0][5:0]     check_decided;
+    logic [3:0][5:0]     o_factor;
 
     for (genvar j = 0; j < 4; j++) begin : g_edge
         vnu #(.BLOCK(j)) u_vnu (
@@ -232,16 +233,19 @@ module ldpc_engine
             .u_out        (u_list[j*LIST_W +: LIST_W])
         );
 
+        assign o_factor[j] = coeff_inverse_of(int'(decision_layer), int'(decision_index), j);
+
         decision #(.BLOCK(j)) u_decision (
-            .clk      (clk),
-            .run      (run),
-            .phase    (phase),
-            .layer_in (decision_layer),
-            .index_in (decision_index),
-            .u_in     (u_hold[j*LIST_W +: LIST_W]),
-            .o_in     (o_result[j*LIST_W +: LIST_W]),
-            .message  (outgoing[j]),
-            .symbol   (decided[j])
+            .clk          (clk),
+            .run          (run),
+            .phase        (phase),
+            .layer_in     (decision_layer),
+            .index_in     (decision_index),
+            .u_in         (u_hold[j*LIST_W +: LIST_W]),
+            .o_in         (o_result[j*LIST_W +: LIST_W]),
+            .message      (outgoing[j]),
+            .symbol       (decided[j]),
+            .check_symbol (check_decided[j])
         );
     end
 
@@ -250,6 +254,7 @@ module ldpc_engine
         .run      (run),
         .phase    (phase),
         .u_in     (u_list),
+        .o_factor (o_factor),
         .u_hold   (u_hold),
         .o_result (o_result)
     );
@@ -257,8 +262,10 @@ module ldpc_engine
     syndrome u_syndrome (
         .clk          (clk),
         .write_enable (decision_write),
-        .position     (decision_position),
+        .write_layer  (decision_write_layer),
+        .write_first  (decision_write_first),
         .symbol       (decided),
+        .check_symbol (check_decided),
         .information  (information),
         .parity_ok    (parity_ok)
     );
