@@ -1,0 +1,146 @@
+# ==============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# ==============================================================================
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD   := $(FLOW_ROOT)/build
+FLOW_THREADS := 8
+FLOW_PYTHON  ?= python3
+FLOW_STAMP    = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py
+
+# Threads are pinned so that a run repeats exactly
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+       PROJECT_ROOT=$(FLOW_ROOT)
+
+COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
+              $(FLOW_ROOT)/flow/tcl/ties.tcl
+
+.PHONY: engine-synth engine-gpl engine-place engine-views engine-check \
+        pool-synth pool-place pool-check flow-pictures FORCE
+
+# ------------------------------------------------------------------------------
+# Stage rule
+# ------------------------------------------------------------------------------
+
+# $(call flow_stage,LEVEL,STAGE,INPUT,SCRIPT,EXTRA)
+# A stage is redone when the content of its script, the level's settings, its
+# constraints or EXTRA change (the stamp), or when its input is rebuilt.
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: FORCE
+	@$(FLOW_STAMP) $$@ $(4) $(5) $(COMMON_TCL) $(FLOW_ROOT)/flow/$(1)/config.mk \
+	    $(FLOW_ROOT)/constraints/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(3)
+	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
+	    $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk run \
+	    RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
+	    || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
+endef
+
+# $(call flow_synth,LEVEL)
+# ORFS compares dates, so its results are removed before each synthesis that
+# the stamp calls for. Only the netlist is made, because ORFS would read the
+# engine views into its database, and the top must synthesize without them.
+define flow_synth
+$(FLOW_BUILD)/$(1)/synth.stamp: FORCE
+	@$(FLOW_STAMP) $$@ $(FLOW_ROOT)/designs/$(1).json \
+	    $$(shell $(FLOW_PYTHON) $(FLOW_ROOT)/flow/rtl_files.py $(FLOW_ROOT) $(FLOW_ROOT)/designs/$(1).json) \
+	    $(FLOW_ROOT)/flow/synth.tcl $(FLOW_ROOT)/flow/$(1)/config.mk \
+	    $(FLOW_ROOT)/constraints/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
+	rm -rf $(FLOW_BUILD)/$(1)/orfs
+	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+	    $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	    > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
+	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+endef
+
+# ------------------------------------------------------------------------------
+# Engine
+# ------------------------------------------------------------------------------
+
+ENGINE       := $(FLOW_BUILD)/ldpc_engine
+ENGINE_FLOW  := $(FLOW_ROOT)/flow/ldpc_engine
+SCAN_TCL     := $(FLOW_ROOT)/flow/tcl/scan_chains.tcl
+REPORT_TCL   := $(FLOW_ROOT)/flow/tcl/report_timing.tcl
+
+$(eval $(call flow_synth,ldpc_engine))
+$(eval $(call flow_stage,ldpc_engine,floorplan,synth.v,$(ENGINE_FLOW)/floorplan.tcl))
+$(eval $(call flow_stage,ldpc_engine,macros,floorplan.odb,$(ENGINE_FLOW)/macros.tcl))
+$(eval $(call flow_stage,ldpc_engine,scan,macros.odb,$(FLOW_ROOT)/flow/tcl/scan_replace.tcl))
+$(eval $(call flow_stage,ldpc_engine,grid,scan.odb,$(ENGINE_FLOW)/grid.tcl))
+$(eval $(call flow_stage,ldpc_engine,pins,grid.odb,$(ENGINE_FLOW)/pins.tcl,$(SCAN_TCL)))
+$(eval $(call flow_stage,ldpc_engine,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
+$(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
+
+engine-synth: $(ENGINE)/synth.v
+engine-gpl:   $(ENGINE)/gpl.odb
+engine-place: $(ENGINE)/place.odb
+
+# The checks read what was last built and build nothing themselves
+engine-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
+	    --config $(ENGINE_FLOW)/config.mk $(ENGINE)/gpl.odb
+
+# Views
+# One corner a session, because with several corners loaded every view gets
+# the slow corner's clock-to-output. ENGINE_VIEWS may name a folder of views
+# written elsewhere, which the top then takes as they are.
+ENGINE_VIEWS      ?= $(ENGINE)/views
+ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/ldpc_engine.lef \
+                     $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib)
+
+ifeq ($(ENGINE_VIEWS),$(ENGINE)/views)
+$(ENGINE)/views.stamp: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/tcl/views.tcl $(COMMON_TCL) \
+	    $(ENGINE_FLOW)/config.mk $(FLOW_ROOT)/constraints/ldpc_engine.sdc
+
+$(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/place.odb
+	mkdir -p $(ENGINE_VIEWS)
+	for corner in slow typ fast; do \
+	    STAGE_INPUT=$(ENGINE)/place.odb VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SDC=1 \
+	    $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk CORNERS=$$corner run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(ENGINE)/views_$$corner.log 2>&1 || { tail -40 $(ENGINE)/views_$$corner.log; exit 1; }; \
+	done
+endif
+
+engine-views: $(ENGINE_VIEW_FILES)
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+
+POOL      := $(FLOW_BUILD)/ldpc_pool
+POOL_FLOW := $(FLOW_ROOT)/flow/ldpc_pool
+
+$(eval $(call flow_synth,ldpc_pool))
+$(eval $(call flow_stage,ldpc_pool,floorplan,synth.v,$(POOL_FLOW)/floorplan.tcl,$(ENGINE_VIEW_FILES)))
+$(eval $(call flow_stage,ldpc_pool,macros,floorplan.odb,$(POOL_FLOW)/macros.tcl))
+$(eval $(call flow_stage,ldpc_pool,scan,macros.odb,$(FLOW_ROOT)/flow/tcl/scan_replace.tcl))
+$(eval $(call flow_stage,ldpc_pool,grid,scan.odb,$(POOL_FLOW)/grid.tcl))
+$(eval $(call flow_stage,ldpc_pool,pins,grid.odb,$(POOL_FLOW)/pins.tcl,$(SCAN_TCL)))
+$(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
+$(eval $(call flow_stage,ldpc_pool,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
+
+$(POOL)/floorplan.odb: $(ENGINE_VIEW_FILES)
+
+pool-synth: $(POOL)/synth.v
+pool-place: $(POOL)/place.odb
+
+pool-check:
+	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
+	    --config $(POOL_FLOW)/config.mk $(POOL)/place.odb
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+$(FLOW_ROOT)/runs/%_placed.png: $(FLOW_BUILD)/%/place.odb $(FLOW_ROOT)/flow/tcl/picture.tcl
+	STAGE_INPUT=$< PICTURE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit $(FLOW_ROOT)/flow/tcl/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+
+flow-pictures: $(FLOW_ROOT)/runs/ldpc_engine_placed.png $(FLOW_ROOT)/runs/ldpc_pool_placed.png
+
+FORCE:

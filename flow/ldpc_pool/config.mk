@@ -1,0 +1,135 @@
+# ==============================================================================
+# config.mk : ORFS settings for the top level
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         := RM_IHPSG13_1P_64x64_c2_bm_bist
+PLL_VIEWS    := $(PROJECT_ROOT)/views/pll
+ENGINE_VIEWS ?= $(PROJECT_ROOT)/build/ldpc_engine/views
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = ldpc_pool
+export DESIGN_NICKNAME = ldpc_pool
+export WORK_HOME      ?= $(PROJECT_ROOT)/build/ldpc_pool/orfs
+
+export DESIGN_JSON    ?= $(PROJECT_ROOT)/designs/ldpc_pool.json
+export VERILOG_FILES  ?= $(shell $(PYTHON_EXE) $(PROJECT_ROOT)/flow/rtl_files.py $(PROJECT_ROOT) $(DESIGN_JSON))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/ldpc_pool.sdc
+
+# The engines are hardened partitions and the PLL is a black box
+export SYNTH_BLACKBOXES = ldpc_engine pll
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PLL_VIEWS)/pll.lef \
+                         $(ENGINE_VIEWS)/ldpc_engine.lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PLL_VIEWS)/pll_typ.lib
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib \
+                        $(PLL_VIEWS)/pll_slow.lib $(ENGINE_VIEWS)/ldpc_engine_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib \
+                        $(PLL_VIEWS)/pll_fast.lib $(ENGINE_VIEWS)/ldpc_engine_fast.lib
+export TYP_LIB_FILES  = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(ADDITIONAL_LIBS) $(ENGINE_VIEWS)/ldpc_engine_typ.lib
+
+# ABC maps against the slow corner. The engine view is left out, so that the
+# top synthesizes before the engine is placed. The engine's SRAMs are read
+# because their wrappers are among the RTL files, though no top cell uses them.
+ENGINE_SRAMS     := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export LIB_FILES  = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PLL_VIEWS)/pll_slow.lib \
+                    $(foreach m,$(ENGINE_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND       = slang
+export SYNTH_SCRIPT             = $(PROJECT_ROOT)/flow/synth.tcl
+export SYNTH_HIERARCHICAL       = 1
+export ABC_AREA                 = 1
+export REMOVE_ABC_BUFFERS       = 1
+export CLOCK_GATE_MIN_REGISTERS = 8
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Rectangular die around the L, the northeast quarter is the notch
+export DIE_AREA  = 0 0 3390 3590
+export CORE_AREA = 4.80 7.56 3384.96 3583.44
+export NOTCH     = 1695 1795 3390 3590
+
+# Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
+# above the engines' top edge, or the first rail would overlap them.
+export ROW_REGIONS = 4.80 1116 1615 1345 \
+                     1615 1116 1695 3583.44 \
+                     1615 7.56 1765 1115 \
+                     1695 1116 3384.96 1795
+
+# Macro places: instance or master, orientation, lower-left corner
+export MACRO_PLAN = u_engine0:R0:15,2475 u_engine1:R0:15,1345 u_engine2:R0:15,15 \
+                    u_engine3:MY:1765,15 u_pll:R0:15,1130 $(SRAM):MX:1700,1135
+export MACRO_HALO = 5
+export KEEPOUT    = u_pll:15
+
+# Utilization of the top's own cells over its rows, in percent
+export UTILIZATION_BASIS    = rows
+export PLAN_UTILIZATION     = 30
+export PLAN_UTILIZATION_MAX = 60
+
+# ------------------------------------------------------------------------------
+# Pins and routing
+# ------------------------------------------------------------------------------
+
+# LLR pins sit on the notch's south-facing edge over the intake, the decoded
+# pins at the foot of the lane, the rest on the west edge beside the PLL
+export LLR_PINS_X  = 2400
+export DEC_PINS_X  = 1620 1760
+export WEST_PINS_Y = 1307 1325 1326 1344
+export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
+                     core_rst_n:west pll_bypass:west test_mode:west
+export SUPPLY_PIN_SIDES = VDDPLL:west VSSPLL:west
+export PIN_NEAR    = ring_*:u_pll:300 ref_clk:u_pll:300 scan_*:u_pll:300 core_rst_n:u_pll:300 \
+                     pll_bypass:u_pll:300 test_mode:u_pll:300 VDDPLL:u_pll:300 VSSPLL:u_pll:300
+export PIN_LAYERS  = Metal2 Metal3 Metal4 Metal5
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL     = $(PROJECT_ROOT)/flow/tcl/fastroute.tcl
+export SUPPLY_PIN_LAYER  = TopMetal2
+export BLOCKED_LAYERS    = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+export LAYER_ORDER       = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chain 8 holds the top's core registers, chain 9 the ring's. Chains 0 to 7
+# pass straight through to the engines.
+export SCAN_EXCLUDE      = */stage1$$*
+export SCAN_BAND         = 40
+export SCAN_CHAINS       = 8 9
+export SCAN_DOMAINS      = 8:clk_core 9:clk_ring
+export SCAN_BLOCK_CHAINS = 0:u_engine0:0 1:u_engine0:1 2:u_engine1:0 3:u_engine1:1 \
+                           4:u_engine2:0 5:u_engine2:1 6:u_engine3:0 7:u_engine3:1
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.65
+export GPL_ARGS      = -timing_driven

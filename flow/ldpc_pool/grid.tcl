@@ -1,0 +1,91 @@
+# ==============================================================================
+# grid.tcl : top power grid on TopMetal2, engines joined from above
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Supply nets
+# ------------------------------------------------------------------------------
+
+foreach {net_name type} {VDDPLL POWER VSSPLL GROUND} {
+    set net [odb::dbNet_create $block $net_name]
+    $net setSpecial
+    $net setSigType $type
+}
+
+add_global_connection -net VDD    -pin_pattern {^VDD$}       -power
+add_global_connection -net VSS    -pin_pattern {^VSS$}       -ground
+add_global_connection -net VDD    -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD    -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS    -pin_pattern {^VSS!$}      -ground
+add_global_connection -net VDDPLL -pin_pattern {^VDDPLL$}    -power
+add_global_connection -net VSSPLL -pin_pattern {^VSSPLL$}    -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Top grid
+# ------------------------------------------------------------------------------
+
+# Metal4 straps carry the top's own rails up to TopMetal2. Their pitch puts
+# one pair at the west side of the upper lane and leaves its other Metal4
+# tracks to the engine buses.
+define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid top -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
+add_pdn_stripe -grid top -layer Metal4    -width 1.84 -pitch 80.0  -offset 3.0
+add_pdn_stripe -grid top -layer TopMetal2 -width 4.00 -pitch 30.0  -offset 10.0
+add_pdn_connect -grid top -layers {Metal1 Metal4}
+add_pdn_connect -grid top -layers {Metal4 TopMetal2}
+
+# ------------------------------------------------------------------------------
+# Engines and SRAM
+# ------------------------------------------------------------------------------
+
+# Each engine brings its supply pins on TopMetal1, which the top's TopMetal2
+# straps cross.
+define_pdn_grid -name engines -macro -cells ldpc_engine -voltage_domains CORE
+add_pdn_connect -grid engines -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_64x64_c2_bm_bist -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 2.00 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal2}
+
+pdngen
+
+# ------------------------------------------------------------------------------
+# PLL supply
+# ------------------------------------------------------------------------------
+
+# VDDPLL and VSSPLL run as their own TopMetal1 straps from the west edge onto
+# the PLL's supply pins, which face west. Each is 10 um wide, far above the
+# 4 mA that the PLL draws.
+set pll [$block findInst u_pll]
+foreach net_name {VDDPLL VSSPLL} {
+    set net [$block findNet $net_name]
+    set box [[$pll findITerm $net_name] getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half   [expr {5 * $dbu}]
+    set strap  [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $strap [$tech findLayer TopMetal1] \
+        0 [expr {$middle - $half}] [$box xMax] [expr {$middle + $half}] STRIPE
+
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    $bterm setSigType [expr {$net_name eq "VDDPLL" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer TopMetal1] \
+        0 [expr {$middle - $half}] [expr {2 * $dbu}] [expr {$middle + $half}]
+    $bpin setPlacementStatus FIRM
+}
+
+write_db $::env(STAGE_OUTPUT)

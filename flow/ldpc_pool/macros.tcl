@@ -1,0 +1,88 @@
+# ==============================================================================
+# macros.tcl : engines, reorder buffer SRAM and PLL at their planned places
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Places
+# ------------------------------------------------------------------------------
+
+# Engines 0 to 2 face the lane with their east edge, engine 3 is mirrored to
+# face it with its west edge. The SRAM in the hub faces its pins north to the
+# reorder logic, and the PLL faces its signal pins east into the west band.
+foreach entry $::env(MACRO_PLAN) {
+    lassign [split $entry :] pattern orientation place
+    lassign [split $place ,] x y
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![string match $pattern [$inst getName]] && ![string match $pattern [[$inst getMaster] getName]]} {
+            continue
+        }
+        place_macro -macro_name [$inst getName] -orientation $orientation -location [list $x $y] -exact
+        $inst setPlacementStatus LOCKED
+        incr found
+    }
+    if {$found != 1} {
+        error "macros.tcl: $pattern matches $found macros"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-out and halos
+# ------------------------------------------------------------------------------
+
+set pll [$block findInst u_pll]
+set box [$pll getBBox]
+set keepout [expr {int(15 * $dbu)}]
+set zone [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+               [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+odb::dbBlockage_create $block {*}$zone
+
+# Rows in the keep-out are trimmed to its east side, so that the grid sees no
+# channel under the PLL.
+lassign $zone zone_left zone_bottom zone_right zone_top
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $zone_bottom || [$row_box yMin] >= $zone_top || [$row_box xMin] >= $zone_right} {
+        continue
+    }
+    set site  [$row getSite]
+    set width [$site getWidth]
+    set left  [expr {[$row_box xMin] + (($zone_right - [$row_box xMin] + $width - 1) / $width) * $width}]
+    set sites [expr {([$row_box xMax] - $left) / $width}]
+    set name   [$row getName]
+    set y      [$row_box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $left $y $orient HORIZONTAL $sites $width
+}
+
+# The PLL's abstract leaves TopMetal1 open outside its supply pins, so a
+# routing blockage keeps signal wires off it.
+set supply_strip [expr {int(20 * $dbu)}]
+odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
+    [expr {[$box xMin] + $supply_strip}] [$box yMin] [$box xMax] [$box yMax]
+
+set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [string match RM_* [$master getName]]} {
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block \
+            [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
+}
+
+cut_rows -halo_width_x 0 -halo_width_y 0
+report_design_area
+
+write_db $::env(STAGE_OUTPUT)

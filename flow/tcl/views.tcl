@@ -1,0 +1,17 @@
+# ==============================================================================
+# views.tcl : abstract and timing view of the placed engine
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+
+set corner $::env(VIEW_CORNER)
+set name   $::env(DESIGN_NAME)
+
+estimate_parasitics -placement
+write_timing_model -library_name ${name}_$corner -cell_name $name \
+    $::env(VIEW_DIR)/${name}_$corner.lib
+
+# The abstract does not depend on the corner, so the typical session writes it
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
+}
