@@ -7,7 +7,7 @@ SIGNOFF  ?= signoff
 JOBS     ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all cases check-code fer model selftest ci ci-function ci-flow ci-early signoff clean
+.PHONY: all cases check-code fer model selftest ci ci-function ci-flow ci-early engine-gate clean
 
 all: cases
 
@@ -40,11 +40,42 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early
+# The function checks and the engine flow run side by side: 7 threads for
+# the sign-off command, 8 for the flow.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/ldpc_pool.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_pool_function
-	$(SIGNOFF) run signoff/ldpc_engine.toml --only lock,design,bench -j $(JOBS) --out build/signoff/ci_engine_function
+	$(SIGNOFF) run signoff/ldpc_pool.toml --only lock,design,bench,mutants -j 4 \
+	    --out build/signoff/ci_pool_function
+	$(SIGNOFF) run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 3 \
+	    --out build/signoff/ci_engine_function
+
+# The floorplan check must pass on the placed engine and fail on the settings
+# with the pins planned on the wrong edge.
+# Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
+# macro and no unconnected supply on the placed engine
+engine-gate: build/ldpc_engine/place.odb
+	STAGE_INPUT=$(CURDIR)/build/ldpc_engine/place.odb \
+	    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ldpc_engine/config.mk run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate \
+	    > build/ldpc_engine/gate.log 2>&1 || { tail -n 30 build/ldpc_engine/gate.log; exit 1; }
+	! grep -E "\[WARNING (STA|ORD)-[0-9]+\].*(not found|no match|matches nothing)" build/ldpc_engine/gate.log
+	grep -q "FLOW GATE PASS" build/ldpc_engine/gate.log
+
+ci-flow: engine-gpl engine-check engine-gate
+	if $(PYTHON) scripts/check_floorplan.py --config tests/faults/engine_pins_west.mk \
+	    build/ldpc_engine/gpl.odb > build/ldpc_engine/check_fault.log 2>&1; then \
+	    echo "ci: the floorplan check passed a bad input"; exit 1; fi
+	grep -q "pin" build/ldpc_engine/check_fault.log
+	$(MAKE) engine-place engine-views pool-synth
+
+ci-early:
+	$(SIGNOFF) run signoff/ldpc_engine.toml --early build/ldpc_engine/gpl.odb -j 4 \
+	    --out build/signoff/ci_engine_early
+	$(SIGNOFF) run signoff/ldpc_pool.toml --early build/ldpc_pool/synth.v -j 4 \
+	    --out build/signoff/ci_pool_early
 
 clean:
 	rm -rf build/*

@@ -15,7 +15,8 @@ SG13G2 at 120 MHz. The plan was reviewed before design work against the
 requirements alone. Each finding below was shown with a concrete failing case,
 and the plan was changed before the RTL was written, except where the table
 gives the reason for no change. R15 and R16 were found later, when the port
-definitions were written, and were reviewed the same way.
+definitions were written, and were reviewed the same way. R17 and R18 came
+from the model's code checks and from the first synthesis and placement.
 
 The table lists each finding with its fix and the test or run that covers it.
 
@@ -88,6 +89,17 @@ R15    medium    The demodulator and the frame processor have no      ``llr_clk`
 R16    medium    After a codeword without ``llr_last``, the start of  A codeword ends at ``llr_last`` or at beat 352,      ``test=frame_errors``, the Murphi models
                  the next codeword is undefined, so one missing       whichever comes first. The next accepted beat
                  ``llr_last`` can shift every later codeword.         starts a new codeword.
+R17    high      With one coefficient for each circulant, every       Each edge has its own coefficient, drawn at random   The code check (``model/check_code.py``: no
+                 12-cycle that runs through three column blocks in    and corrected until no cycle of length 12 or 16      codeword on any cycle of length 12 or 16), the
+                 both directions satisfies its own parity equations.  carries a codeword. The parity part stays            frame error study
+                 110 of the 242 such cycles carry a codeword of       invertible.
+                 weight 6, so most frame errors at 3 dB pass the
+                 syndrome with a wrong codeword.
+R18    high      The first engine RTL synthesized to 58,464 logic     The multiply and divide by H moved to single         The sign-off size check of ``ldpc_engine``, the CI
+                 cells against the 17,000 planned. On the planned     points, the layer 1 parity test moved to the write   floorplan check (utilization)
+                 1,600 x 1,100 um outline the placer found 105%       and capture registers were removed, which gave
+                 utilization and stopped.                             46,384 logic cells. The engine outline became
+                                                                      1,900 x 1,600 um and the die 3,990 x 5,090 um.
 =====  ========  ===================================================  ===================================================  ==================================================
 
 2 Figures checked without a finding

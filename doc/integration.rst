@@ -24,8 +24,8 @@ value from the final sign-off run.
 2 Outline and pins
 ==================
 
-The outline is an L in a bounding box of about 3.4 x 3.6 mm (*plan*, fixed at
-RTL freeze). The northeast quarter is left to the demodulator. The hand-off LEF
+The outline is an L in a bounding box of 3,990 x 5,090 um (fixed at RTL
+freeze from the measured area). The northeast quarter is left to the demodulator. The hand-off LEF
 and GDS carry the L outline, and no cell, wire or fill lies in the notch.
 
 The pins are placed by edge as follows.
@@ -34,12 +34,12 @@ The pins are placed by edge as follows.
 Edge                             Pins                                 Neighbour
 ===============================  ===================================  =========================================
 Inner edge on the south side of  ``llr_*``, ``llr_clk``               Demodulator
-the notch (y about 1,795 um)
+the notch (y = 2,545 um)
 South edge, at the foot of the   ``dec_*``, ``dec_clk``               Frame processor
-lane (x about 1,615 to 1,765
+lane (x about 1,915 to 2,065
 um)
 West edge, within 300 um of the  ``ref_clk``, ``ring_*``,             Clock source, ring master, test
-PLL (y about 1,115 to 1,345 um)  ``core_rst_n``, ``pll_bypass``,      controller
+PLL (y about 1,615 to 1,845 um)  ``core_rst_n``, ``pll_bypass``,      controller
                                  ``scan_*``, ``test_mode``,
                                  ``VDDPLL``, ``VSSPLL``
 Outer edges of the L             ``VDD``, ``VSS``                     Chip power grid
@@ -48,7 +48,7 @@ Outer edges of the L             ``VDD``, ``VSS``                     Chip power
 The LLR pins lie above the intake in the hub, and ``llr_clk`` is placed among
 them. The decoded pins lie next to the decoded port FIFO, with ``dec_clk``
 among them. The chip must not route signals over the PLL, which sits against
-the west edge in the band from y = 1,115 to 1,345 um.
+the west edge in the band from y = 1,615 to 1,845 um.
 
 3 Supplies
 ==========

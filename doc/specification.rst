@@ -424,39 +424,56 @@ covers those two cycles and the release synchronizer.
 8 Floorplan and clocking
 ========================
 
-The outline is an L in a bounding box of about 3.4 x 3.6 mm. The demodulator
+The outline is an L in a bounding box of 3,990 x 5,090 um. The demodulator
 owns the northeast quarter, which is a placement and routing blockage in the
 flow and lies outside the hand-off LEF and GDS.
 
-==============  ================================  ======================================
-Region          Place (x, y in um)                Contents
-==============  ================================  ======================================
-``u_engine2``   15 to 1,615, 15 to 1,115          Orientation N
-West band       0 to 1,615, 1,115 to 1,345        PLL with keep-out, ring, clock root, synchronizers
-``u_engine1``   15 to 1,615, 1,345 to 2,445       Orientation N
-``u_engine0``   15 to 1,615, 2,475 to 3,575       Orientation N
-Lane            1,615 to 1,695 above 1,115,       Engine buses, pipeline registers, decoded port FIFO
-                1,615 to 1,765 below it
-Hub             1,695 to 3,390, 1,115 to 1,795    Intake under the LLR pins, dispatcher, reorder buffer
-``u_engine3``   1,765 to 3,365, 15 to 1,115       Orientation FN
-==============  ================================  ======================================
+The engine outline is 1,900 x 1,600 um. The first synthesis gave 49,554 cells
+and 1.35 mm2 with the SRAMs, and placement adds about a quarter to the cell
+area, so the engine fills about 52% of that outline with its standard cells
+and SRAMs. The plan of 1,600 x 1,100 um assumed 17,000 cells and was
+abandoned when the first engine RTL filled 105% of it. The outline is fixed at
+RTL freeze from the measured area.
 
-An engine is planned at 1,600 x 1,100 um until RTL freeze, when its outline is
-set for 52% utilization of standard cells and SRAMs over the core. In its own
-frame it has two SRAM strips along its north edge and two along its south
-edge, pins facing the logic band between them. Its pins, the clock among
-them, are on its east edge within the logic band, on Metal3 and Metal5.
+The regions of the top level are listed below.
+
+==============  =====================================  ======================================
+Region          Place (x, y in um)                     Contents
+==============  =====================================  ======================================
+``u_engine2``   15 to 1,915, 15 to 1,615               Orientation N
+West band       0 to 1,915, 1,615 to 1,845             PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,915, 1,845 to 3,445            Orientation N
+``u_engine0``   15 to 1,915, 3,475 to 5,075            Orientation N
+Lane            1,915 to 1,995 above 1,615,            Engine buses, pipeline registers, decoded port FIFO
+                1,915 to 2,065 below it
+Hub             1,995 to 3,975, 1,615 to 2,545         Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   2,065 to 3,965, 15 to 1,615            Orientation FN
+Notch           1,995 to 3,990, 2,545 to 5,090         Demodulator, outside the block
+==============  =====================================  ======================================
+
+In its own frame an engine has two SRAM strips along its north edge (intrinsic
+store) and two along its south edge (message store), pins facing the logic
+band between them. Its pins, the clock among them, are on its east edge within
+the logic band, inputs on Metal3 and outputs on Metal5, so the orientations
+above put all four pin groups on the lane. The channel between ``u_engine0``
+and ``u_engine1`` is a plain channel of 30 um. The LLR pins sit on the notch's
+south-facing edge above the intake. The decoded pins are on the south edge at
+the foot of the lane, next to the decoded port FIFO. The ring, reference
+clock, scan, reset, strap and PLL supply pins are on the west edge within
+300 um of the PLL.
 
 The PLL output feeds the core clock multiplexers in the west band and a trunk
 on TopMetal1 to the hub and lane. Top registers and the four engine clock pins
 are balanced to the engines' internal insertion delay. Insertion from
 ``u_pll/CLK_OUT`` to any register or SRAM is at most 5.1 ns at the slow
-corner: about 0.6 ns of multiplexers, 1.3 ns of trunk and 2.0 ns inside an
-engine.
+corner: about 0.6 ns of multiplexers, 1.5 ns of trunk to the farthest engine
+pin and 2.0 ns inside an engine. These are plan values until the clock tree is
+built.
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
-(``u_engine0``) has at most four register stages, and a result reaches the
-reorder buffer in at most four.
+(``u_engine0``, about 3 mm away) has four register stages, three in the lane
+and the engine's input register, and a result reaches the reorder buffer in
+four. The lane stages are 3, 2, 2 and 1 for ``u_engine0`` to ``u_engine3``.
 
 9 Dispatch protocol
 ===================
