@@ -203,12 +203,19 @@ set_max_delay $core_period -ignore_clock_latency \
     -through [get_pins u_pll/LOCK] -to [get_clocks $lock_clocks]
 set_false_path -hold -through [get_pins u_pll/LOCK] -to [get_clocks $lock_clocks]
 
-# The divider inputs and RESET change only while the PLL is held in reset,
-# so they are quasi-static. Each is bounded to one ring period from its ring
-# register and has no hold check.
-set pll_controls [get_pins {u_pll/REFDIV[*] u_pll/FBDIV[*] u_pll/POSTDIV[*] u_pll/RESET}]
-set_max_delay $ring_period -ignore_clock_latency -to $pll_controls
-set_false_path -hold -to $pll_controls
+# The divider inputs change only while the PLL is held in reset, so they are
+# quasi-static. Their setup and hold checks against REF_CLK are replaced by a
+# bound of one ring period from the ring registers, with no hold check.
+set pll_dividers [get_pins {u_pll/REFDIV[*] u_pll/FBDIV[*] u_pll/POSTDIV[*]}]
+set_max_delay $ring_period -ignore_clock_latency -to $pll_dividers
+set_false_path -hold -to $pll_dividers
+
+# RESET is asserted and released asynchronously to REF_CLK, and the PLL counts
+# its lock time from the first reference edge after release. It is bounded to
+# one ring period like the dividers and has no hold check. In shift it is held
+# high by test_mode and carries no path.
+set_max_delay $ring_period -ignore_clock_latency -to [get_pins u_pll/RESET]
+set_false_path -hold -to [get_pins u_pll/RESET]
 
 # ------------------------------------------------------------------------------
 # Resets

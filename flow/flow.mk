@@ -3,14 +3,17 @@
 # ==============================================================================
 
 FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_BUILD   := $(FLOW_ROOT)/build
+FLOW_BUILD   ?= $(FLOW_ROOT)/build
+ENGINE_VIEWS ?= $(FLOW_BUILD)/ldpc_engine/views
 FLOW_THREADS := 8
 FLOW_PYTHON  ?= python3
 FLOW_STAMP    = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py
 
-# Threads are pinned so that a run repeats exactly
+# Threads are pinned so that a run repeats exactly. ORFS works inside the
+# level's build folder, so that FLOW_BUILD can name a clean one (CI).
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
-       PROJECT_ROOT=$(FLOW_ROOT)
+       PROJECT_ROOT=$(FLOW_ROOT) ENGINE_VIEWS=$(ENGINE_VIEWS)
+orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs
 
 COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
               $(FLOW_ROOT)/flow/tcl/ties.tcl
@@ -32,8 +35,7 @@ $(FLOW_BUILD)/$(1)/$(2).stamp: FORCE
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(3)
 	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
-	    $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk run \
-	    RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
+	    $(call orfs_level,$(1)) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 	    || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
 endef
 
@@ -50,8 +52,7 @@ $(FLOW_BUILD)/$(1)/synth.stamp: FORCE
 
 $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
 	rm -rf $(FLOW_BUILD)/$(1)/orfs
-	$(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-	    $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
+	$(call orfs_level,$(1)) $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
 	    > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
 	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 endef
@@ -87,7 +88,6 @@ engine-check:
 # One corner a session, because with several corners loaded every view gets
 # the slow corner's clock-to-output. ENGINE_VIEWS may name a folder of views
 # written elsewhere, which the top then takes as they are.
-ENGINE_VIEWS      ?= $(ENGINE)/views
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/ldpc_engine.lef \
                      $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib)
 
@@ -100,7 +100,7 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/place.odb
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typ fast; do \
 	    STAGE_INPUT=$(ENGINE)/place.odb VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SDC=1 \
-	    $(ORFS) DESIGN_CONFIG=$(ENGINE_FLOW)/config.mk CORNERS=$$corner run \
+	    $(call orfs_level,ldpc_engine) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(ENGINE)/views_$$corner.log 2>&1 || { tail -40 $(ENGINE)/views_$$corner.log; exit 1; }; \
 	done
@@ -137,9 +137,12 @@ pool-check:
 # Pictures
 # ------------------------------------------------------------------------------
 
+# The cells' pin shapes make a noisy picture, so it is drawn large, then
+# scaled down and reduced to a small palette to stay near 100 kB.
 $(FLOW_ROOT)/runs/%_placed.png: $(FLOW_BUILD)/%/place.odb $(FLOW_ROOT)/flow/tcl/picture.tcl
-	STAGE_INPUT=$< PICTURE=$@ PICTURE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
+	STAGE_INPUT=$< PICTURE=$(FLOW_BUILD)/$*/picture.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(FLOW_ROOT)/flow/tcl/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
+	convert $(FLOW_BUILD)/$*/picture.png -resize 700x700 -colors 32 -strip PNG8:$@
 
 flow-pictures: $(FLOW_ROOT)/runs/ldpc_engine_placed.png $(FLOW_ROOT)/runs/ldpc_pool_placed.png
 

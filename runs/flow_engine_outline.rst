@@ -1,109 +1,83 @@
 .. ==============================================================================
-.. flow_engine_outline.rst : engine placement on the planned outline
+.. flow_engine_outline.rst : engine placement on its set outline
 .. ==============================================================================
 
-==========================================================
+============================================================
 LDPC decoder pool ``ldpc_pool``: engine outline at placement
-==========================================================
+============================================================
 
-1 Runs
-======
-
-The engine RTL was taken through ``make engine-place`` (synthesis, floorplan,
-SRAM strips, scan, grid, pins, global and detailed placement) on the planned
-outline of 1,600 x 1,100 um, with 8 threads. The RTL changed between two runs
-of the same day, so two netlists were placed. The second netlist was also
-placed on a trial outline of 2,000 x 1,700 um, which is the outline that the
-specification's rule of 52% gives for its area. The trial used the same
-scripts with ``DIE_AREA`` and ``CORE_AREA`` set on the command line, and its
-settings were not committed.
-
-The table gives the figures at placement. Slack is at the slow corner with
-ideal clocks, 5% OCV and 0.25 ns of setup uncertainty. "Flow" is the SDC read
-without ``SIGNOFF_MODE``, with the scan controls free, and "func" is the
-sign-off mode. The last column is the trial outline again after the fixes of
-section 3.
-
-=========================  ==============  ==============  ==============  ==============
-Figure                     Netlist 1       Netlist 2       Netlist 2       After fixes
-=========================  ==============  ==============  ==============  ==============
-Outline (um)               1,600 x 1,100   1,600 x 1,100   2,000 x 1,700   2,000 x 1,700
-Cells after synthesis      50,362          63,245          63,245          63,245
-Placed standard cells      not counted     not placed      75,416          66,547
-Scan flops                 10,013          10,033          10,033          10,033
-Cell area at placement     1,108,213 um2   1,252,454 um2   1,252,440 um2   not counted
-Utilization, SRAMs in      92%             105%            51%             49%
-Setup WNS, flow            -0.03 ns        not placed      -0.15 ns        +0.07 ns
-Setup TNS, flow            -0.05 ns        not placed      -6.31 ns        0.00 ns
-Setup WNS, func            not run         not placed      +0.24 ns        not run
-Floorplan to placement     4.9 min         stopped         4.9 min         3.3 min
-=========================  ==============  ==============  ==============  ==============
-
-The pictures show the first netlist on the planned outline and the second
-on the trial outline after the fixes.
-
-.. image:: ldpc_engine_placed.png
-   :width: 400
-
-.. image:: ldpc_engine_trial.png
-   :width: 400
-
-2 Cause
-=======
-
-The engine's RTL is about 3.7 times the specification's estimate of 17,000
-cells, and twice the 34,000 cells of its limits. On the planned outline the
-first netlist filled 92% of the core, and the second did not fit at all.
-
-.. code-block:: text
-
-   [INFO GPL-0019] Utilization:                   104.891 %
-   [INFO GPL-0020] Standard cells area:        1252454.148 um^2
-   [ERROR GPL-0301] Utilization 104.891 % exceeds 100%.
-
-The largest modules of the second netlist are the four variable-node units
-(about 73,000 um2 each), the six elementary check nodes (36,000 um2 each),
-the syndrome test (87,000 um2), the message store logic (82,000 um2) and the
-four decision units (45,000 um2 each).
-
-At 51% on the trial outline the design meets setup in the func mode. Its
-worst paths end at the intrinsic store address and at the variable-node
-intrinsic registers.
-
-.. code-block:: text
-
-   u_istore/g_buffer[0].u_sram/u_macro/A_ADDR[7]    8.58    8.34    0.24 (MET)
-   g_edge[3].u_vnu/intrinsic[5]$_DFFE_PP_/D         7.74    7.46    0.28 (MET)
-
-In the flow mode the worst paths were those of ``scan_en`` into the SCE pins
-of 10,000 registers, because the SDC gave that input half of the period.
-
-.. code-block:: text
-
-   u_ctrl/result_symbols[62]$_DFFE_PP_/SCE          7.71    7.86   -0.15 (VIOLATED)
-
-An earlier netlist of the same RTL had its worst path from the
-variable-node intrinsic register through the message lookup into the sum
-register (``g_edge[3].u_vnu/new_sum[5]``, 28 cells, -0.97 ns). That path no
-longer limits the later netlists.
-
-3 Fix
+1 Run
 =====
 
-``scan_en`` is constant in every timed mode, so in the flow it now arrives at
-the clock's mean arrival and its buffer tree gets the whole period. Each tie
-cell now serves eight loads (the top level's record gives the cause), which
-took 8,869 cells out of the engine. After both, the worst paths end at the
-intrinsic store address (``u_istore/g_buffer[0].u_sram/u_macro/A_ADDR[7]``,
-+0.07 ns).
+The reduced engine RTL (49,554 cells after synthesis, 46,384 of them logic,
+1.35 mm2 with the four SRAMs) was taken through ``make engine-place`` on the
+outline of 1,900 x 1,600 um with 8 threads. The intrinsic store strip lies
+along the north edge and the message store strip along the south edge, both
+facing the logic band, and every pin is on the east edge between y = 237 um
+and y = 1,462 um.
 
-The outline is the specification's, and it stays at 1,600 x 1,100 um in the
-flow settings. With the present RTL the engine needs the trial outline or a
-smaller RTL, and both the floorplan check and global placement fail until one
-of them lands.
+The core starts at (4.80, 7.56) um and ends on the last whole site and row
+inside a 5 um margin, at (1,895.04, 1,591.38) um. That gives 3,938 sites by
+419 rows and 2,993,800 um2. The cells and SRAMs of the netlist fill 45.1% of
+it at the floorplan and 50.0% at placement, so the planned bounds of the
+floorplan check are 45% to 60% around a plan of 52%.
 
-4 Not checked
+The table compares the earlier runs with this one. Slack is at the slow
+corner with ideal clocks, 5% OCV and 0.25 ns of setup uncertainty. "Flow" is
+the SDC read without ``SIGNOFF_MODE``, with the scan controls free, and
+"func" is the sign-off mode.
+
+=========================  ==============  ==============  ==============
+Figure                     Planned         Trial           Set outline
+=========================  ==============  ==============  ==============
+Outline (um)               1,600 x 1,100   2,000 x 1,700   1,900 x 1,600
+Cells after synthesis      63,245          63,245          49,554
+Placed standard cells      not placed      66,547          52,613
+Tie cells                  not placed      not counted     1,326
+Scan flops                 10,033          10,033          9,770
+Clock gates on scan_en     not counted     not counted     129
+Utilization, SRAMs in      105%            49%             50.0%
+Setup WNS at gpl, flow     not placed      not counted     +0.39 ns
+Setup WNS, flow            not placed      +0.07 ns        +0.30 ns
+Setup WNS, func            not placed      not run         +0.30 ns
+Setup TNS, flow and func   not placed      0.00 ns         0.00 ns
+Floorplan check            FAIL            not run         PASS
+Synthesis                  not counted     not counted     1.1 min
+Floorplan to placement     stopped         3.3 min         5.6 min
+=========================  ==============  ==============  ==============
+
+The placed engine is shown below, standard cells in grey.
+
+.. image:: ldpc_engine_placed.png
+   :width: 500
+
+2 Worst paths
 =============
 
-Hold, clock tree, routing and the fast corner were not run. The func-mode
-slack after the fixes was not measured.
+Both modes give the same worst path, because the scan controls carry no
+timed path in either. It runs through the comparison chain of one decision
+unit, 41 cells from the index register to ``best_found``.
+
+.. code-block:: text
+
+   Startpoint: g_edge[3].u_decision/index[1]$_DFFE_PP_
+   Endpoint: g_edge[3].u_decision/best_found$_SDFFCE_PP1P_
+     3.253 v g_edge[3].u_decision/_1404_/Y (sg13g2_nand3_1)
+     7.455 ^ g_edge[3].u_decision/best_found$_SDFFCE_PP1P_/D (sg13g2_sdfrbpq_1)
+    -0.329   library setup time
+     0.299   slack (MET)
+
+The next endpoints are the clock gate of the same unit (+0.52 ns), the same
+register of ``g_edge[1]`` (+0.59 ns) and the check node output registers
+(+0.76 ns). The intrinsic store address, which limited the trial outline,
+now has more than +0.8 ns. About 0.33 ns of the worst path is the setup time
+of the scan flop, and a single ``sg13g2_nand3_1`` driving 0.062 pF adds
+0.76 ns.
+
+3 Not checked
+=============
+
+Hold was not repaired at placement. The fast corner shows the SRAM data
+inputs short by up to 0.70 ns (``u_istore/g_buffer[1].u_sram/u_macro/A_DIN[33]``),
+which the hold repair after the clock tree must mend. The clock tree,
+routing and the engine's port budgets against the lane were not run.

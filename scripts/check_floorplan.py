@@ -15,6 +15,9 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+REQUIRED = ("DESIGN_NAME", "DIE_AREA", "PLAN_UTILIZATION", "PLAN_UTILIZATION_MIN",
+            "PLAN_UTILIZATION_MAX", "PIN_SIDES", "PIN_LAYERS", "SUPPLY_PIN_LAYER",
+            "MAX_ROUTING_LAYER", "LAYER_ORDER", "SCAN_CHAINS")
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -203,10 +206,14 @@ def check(facts, settings, limits):
         used = sum(area(inst["box"]) for inst in instances if not inst["filler"])
         basis = area(core) - (area(notch) if notch else 0.0)
     utilization = 100.0 * used / basis
-    limit = float(settings["PLAN_UTILIZATION_MAX"])
-    notes.append(f"utilization {utilization:.1f}% (plan {settings['PLAN_UTILIZATION']}%, at most {limit:.0f}%)")
-    if utilization > limit:
-        failures.append(f"utilization {utilization:.1f}% is above {limit:.0f}%")
+    low = float(settings["PLAN_UTILIZATION_MIN"])
+    high = float(settings["PLAN_UTILIZATION_MAX"])
+    notes.append(f"utilization {utilization:.1f}% (plan {settings['PLAN_UTILIZATION']}%, "
+                 f"{low:.0f} to {high:.0f}%)")
+    if utilization < low:
+        failures.append(f"utilization {utilization:.1f}% is below {low:.0f}%")
+    if utilization > high:
+        failures.append(f"utilization {utilization:.1f}% is above {high:.0f}%")
 
     # Placement
     unplaced = [inst["name"] for inst in instances if inst["status"] in ("NONE", "UNPLACED")]
@@ -403,6 +410,10 @@ def main():
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.config)
+    missing = [name for name in REQUIRED if name not in settings]
+    if missing:
+        print(f"check_floorplan.py: FAIL, {arguments.config} sets no {' '.join(missing)}")
+        return 1
     limits_path = ROOT / "signoff" / f"{settings['DESIGN_NAME']}.limits.toml"
     limits = tomllib.loads(limits_path.read_text())
     if not Path(arguments.database).is_file():

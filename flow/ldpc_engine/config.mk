@@ -55,9 +55,10 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Planned outline until RTL freeze, with the core on the site and row grid
-export DIE_AREA   = 0 0 1600 1100
-export CORE_AREA  = 4.80 7.56 1595.04 1092.42
+# Outline sized from the measured area, with the core on the site (0.48 um)
+# and row (3.78 um) grid
+export DIE_AREA   = 0 0 1900 1600
+export CORE_AREA  = 4.80 7.56 1895.04 1591.38
 export MACRO_HALO = 10
 
 # Intrinsic store in the north strip, message store in the south strip, both
@@ -66,6 +67,7 @@ export MACRO_PLAN = RM_IHPSG13_1P_256x64_c2_bm_bist:R0 RM_IHPSG13_2P_512x32_c2_b
 
 # Utilization of cells and SRAMs over the core, in percent, at placement
 export PLAN_UTILIZATION     = 52
+export PLAN_UTILIZATION_MIN = 45
 export PLAN_UTILIZATION_MAX = 60
 
 # ------------------------------------------------------------------------------

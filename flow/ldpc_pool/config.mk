@@ -69,26 +69,29 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # ------------------------------------------------------------------------------
 
 # Rectangular die around the L, the northeast quarter is the notch
-export DIE_AREA  = 0 0 3390 3590
-export CORE_AREA = 4.80 7.56 3384.96 3583.44
-export NOTCH     = 1695 1795 3390 3590
+export DIE_AREA  = 0 0 3990 5090
+export CORE_AREA = 4.80 7.56 3984.96 5080.32
+export NOTCH     = 1995 2545 3990 5090
 
 # Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
-# above the engines' top edge, or the first rail would overlap them.
-export ROW_REGIONS = 4.80 1116 1615 1345 \
-                     1615 1116 1695 3583.44 \
-                     1615 7.56 1765 1115 \
-                     1695 1116 3384.96 1795
+# above an engine's top edge and end 1 um below its bottom edge, or pdngen
+# drops the rail's vias next to the engine.
+export ROW_REGIONS = 4.80 1616 1915 1844 \
+                     1915 1616 1995 5080.32 \
+                     1915 7.56 2065 1615 \
+                     1995 1616 3975 2545
 
 # Macro places: instance or master, orientation, lower-left corner
-export MACRO_PLAN = u_engine0:R0:15,2475 u_engine1:R0:15,1345 u_engine2:R0:15,15 \
-                    u_engine3:MY:1765,15 u_pll:R0:15,1130 $(SRAM):MX:1700,1135
+export MACRO_PLAN = u_engine0:R0:15,3475 u_engine1:R0:15,1845 u_engine2:R0:15,15 \
+                    u_engine3:MY:2065,15 u_pll:R0:15,1630 $(SRAM):MX:2000,1635
 export MACRO_HALO = 5
 export KEEPOUT    = u_pll:15
 
-# Utilization of the top's own cells over its rows, in percent
+# Utilization of the top's own cells over its rows, in percent. The rows
+# follow the engines' outline, not the top's logic, so the plan is low.
 export UTILIZATION_BASIS    = rows
-export PLAN_UTILIZATION     = 30
+export PLAN_UTILIZATION     = 21
+export PLAN_UTILIZATION_MIN = 10
 export PLAN_UTILIZATION_MAX = 60
 
 # ------------------------------------------------------------------------------
@@ -98,8 +101,8 @@ export PLAN_UTILIZATION_MAX = 60
 # LLR pins sit on the notch's south-facing edge over the intake, the decoded
 # pins at the foot of the lane, the rest on the west edge beside the PLL
 export LLR_PINS_X  = 2400
-export DEC_PINS_X  = 1620 1760
-export WEST_PINS_Y = 1307 1325 1326 1344
+export DEC_PINS_X  = 1920 2060
+export WEST_PINS_Y = 1807 1825 1826 1844
 export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
                      core_rst_n:west pll_bypass:west test_mode:west
 export SUPPLY_PIN_SIDES = VDDPLL:west VSSPLL:west
