@@ -43,4 +43,7 @@ check_placement -verbose
 report_design_area
 source $::env(PROJECT_ROOT)/flow/tcl/report_timing.tcl
 
+# Supply pins of the cells that repair added
+global_connect
+
 write_db $::env(STAGE_OUTPUT)

@@ -10,4 +10,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# Supply pins of the cells that repair added
+global_connect
+
 write_db $::env(STAGE_OUTPUT)
