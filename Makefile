@@ -52,8 +52,6 @@ ci-function:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 3 \
 	    --out build/signoff/ci_engine_function
 
-# The floorplan check must pass on the placed engine and fail on the settings
-# with the pins planned on the wrong edge.
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine
 engine-gate: build/ldpc_engine/place.odb
@@ -64,12 +62,17 @@ engine-gate: build/ldpc_engine/place.odb
 	! grep -E "\[WARNING (STA|ORD)-[0-9]+\].*(not found|no match|matches nothing)" build/ldpc_engine/gate.log
 	grep -q "FLOW GATE PASS" build/ldpc_engine/gate.log
 
-ci-flow: engine-gpl engine-check engine-gate
+# The floorplan check must pass on the placed engine and fail on the settings
+# with the pins planned on the wrong edge.
+ci-flow:
+	$(MAKE) engine-gpl
+	$(MAKE) engine-check
 	if $(PYTHON) scripts/check_floorplan.py --config tests/faults/engine_pins_west.mk \
 	    build/ldpc_engine/gpl.odb > build/ldpc_engine/check_fault.log 2>&1; then \
 	    echo "ci: the floorplan check passed a bad input"; exit 1; fi
 	grep -q "pin" build/ldpc_engine/check_fault.log
-	$(MAKE) engine-place engine-views pool-synth
+	$(MAKE) engine-gate
+	$(MAKE) engine-views pool-synth
 
 ci-early:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --early build/ldpc_engine/gpl.odb -j 4 \
