@@ -3,7 +3,7 @@
 # ==============================================================================
 
 PYTHON   ?= python3
-SIGNOFF  ?= signoff
+SIGNOFF  ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 JOBS     ?= 8
 export TMPDIR ?= /tmp
 
@@ -41,7 +41,8 @@ model:
 # ------------------------------------------------------------------------------
 
 # The function checks and the engine flow run side by side: 7 threads for
-# the sign-off command, 8 for the flow.
+# the sign-off command, 8 for the flow. The sign-off command runs its own
+# make, so it gets no make flags from this one.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-early

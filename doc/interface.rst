@@ -199,7 +199,8 @@ values come out at the same time. To leave fields unchanged, software writes
 back what it reads with bit 24 cleared, since a 1 there clears ``FRAME_ERR``.
 The frame logic itself has no reset, so a frame may start at the first
 ``ring_clk`` edge after ``ring_rst_n`` rises. An update during a ring reset
-changes nothing, because the registers are held.
+changes nothing, because the registers are held, and a read during a ring
+reset returns the reset values.
 
 7.2 Registers
 -------------

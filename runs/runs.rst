@@ -1,0 +1,32 @@
+.. ==============================================================================
+.. runs.rst : table of the flow runs
+.. ==============================================================================
+
+=====================
+Runs of the flow
+=====================
+
+Each row is a run of the flow that decided something. Slack is setup at the
+slow corner with ideal clocks, 5% OCV and 0.25 ns of uncertainty. Hold,
+overflow and DRC are not measured before the clock tree and routing, so those
+columns stay empty until a run reaches them. Area is the standard-cell area
+at the stage reached, SRAMs and engines left out (engine: design area
+1,495,815 um2 less 487,735 um2 of SRAMs; top: 12,794,396 um2 less the four
+engines, the PLL and the reorder SRAM).
+
+========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
+Level     Run          Stage reached         WNS (ns)   TNS (ns)    Hold      Overflow   DRC   Area (um2)    Record
+========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
+engine    first RTL    detailed placement    -0.03      -0.05       not run   not run    --    1,108,213     ``flow_engine_outline.rst``
+engine    second RTL   global placement      stopped    stopped     not run   not run    --    1,252,454     ``flow_engine_outline.rst``
+engine    trial 2,000  detailed placement    +0.24      0.00        not run   not run    --    1,252,440     ``flow_engine_outline.rst``
+engine    1,900 x      detailed placement    +0.30      0.00        not run   not run    --    1,008,080     ``flow_engine_outline.rst``
+          1,600
+engine    gate fix     detailed placement    +0.30      0.00        not run   not run    --    1,008,080     ``flow_gate.rst``
+top       old plan     detailed placement    +0.16      0.00        not run   not run    --    not kept      ``flow_pool_first.rst``
+top       scaled plan  detailed placement    0.00       0.00        not run   not run    --    555,074       ``flow_pool_first.rst``
+========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
+
+The second engine RTL run stopped in global placement at 105% utilization on
+the planned outline. The trial run placed that same netlist on a 2,000 x
+1,700 um outline, whose settings were not committed.
