@@ -2,9 +2,9 @@
 .. flow_gate.rst : flow gate on the placed engine
 .. ==============================================================================
 
-=========================================
+==========================================
 Run record: flow gate on the placed engine
-=========================================
+==========================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. trial_synthesis.rst : first cell counts and the choice of NM
 .. ==============================================================================
 
-================================================
+=================================================
 Run record: trial synthesis and truncation length
-================================================
+=================================================
 
 1 Runs
 ======
