@@ -55,7 +55,7 @@ ci-function:
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine
-engine-gate: build/ldpc_engine/place.odb
+engine-gate: engine-place
 	STAGE_INPUT=$(CURDIR)/build/ldpc_engine/place.odb \
 	    $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ldpc_engine/config.mk run \
 	    RUN_SCRIPT=$(CURDIR)/scripts/flow_gate.tcl RUN_LOG_NAME_STEM=gate \
