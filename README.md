@@ -39,7 +39,8 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 on both levels, takes the engine through global placement with the flow gate
 and the floorplan check (which must also fail on a bad input), places the
 engine, writes its views, synthesizes the top and runs `signoff --early` on
-both levels. Other targets:
+both levels. A run from a clean clone with an empty HOME took 21 minutes on
+15 cores and passed. Other targets:
 
 | Target | What it does |
 |---|---|
