@@ -7,9 +7,10 @@ SIGNOFF  ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 JOBS     ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all cases check-code fer model selftest ci ci-function ci-flow ci-early engine-gate clean
+.PHONY: all cases check-code fer model selftest ci ci-function ci-flow ci-early engine-gate clean \
+        signoff signoff-engine signoff-pool
 
-all: cases
+all: cases handoff
 
 # ------------------------------------------------------------------------------
 # Model and vectors
@@ -73,13 +74,31 @@ ci-flow:
 	    echo "ci: the floorplan check passed a bad input"; exit 1; fi
 	grep -q "pin" build/ldpc_engine/check_fault.log
 	$(MAKE) engine-gate
-	$(MAKE) engine-views pool-synth
+	$(MAKE) pool-synth
 
 ci-early:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --early build/ldpc_engine/gpl.odb -j 4 \
 	    --out build/signoff/ci_engine_early
 	$(SIGNOFF) run signoff/ldpc_pool.toml --early build/ldpc_pool/synth.v -j 4 \
 	    --out build/signoff/ci_pool_early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Each level is built to GDS and run whole by the sign-off command, the engine
+# first, because the top's levels check reads the engine's run. A level that
+# fails still lets the next one run, and the target fails at the end.
+signoff:
+	$(MAKE) signoff-engine; engine=$$?; \
+	$(MAKE) signoff-pool; pool=$$?; \
+	test $$engine -eq 0 -a $$pool -eq 0
+
+signoff-engine: engine-final engine-views
+	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)
+
+signoff-pool: pool-final handoff
+	$(SIGNOFF) run signoff/ldpc_pool.toml -j $(JOBS)
 
 clean:
 	rm -rf build/*

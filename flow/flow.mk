@@ -13,13 +13,15 @@ FLOW_STAMP    = $(FLOW_PYTHON) $(FLOW_ROOT)/flow/stamp.py
 # level's build folder, so that FLOW_BUILD can name a clean one (CI).
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
        PROJECT_ROOT=$(FLOW_ROOT) ENGINE_VIEWS=$(ENGINE_VIEWS)
-orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs
+orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/$(or $(2),config.mk) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs
 
 COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
               $(FLOW_ROOT)/flow/tcl/ties.tcl
 
-.PHONY: engine-synth engine-gpl engine-place engine-views engine-check \
-        pool-synth pool-place pool-check flow-pictures FORCE
+.PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
+        engine-views engine-check \
+        pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check handoff \
+        flow-pictures FORCE
 
 # ------------------------------------------------------------------------------
 # Stage rule
@@ -37,6 +39,20 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(
 	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
 	    $(call orfs_level,$(1)) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 \
 	    || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
+endef
+
+# $(call flow_late_stage,LEVEL,STAGE,INPUT,SCRIPT,EXTRA)
+# A stage from the clock tree on, which reads backend.mk (and through it
+# config.mk) as its settings.
+define flow_late_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: FORCE
+	@$(FLOW_STAMP) $$@ $(4) $(5) $(COMMON_TCL) $(FLOW_ROOT)/flow/$(1)/config.mk \
+	    $(FLOW_ROOT)/flow/$(1)/backend.mk $(FLOW_ROOT)/constraints/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(3)
+	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
+	    $(call orfs_level,$(1),backend.mk) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) \
+	    > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
 endef
 
 # $(call flow_synth,LEVEL)
@@ -57,6 +73,18 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
 	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
 endef
 
+# $(call flow_gds,LEVEL)
+# The flow's own merge streams the final DEF with the cells' and macros' GDS.
+# Its layer file finds the LEFs from the DEF's folder, so the DEF is the copy
+# in the flow's results folder that final.tcl writes.
+define flow_gds
+$(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.odb
+	$(call orfs_level,$(1),backend.mk) $(2) do-gds > $(FLOW_BUILD)/$(1)/gds.log 2>&1 \
+	    || (tail -40 $(FLOW_BUILD)/$(1)/gds.log; exit 1)
+	! grep -i "warning.*via\|error" $(FLOW_BUILD)/$(1)/gds.log
+	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/6_final.gds $$@
+endef
+
 # ------------------------------------------------------------------------------
 # Engine
 # ------------------------------------------------------------------------------
@@ -75,9 +103,19 @@ $(eval $(call flow_stage,ldpc_engine,pins,grid.odb,$(ENGINE_FLOW)/pins.tcl,$(SCA
 $(eval $(call flow_stage,ldpc_engine,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
 $(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
 
+$(eval $(call flow_late_stage,ldpc_engine,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
+$(eval $(call flow_late_stage,ldpc_engine,grt,cts.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_gds,ldpc_engine))
+
 engine-synth: $(ENGINE)/synth.v
 engine-gpl:   $(ENGINE)/gpl.odb
 engine-place: $(ENGINE)/place.odb
+engine-cts:   $(ENGINE)/cts.odb
+engine-grt:   $(ENGINE)/grt.odb
+engine-route: $(ENGINE)/route.odb
+engine-final: $(ENGINE)/final.gds
 
 # The checks read what was last built and build nothing themselves
 engine-check:
@@ -85,8 +123,9 @@ engine-check:
 	    --config $(ENGINE_FLOW)/config.mk $(ENGINE)/gpl.odb
 
 # Views
-# One corner a session, because with several corners loaded every view gets
-# the slow corner's clock-to-output. ENGINE_VIEWS may name a folder of views
+# Timing views come from the routed engine with its extracted parasitics, one
+# corner a session, because with several corners loaded every view gets the
+# slow corner's clock-to-output. ENGINE_VIEWS may name a folder of views
 # written elsewhere, which the top then takes as they are.
 ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/ldpc_engine.lef \
                      $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib)
@@ -94,19 +133,24 @@ ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/ldpc_engine.lef \
 ifeq ($(ENGINE_VIEWS),$(ENGINE)/views)
 $(ENGINE)/views.stamp: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/tcl/views.tcl $(COMMON_TCL) \
-	    $(ENGINE_FLOW)/config.mk $(FLOW_ROOT)/constraints/ldpc_engine.sdc
+	    $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/backend.mk $(FLOW_ROOT)/constraints/ldpc_engine.sdc
 
-$(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/place.odb
+$(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/final.odb
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typ fast; do \
-	    STAGE_INPUT=$(ENGINE)/place.odb VIEW_CORNER=$$corner VIEW_DIR=$(ENGINE_VIEWS) VIEW_SDC=1 \
-	    $(call orfs_level,ldpc_engine) CORNERS=$$corner run \
+	    STAGE_INPUT=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(ENGINE_VIEWS) VIEW_SDC=1 \
+	    $(call orfs_level,ldpc_engine,backend.mk) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(ENGINE)/views_$$corner.log 2>&1 || { tail -40 $(ENGINE)/views_$$corner.log; exit 1; }; \
 	done
+
+$(ENGINE_VIEWS)/ldpc_engine.gds: $(ENGINE)/final.gds
+	mkdir -p $(ENGINE_VIEWS)
+	cp $< $@
 endif
 
-engine-views: $(ENGINE_VIEW_FILES)
+engine-views: $(ENGINE_VIEW_FILES) $(ENGINE_VIEWS)/ldpc_engine.gds
 
 # ------------------------------------------------------------------------------
 # Top
@@ -114,6 +158,10 @@ engine-views: $(ENGINE_VIEW_FILES)
 
 POOL      := $(FLOW_BUILD)/ldpc_pool
 POOL_FLOW := $(FLOW_ROOT)/flow/ldpc_pool
+
+# The PLL is a black box with no layout of its own, beside the SRAM's empty
+# bit-cell kit cells that the platform already allows
+POOL_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pll
 
 $(eval $(call flow_synth,ldpc_pool))
 $(eval $(call flow_stage,ldpc_pool,floorplan,synth.v,$(POOL_FLOW)/floorplan.tcl,$(ENGINE_VIEW_FILES)))
@@ -124,10 +172,44 @@ $(eval $(call flow_stage,ldpc_pool,pins,grid.odb,$(POOL_FLOW)/pins.tcl,$(SCAN_TC
 $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
 $(eval $(call flow_stage,ldpc_pool,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
 
+$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
+$(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
+
 $(POOL)/floorplan.odb: $(ENGINE_VIEW_FILES)
+$(POOL)/final.gds: $(ENGINE_VIEWS)/ldpc_engine.gds
 
 pool-synth: $(POOL)/synth.v
 pool-place: $(POOL)/place.odb
+pool-cts:   $(POOL)/cts.odb
+pool-grt:   $(POOL)/grt.odb
+pool-route: $(POOL)/route.odb
+pool-final: $(POOL)/final.gds
+
+# Hand-off views of the routed top for chip integration: stream, abstract,
+# timing views one corner a session, netlist, parasitics and constraints
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_FILES := $(HANDOFF)/ldpc_pool.gds $(HANDOFF)/ldpc_pool.lef \
+                 $(foreach corner,slow typ fast,$(HANDOFF)/ldpc_pool_$(corner).lib) \
+                 $(HANDOFF)/ldpc_pool.v $(HANDOFF)/ldpc_pool.spef $(HANDOFF)/ldpc_pool.sdc
+
+$(HANDOFF_FILES) &: $(POOL)/final.gds $(FLOW_ROOT)/flow/tcl/views.tcl $(FLOW_ROOT)/constraints/ldpc_pool.sdc
+	mkdir -p $(HANDOFF)
+	for corner in slow typ fast; do \
+	    STAGE_INPUT=$(POOL)/final.odb VIEW_SPEF=$(POOL)/final.spef VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(HANDOFF) $(call orfs_level,ldpc_pool,backend.mk) CORNERS=$$corner run \
+	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(POOL)/views_$$corner.log 2>&1 || { tail -40 $(POOL)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(POOL)/final.gds $(HANDOFF)/ldpc_pool.gds
+	cp $(POOL)/final.v $(HANDOFF)/ldpc_pool.v
+	cp $(POOL)/final.spef $(HANDOFF)/ldpc_pool.spef
+	cp $(FLOW_ROOT)/constraints/ldpc_pool.sdc $(HANDOFF)/ldpc_pool.sdc
+
+handoff: $(HANDOFF_FILES)
 
 pool-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \

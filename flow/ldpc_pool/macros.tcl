@@ -71,6 +71,44 @@ set supply_strip [expr {int(20 * $dbu)}]
 odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
     [expr {[$box xMin] + $supply_strip}] [$box yMin] [$box xMax] [$box yMax]
 
+# No-route zone: the keep-out ring is closed to signal wires on every routing
+# layer, except a corridor on Metal2 to Metal4 in front of the PLL's east
+# pins. The west strip stays open on TopMetal1, where the PLL's own supply
+# straps enter from the die edge.
+set pll_box   [$pll getBBox]
+set pin_low   [expr {[$pll_box yMax]}]
+set pin_high  [expr {[$pll_box yMin]}]
+foreach term [$pll getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set pin_box [$term getBBox]
+    set pin_low  [expr {min($pin_low, [$pin_box yMin])}]
+    set pin_high [expr {max($pin_high, [$pin_box yMax])}]
+}
+set margin   [expr {int(3 * $dbu)}]
+set corridor [list [expr {$pin_low - $margin}] [expr {$pin_high + $margin}]]
+set strips [list \
+    south [list $zone_left $zone_bottom $zone_right [$pll_box yMin]] \
+    north [list $zone_left [$pll_box yMax] $zone_right $zone_top] \
+    west  [list $zone_left [$pll_box yMin] [$pll_box xMin] [$pll_box yMax]] \
+    east_low  [list [$pll_box xMax] [$pll_box yMin] $zone_right [lindex $corridor 0]] \
+    east_high [list [$pll_box xMax] [lindex $corridor 1] $zone_right [$pll_box yMax]] \
+    corridor  [list [$pll_box xMax] [lindex $corridor 0] $zone_right [lindex $corridor 1]]]
+foreach {name strip} $strips {
+    lassign $strip x1 y1 x2 y2
+    if {$name eq "corridor"} {
+        set layers {Metal1 Metal5 TopMetal1}
+    } elseif {$name eq "west"} {
+        set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+    } else {
+        set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+    }
+    foreach layer $layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    }
+}
+
 set halo [expr {int($::env(MACRO_HALO) * $dbu)}]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]

@@ -1,13 +1,15 @@
 # ==============================================================================
-# views.tcl : abstract and timing view of the placed engine
+# views.tcl : abstract and timing view of the routed engine
 # ==============================================================================
 
+set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+set_propagated_clock [all_clocks]
 
 set corner $::env(VIEW_CORNER)
 set name   $::env(DESIGN_NAME)
 
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     $::env(VIEW_DIR)/${name}_$corner.lib
 

@@ -1,0 +1,23 @@
+# ==============================================================================
+# backend.mk : engine settings for the clock tree, repair and routing
+# ==============================================================================
+
+# The stages from the clock tree on take this file as their settings, and it
+# reads config.mk first; so a change here redoes only those stages.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Leaf clusters within the kit's fanout limit of 8; trunk buffered every
+# 100 um
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+# Setup reads worse at global route than after extraction; hold keeps a
+# margin for the difference between the flow's and sign-off's extraction.
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.08
+
+export ANTENNA_DIODE = sg13g2_antennanp
+export FILLER_CELLS  = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

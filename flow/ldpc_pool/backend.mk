@@ -1,0 +1,24 @@
+# ==============================================================================
+# backend.mk : top settings for the clock tree, repair and routing
+# ==============================================================================
+
+# The stages from the clock tree on take this file as their settings, and it
+# reads config.mk first; so a change here redoes only those stages.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Leaf clusters within the kit's fanout limit of 8. The engines' clock pins
+# are balanced with the insertion delay that their timing views give.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.08
+
+export ANTENNA_DIODE = sg13g2_antennanp
+export FILLER_CELLS  = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# The routed engine's stream joins the cells' and the SRAM's
+export ADDITIONAL_GDS += $(ENGINE_VIEWS)/ldpc_engine.gds

@@ -1,0 +1,44 @@
+# ==============================================================================
+# final.tcl : final database, DEF, netlist, parasitics and timing report
+# ==============================================================================
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+set_propagated_clock [all_clocks]
+
+set out  [file rootname $::env(STAGE_OUTPUT)]
+global_connect
+
+# The database and the DEF are written before extraction, which drops the
+# router's patches. The DEF also goes where the GDS merge of the flow looks
+# for it, so that the stream finds its LEFs.
+write_db $::env(STAGE_OUTPUT)
+write_def $out.def
+file mkdir $::env(RESULTS_DIR)
+file copy -force $out.def $::env(RESULTS_DIR)/6_final.def
+write_verilog -remove_cells $::env(FILLER_CELLS) $out.v
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+# One extraction set is read at both corners here, so the figures below are a
+# guide; sign-off extracts afresh, slow with max RC and fast with min RC.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out.spef
+read_spef $out.spef
+
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach clock [get_clocks *] {
+    report_checks -path_delay max -path_group [get_full_name $clock] -group_path_count 10 \
+        -endpoint_path_count 1 -format end
+    report_checks -path_delay max -path_group [get_full_name $clock] -fields {slew cap fanout} -digits 3
+    report_checks -path_delay min -path_group [get_full_name $clock] -group_path_count 10 \
+        -endpoint_path_count 1 -format end
+}
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
