@@ -7,7 +7,7 @@ SIGNOFF  ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 JOBS     ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all cases check-code fer model selftest ci ci-function ci-flow ci-early engine-gate clean \
+.PHONY: all cases check-code fer model selftest ci ci-function ci-coverage ci-flow ci-early engine-gate clean \
         signoff signoff-engine signoff-pool
 
 all: cases handoff
@@ -53,6 +53,14 @@ ci-function:
 	    --out build/signoff/ci_pool_function
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 3 \
 	    --out build/signoff/ci_engine_function
+	$(MAKE) ci-coverage
+
+# Line and branch coverage of every bench run, at both levels
+ci-coverage:
+	$(SIGNOFF) run signoff/ldpc_pool.toml --only coverage -j 4 \
+	    --out build/signoff/ci_pool_coverage
+	$(SIGNOFF) run signoff/ldpc_engine.toml --only coverage -j 3 \
+	    --out build/signoff/ci_engine_coverage
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine

@@ -61,3 +61,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched in the flow after synthesis"
+
+# ------------------------------------------------------------------------------
+# Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "engine_ctrl"
+text   = ["default: begin"]
+reason = "the decode state register has three codes in two bits and is only ever loaded with those three, so the fourth code and its recovery item cannot be reached"
