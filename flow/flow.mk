@@ -19,7 +19,7 @@ COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
               $(FLOW_ROOT)/flow/tcl/ties.tcl
 
 .PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
-        engine-views engine-check \
+        engine-views engine-check engine-abstract-check \
         pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check handoff \
         flow-pictures FORCE
 
@@ -135,7 +135,9 @@ $(ENGINE)/views.stamp: FORCE
 	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/tcl/views.tcl $(COMMON_TCL) \
 	    $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/backend.mk $(FLOW_ROOT)/constraints/ldpc_engine.sdc
 
-$(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/final.odb
+ENGINE_LIB_FILES := $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib)
+
+$(ENGINE_LIB_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/final.odb
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typ fast; do \
 	    STAGE_INPUT=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef VIEW_CORNER=$$corner \
@@ -145,12 +147,30 @@ $(ENGINE_VIEW_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/final.odb
 	    > $(ENGINE)/views_$$corner.log 2>&1 || { tail -40 $(ENGINE)/views_$$corner.log; exit 1; }; \
 	done
 
+# The abstract is the project's own: the routed metal on Metal1 to Metal5 as
+# obstructions, TopMetal1 open between the supply straps
+TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ENGINE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(ENGINE)/final.odb $(FLOW_ROOT)/scripts/abstract_lef.py
+	mkdir -p $(ENGINE_VIEWS)
+	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/abstract_lef.py $(ENGINE)/final.def --tech $(TECH_LEF) \
+	    $(addprefix --lef ,$(ENGINE_LEFS)) --output $@ > $(ENGINE)/abstract.log 2>&1 \
+	    || (tail -20 $(ENGINE)/abstract.log; exit 1)
+
 $(ENGINE_VIEWS)/ldpc_engine.gds: $(ENGINE)/final.gds
 	mkdir -p $(ENGINE_VIEWS)
 	cp $< $@
 endif
 
 engine-views: $(ENGINE_VIEW_FILES) $(ENGINE_VIEWS)/ldpc_engine.gds
+
+# The abstract must match the database: every pin, and every routed shape on
+# Metal1 to Metal5 under an obstruction
+engine-abstract-check:
+	openroad -python -no_init -exit $(FLOW_ROOT)/scripts/check_abstract.py \
+	    $(ENGINE)/final.odb $(ENGINE_VIEWS)/ldpc_engine.lef --tech $(TECH_LEF)
 
 # ------------------------------------------------------------------------------
 # Top
@@ -170,7 +190,8 @@ $(eval $(call flow_stage,ldpc_pool,scan,macros.odb,$(FLOW_ROOT)/flow/tcl/scan_re
 $(eval $(call flow_stage,ldpc_pool,grid,scan.odb,$(POOL_FLOW)/grid.tcl))
 $(eval $(call flow_stage,ldpc_pool,pins,grid.odb,$(POOL_FLOW)/pins.tcl,$(SCAN_TCL)))
 $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
-$(eval $(call flow_stage,ldpc_pool,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
+$(eval $(call flow_stage,ldpc_pool,anchor,gpl.odb,$(POOL_FLOW)/anchor.tcl))
+$(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
 
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))

@@ -135,4 +135,7 @@ export SCAN_BLOCK_CHAINS = 0:u_engine0:0 1:u_engine0:1 2:u_engine1:0 3:u_engine1
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.65
+
+# Clock muxes fixed beside the PLL output after global placement
+export CLOCK_ROOT_CELLS = u_clkrst/u_mux_*
 export GPL_ARGS      = -timing_driven

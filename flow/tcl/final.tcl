@@ -9,6 +9,19 @@ set_propagated_clock [all_clocks]
 set out  [file rootname $::env(STAGE_OUTPUT)]
 global_connect
 
+# The tie cells that ties.tcl split off share their names with their nets,
+# which a Verilog netlist does not allow, so those nets are renamed.
+set block   [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "final.tcl: $renamed nets renamed apart from their instances"
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The DEF also goes where the GDS merge of the flow looks
 # for it, so that the stream finds its LEFs.

@@ -31,12 +31,16 @@ set route_args [list -output_drc $report_dir/${stem}_drc.rpt \
                     -output_maze $report_dir/${stem}_maze.log \
                     -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+write_db $report_dir/${stem}_first.odb
 
 # Diodes for what the router's wires left over the antenna ratio, then
-# another detailed route
+# another detailed route. The fillers make way for the diodes first.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     puts "route.tcl: antenna round $round"
+    remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
+    filler_placement $::env(FILLER_CELLS)
+    check_placement -verbose
     global_connect
     detailed_route {*}$route_args
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# views.tcl : abstract and timing view of the routed engine
+# views.tcl : timing views of a routed level, one corner
 # ==============================================================================
 
 set ::clock_tree_built 1
@@ -13,7 +13,8 @@ read_spef $::env(VIEW_SPEF)
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     $::env(VIEW_DIR)/${name}_$corner.lib
 
-# The abstract does not depend on the corner, so the typical session writes it
-if {$corner eq "typ"} {
+# The top's abstract does not depend on the corner, so the typical session
+# writes it. The engine's own comes from the routed metal instead.
+if {$corner eq "typ" && $name eq "ldpc_pool"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }

@@ -92,6 +92,7 @@ module ring (
     // the dividers return to their reset values while the PLL reset is
     // already high and never move under a running PLL.
     logic        divider_keep_n;
+    logic        divider_reset_n;
     logic        divider_load;
     logic [17:0] divider_next;
 
@@ -102,11 +103,15 @@ module ring (
         .q     (divider_keep_n)
     );
 
+    // The delaying stages are on the ring's scan chain, so in test mode the
+    // dividers take the raw reset instead, or shifting would reset them.
+    assign divider_reset_n = test_mode ? ring_reset_source_n : divider_keep_n;
+
     assign divider_load = update & pll_rst_q & shift_q[0];
     assign divider_next = divider_load ? shift_q[18:1] : {pll_postdiv, pll_fbdiv, pll_refdiv};
 
-    always_ff @(posedge clk_ring or negedge divider_keep_n) begin
-        if (!divider_keep_n) begin
+    always_ff @(posedge clk_ring or negedge divider_reset_n) begin
+        if (!divider_reset_n) begin
             {pll_postdiv, pll_fbdiv, pll_refdiv} <= {PostdivReset, FbdivReset, RefdivReset};
         end else begin
             {pll_postdiv, pll_fbdiv, pll_refdiv} <= divider_next;
@@ -147,27 +152,34 @@ module ring (
     // Frame error toggle
     // ------------------------------------------------------------------------------
 
-    // Neither side of the toggle is reset. Only its changes carry events, and
-    // a reset on one side alone would make a false one.
+    // Both sides of the toggle take the core reset, so that neither a reset
+    // nor power-up makes a false event. A reset on one side alone would. The
+    // ring side leaves reset with its inputs already at the reset value.
     logic frame_toggle_q;
     logic frame_toggle_ring;
     logic frame_seen_q;
 
-    always_ff @(posedge clk_core) begin
-        if (frame_error) begin
+    always_ff @(posedge clk_core or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            frame_toggle_q <= 1'b0;
+        end else if (frame_error) begin
             frame_toggle_q <= ~frame_toggle_q;
         end
     end
 
     sync_2ff u_sync_frame_error (
         .clk   (clk_ring),
-        .rst_n (1'b1),
+        .rst_n (core_reset_n),
         .d     (frame_toggle_q),
         .q     (frame_toggle_ring)
     );
 
-    always_ff @(posedge clk_ring) begin
-        frame_seen_q <= frame_toggle_ring;
+    always_ff @(posedge clk_ring or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            frame_seen_q <= 1'b0;
+        end else begin
+            frame_seen_q <= frame_toggle_ring;
+        end
     end
 
     assign frame_event = frame_toggle_ring ^ frame_seen_q;
