@@ -8,7 +8,7 @@ JOBS     ?= 8
 export TMPDIR ?= /tmp
 
 .PHONY: all cases check-code fer model selftest ci ci-function ci-coverage ci-flow ci-early engine-gate clean \
-        signoff signoff-engine signoff-pool
+        signoff signoff-engine signoff-pool signoff-own
 
 all: cases handoff
 
@@ -36,6 +36,8 @@ model:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+include scripts/checks/checks.mk
+include tests/gates/gates.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -100,7 +102,13 @@ ci-early:
 signoff:
 	$(MAKE) signoff-engine; engine=$$?; \
 	$(MAKE) signoff-pool; pool=$$?; \
-	test $$engine -eq 0 -a $$pool -eq 0
+	$(MAKE) -k signoff-own; own=$$?; \
+	test $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
+
+# The project's own checks of what the sign-off command does not judge, each
+# also run on a bad input that must fail
+signoff-own: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
+             gates-scan gates-xprop engine-abstract-check
 
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)

@@ -193,7 +193,7 @@ $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_pla
 $(eval $(call flow_stage,ldpc_pool,anchor,gpl.odb,$(POOL_FLOW)/anchor.tcl))
 $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
 
-$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
+$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
@@ -246,6 +246,11 @@ $(FLOW_ROOT)/runs/%_placed.png: $(FLOW_BUILD)/%/place.odb $(FLOW_ROOT)/flow/tcl/
 	STAGE_INPUT=$< PICTURE=$(FLOW_BUILD)/$*/picture.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit $(FLOW_ROOT)/flow/tcl/picture.tcl > $(FLOW_BUILD)/$*/picture.log 2>&1
 	convert $(FLOW_BUILD)/$*/picture.png -resize 700x700 -colors 32 -strip PNG8:$@
+
+$(FLOW_ROOT)/runs/%_routed.png: $(FLOW_BUILD)/%/final.odb $(FLOW_ROOT)/flow/tcl/picture.tcl
+	STAGE_INPUT=$< PICTURE=$(FLOW_BUILD)/$*/picture_routed.png PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit $(FLOW_ROOT)/flow/tcl/picture.tcl > $(FLOW_BUILD)/$*/picture_routed.log 2>&1
+	convert $(FLOW_BUILD)/$*/picture_routed.png -resize 700x700 -colors 32 -strip PNG8:$@
 
 flow-pictures: $(FLOW_ROOT)/runs/ldpc_engine_placed.png $(FLOW_ROOT)/runs/ldpc_pool_placed.png
 

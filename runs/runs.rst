@@ -25,6 +25,8 @@ engine    1,900 x      detailed placement    +0.30      0.00        not run   no
 engine    gate fix     detailed placement    +0.30      0.00        not run   not run    --    1,008,080     ``flow_gate.rst``
 top       old plan     detailed placement    +0.16      0.00        not run   not run    --    not kept      ``flow_pool_first.rst``
 top       scaled plan  detailed placement    0.00       0.00        not run   not run    --    555,074       ``flow_pool_first.rst``
+engine    first pass   sign-off run          +0.27      0.00        +0.016    0          0     1,160,400     ``flow_first_pass.rst``
+top       first pass   clock tree            -0.88      -17.81      -0.11     not run    --    not kept      ``flow_first_pass.rst``
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

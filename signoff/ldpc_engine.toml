@@ -77,3 +77,12 @@ reason = "scan chains are stitched in the flow after synthesis"
 module = "engine_ctrl"
 text   = ["default: begin"]
 reason = "the decode state register has three codes in two bits and is only ever loaded with those three, so the fourth code and its recovery item cannot be reached"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+reason = "the engine reset is asserted asynchronously and released through the engine's own two-stage reset synchronizer"

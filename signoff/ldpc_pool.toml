@@ -70,3 +70,11 @@ reason = "scan chains are stitched in the flow after synthesis"
 module = "engine_ctrl"
 text   = ["default: begin"]
 reason = "the decode state register has three codes in two bits and is only ever loaded with those three, so the fourth code and its recovery item cannot be reached"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The PLL's view gives leakage only; it draws 4 mA from its own 1.2 V supply.
+[power]
+macro_mw.pll = 4.8

@@ -1,0 +1,79 @@
+# ==============================================================================
+# cts.tcl : top clock tree, then repair against the built tree
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The top differs from the engine's tree in one setting. With the engines'
+# internal insertion delay balanced, the tree spread the top's own registers
+# from 4.2 to 7.6 ns, because the gated branches were not brought along, and
+# hold repair ran out of buffers (RSZ-0060 at 7,018). Balanced at the engines'
+# pins, the registers lie within 4.1 to 6.2 ns, and the engines' inputs take
+# the hold buffers instead.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list $::env(CTS_BUF_LIST) -apply_ndr none -no_insertion_delay
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints against the built tree
+# ------------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, which the
+# SDC takes from the tree once ::clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "cts.tcl: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+
+# Hold buffers may not cost setup: with -allow_setup_violations they were
+# stacked four deep on a message store data path that had 0.1 ns to spare.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+puts "cts.tcl: after repair"
+report_design_area
+report_clock_skew
+report_clock_latency -include_internal_latency
+source $::env(PROJECT_ROOT)/flow/tcl/report_timing.tcl
+report_worst_slack -min
+report_tns -min
+
+# Supply pins of the cells that the tree and repair added
+global_connect
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,117 @@
+# ==============================================================================
+# checks.mk : flat timing, insertion, partition, IR and clock slew checks
+# ==============================================================================
+
+CHECK_PYTHON     ?= python3
+CHECK_OUT        ?= build/checks
+CHECK_TOP_RUN    ?= build/signoff/ldpc_pool
+CHECK_ENGINE_RUN ?= build/signoff/ldpc_engine
+CHECK_TOP_ODB    ?= build/ldpc_pool/final.odb
+CHECK_ENGINE_ODB ?= build/ldpc_engine/final.odb
+CHECK_IR_ODB     ?= $(CHECK_TOP_RUN)/layout/final.odb
+CHECK_SDCS       := constraints/ldpc_pool.sdc constraints/ldpc_engine.sdc
+CHECK_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
+CHECK_SCRIPTS    := scripts/checks
+CHECK_FAULTS     := scripts/checks/faults
+
+# Flags for a top that is not routed yet, such as --unrouted
+CHECK_PARTITION_FLAGS ?=
+
+.PHONY: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
+        check-placed-inputs
+
+# $(call check_must_fail,COMMAND,LOG,PATTERN)
+# The bad-input run of a check must fail, and for the reason that it plants.
+define check_must_fail
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then cat $(2); echo "checks: a bad input passed: $(1)"; exit 1; fi
+	@grep -q "$(3)" $(2) || { cat $(2); echo "checks: the bad input failed, but not on '$(3)'"; exit 1; }
+	@echo "checks: the bad input fails as planted: $$(grep -m1 "$(3)" $(2))"
+endef
+
+# ------------------------------------------------------------------------------
+# Flat sessions
+# ------------------------------------------------------------------------------
+
+CHECK_FLAT_INPUTS := $(foreach run,$(CHECK_TOP_RUN) $(CHECK_ENGINE_RUN),$(run)/layout/final.v \
+                         $(foreach corner,$(CHECK_CORNERS),$(run)/parasitics/$(corner).spef)) \
+                     $(CHECK_SDCS) $(CHECK_SCRIPTS)/flat_session.tcl $(CHECK_SCRIPTS)/flat_timing.py
+
+$(CHECK_OUT)/flat/sessions.done: $(CHECK_FLAT_INPUTS)
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --out $(CHECK_OUT)/flat \
+	    --top $(CHECK_TOP_RUN) --engine $(CHECK_ENGINE_RUN)
+	touch $@
+
+# One session with a late clock tree and a sharp clock slew limit
+$(CHECK_OUT)/flat_fault/sessions.done: $(CHECK_FLAT_INPUTS) $(CHECK_FAULTS)/clock_derate.sdc \
+                                       $(CHECK_FAULTS)/clock_slew.sdc
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --out $(CHECK_OUT)/flat_fault \
+	    --top $(CHECK_TOP_RUN) --engine $(CHECK_ENGINE_RUN) --modes func --corners slow_1p08V_125C \
+	    --sdc constraints/ldpc_pool.sdc $(CHECK_FAULTS)/clock_derate.sdc $(CHECK_FAULTS)/clock_slew.sdc
+	touch $@
+
+check-flat-timing: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py judge --out $(CHECK_OUT)/flat
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py judge --out $(CHECK_OUT)/flat_fault,$(CHECK_OUT)/faults/flat_timing.log,FAIL setup slack)
+
+check-insertion: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/insertion.py $(CHECK_OUT)/flat
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/insertion.py $(CHECK_OUT)/flat_fault,$(CHECK_OUT)/faults/insertion.log,FAIL insertion delay)
+
+# The grep stands beside the script, so that a limit it misses still shows
+check-clock-slew: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_slew.py --sdc $(CHECK_SDCS) --results $(CHECK_OUT)/flat
+	@if grep -n -e "-clock_path" $(CHECK_SDCS); then \
+	    echo "grep: an SDC names -clock_path, so clock slew was measured above"; \
+	else \
+	    echo "grep: neither $(CHECK_SDCS) sets set_max_transition -clock_path, so clock slew was not measured"; \
+	fi
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_slew.py --sdc $(CHECK_SDCS) $(CHECK_FAULTS)/clock_slew.sdc --results $(CHECK_OUT)/flat_fault,$(CHECK_OUT)/faults/clock_slew.log,clock pins over)
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+$(CHECK_OUT)/faults/pool_bad.odb: $(CHECK_TOP_ODB) $(CHECK_FAULTS)/partitions_bad.tcl
+	mkdir -p $(dir $@)
+	CHECK_ODB=$(CHECK_TOP_ODB) CHECK_FAULT_ODB=$@ openroad -no_init -no_splash -exit -threads 1 \
+	    $(CHECK_FAULTS)/partitions_bad.tcl > $(CHECK_OUT)/faults/pool_bad.log 2>&1 \
+	    || { tail -n 20 $(CHECK_OUT)/faults/pool_bad.log; exit 1; }
+
+check-partitions: $(CHECK_OUT)/faults/pool_bad.odb
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/partitions.py --engine $(CHECK_ENGINE_ODB) --top $(CHECK_TOP_ODB) \
+	    $(CHECK_PARTITION_FLAGS)
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/partitions.py --engine $(CHECK_ENGINE_ODB) --top $< $(CHECK_PARTITION_FLAGS),$(CHECK_OUT)/faults/partitions.log,FAIL channel u_engine1 to u_engine0)
+	grep -q "FAIL cells in the u_pll keep-out" $(CHECK_OUT)/faults/partitions.log
+	grep -q "FAIL foreign signal wires in the u_pll keep-out" $(CHECK_OUT)/faults/partitions.log
+	grep -q "FAIL cells in the notch" $(CHECK_OUT)/faults/partitions.log
+	grep -q "FAIL wires in the notch" $(CHECK_OUT)/faults/partitions.log
+
+# ------------------------------------------------------------------------------
+# IR
+# ------------------------------------------------------------------------------
+
+check-ir:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_share.py --engine $(CHECK_ENGINE_RUN) --top $(CHECK_TOP_RUN) \
+	    --odb $(CHECK_IR_ODB)
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_share.py --write-fault $(CHECK_OUT)/faults/ir --odb $(CHECK_IR_ODB)
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/ir_share.py --engine $(CHECK_OUT)/faults/ir/ldpc_engine --top $(CHECK_OUT)/faults/ir/ldpc_pool --odb $(CHECK_IR_ODB),$(CHECK_OUT)/faults/ir_share.log,mA/um on TopMetal1)
+	grep -q "FAIL ldpc_engine VDD drops" $(CHECK_OUT)/faults/ir_share.log
+	grep -q "FAIL ldpc_pool VDDPLL drops" $(CHECK_OUT)/faults/ir_share.log
+
+# ------------------------------------------------------------------------------
+# Stand-in inputs
+# ------------------------------------------------------------------------------
+
+# Netlists and estimated parasitics from the placed databases, in the layout
+# of a sign-off run, for use as CHECK_TOP_RUN and CHECK_ENGINE_RUN before the
+# final runs exist
+check-placed-inputs:
+	for level in ldpc_engine ldpc_pool; do \
+	    views=""; \
+	    if [ $$level = ldpc_pool ]; then views=CHECK_ENGINE_LIB=build/ldpc_engine/views/ldpc_engine_slow.lib; fi; \
+	    mkdir -p $(CHECK_OUT)/placed/$$level; \
+	    env CHECK_ROOT=$(CURDIR) CHECK_ODB=build/$$level/place.odb CHECK_OUT=$(CHECK_OUT)/placed/$$level $$views \
+	        openroad -no_init -no_splash -exit -threads 1 $(CHECK_SCRIPTS)/placed_inputs.tcl \
+	        > $(CHECK_OUT)/placed/$$level.log 2>&1 || { tail -n 20 $(CHECK_OUT)/placed/$$level.log; exit 1; }; \
+	done
