@@ -70,5 +70,14 @@ over 4.2 to 7.6 ns, so hold repair stopped at 7,018 buffers (RSZ-0060).
 Balanced at the engines' pins instead, with a buffer every 300 um on the
 trunk, the registers lay within 4.1 to 6.2 ns (including 0.6 ns of source
 latency), and repair left setup at -0.88 ns (scan outputs and the intake's
-symbol registers) and hold at -0.11 ns with 2,469 hold buffers. Global
-routing, detailed routing and the top's sign-off run were not reached.
+symbol registers) and hold at -0.11 ns with 2,469 hold buffers.
+
+Global routing then stopped with GRT-0116 after 50 extra iterations, at
+9.5% of the resources but with 229 overflows in small places::
+
+    Metal4          1487666        174242           11.71%             0 /  2 / 103
+    TopMetal1         271368          4731            1.74%             0 /  1 / 74
+    Total          5293972        504928            9.54%             2 /  5 / 229
+
+The congestion map was not read yet, so the places are not known. Detailed
+routing and the top's sign-off run were not reached.
