@@ -81,9 +81,12 @@ export ROW_REGIONS = 4.80 1616 1915 1844 \
                      1915 7.56 2065 1615 \
                      1995 1616 3975 2545
 
-# Macro places: instance or master, orientation, lower-left corner
+# Macro places: instance or master, orientation, lower-left corner. The
+# reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at
+# x = 2000 its 784 um of blocked Metal2 to Metal4 left the lane 85 um to leave
+# by, and global routing overflowed there and over the engines (GRT-0116).
 export MACRO_PLAN = u_engine0:R0:15,3475 u_engine1:R0:15,1845 u_engine2:R0:15,15 \
-                    u_engine3:MY:2065,15 u_pll:R0:15,1630 $(SRAM):MX:2000,1635
+                    u_engine3:MY:2065,15 u_pll:R0:15,1630 $(SRAM):MX:2150,1635
 export MACRO_HALO = 5
 export KEEPOUT    = u_pll:15
 

@@ -75,8 +75,18 @@ module dec_port (
 
     assign free = 3'(Depth + 1) - store_count_q - {2'b00, dec_valid};
 
+    // Registers start at random values in simulation, so the assertions judge
+    // nothing until the reset has been seen low at a clock edge
+    bit reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert (!(store_push && store_count_q == 3'(Depth)))
             else $error("dec_port: FIFO overflow");
         end

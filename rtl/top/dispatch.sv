@@ -249,8 +249,18 @@ module dispatch (
     // Assertions
     // ------------------------------------------------------------------------------
 
+    // Registers start at random values in simulation, so the assertions judge
+    // nothing until the reset has been seen low at a clock edge
+    bit reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             if (list_valid) begin
                 assert (!emit_word && aborts_q == 3'd0)
                 else $error("dispatch: list arrived while words or aborts were pending");

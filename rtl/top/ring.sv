@@ -120,9 +120,19 @@ module ring (
 
     assign pll_reset = ~ring_reset_source_n | ~ring_reset_n | pll_rst_q | test_mode;
 
+    // Registers start at random values in simulation, so the assertions judge
+    // nothing until the reset has been seen low at a clock edge
+    bit reset_seen = 1'b0;
+
+    always @(posedge clk_ring) begin
+        if (!ring_reset_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Divider rule
     always @(posedge clk_ring) begin
-        if (!divider_keep_n || divider_next != {pll_postdiv, pll_fbdiv, pll_refdiv}) begin
+        if (reset_seen && (!divider_keep_n || divider_next != {pll_postdiv, pll_fbdiv, pll_refdiv})) begin
             assert (pll_reset)
             else $error("ring: divider registers change while the PLL reset is low");
         end

@@ -211,8 +211,18 @@ module rob (
     // Assertions
     // ------------------------------------------------------------------------------
 
+    // Registers start at random values in simulation, so the assertions judge
+    // nothing until the reset has been seen low at a clock edge
+    bit reset_seen = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             assert ((out_valid & (out_valid - 4'd1)) == 4'd0)
             else $error("rob: two engines send result words at once");
             if (word_valid && word_index_q == 3'd0) begin
