@@ -18,7 +18,7 @@ orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/$(or $(2),config.mk) W
 COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
               $(FLOW_ROOT)/flow/tcl/ties.tcl
 
-.PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
+.PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-final \
         engine-views engine-check engine-abstract-check \
         pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check handoff \
         flow-pictures FORCE
@@ -59,6 +59,9 @@ endef
 # ORFS compares dates, so its results are removed before each synthesis that
 # the stamp calls for. Only the netlist is made, because ORFS would read the
 # engine views into its database, and the top must synthesize without them.
+# A netlist equal to the last one is not copied, and the stamp takes the
+# netlist's date, so that an RTL change which leaves the netlist as it was
+# (an assertion, a comment) redoes no later stage.
 define flow_synth
 $(FLOW_BUILD)/$(1)/synth.stamp: FORCE
 	@$(FLOW_STAMP) $$@ $(FLOW_ROOT)/designs/$(1).json \
@@ -70,7 +73,11 @@ $(FLOW_BUILD)/$(1)/synth.v: $(FLOW_BUILD)/$(1)/synth.stamp
 	rm -rf $(FLOW_BUILD)/$(1)/orfs
 	$(call orfs_level,$(1)) $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v \
 	    > $(FLOW_BUILD)/$(1)/synth.log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/synth.log; exit 1)
-	cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@
+	if cmp -s $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@; then \
+	    echo "flow.mk: $(1) netlist unchanged"; touch -r $$@ $$<; \
+	else \
+	    cp $(FLOW_BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base/1_2_yosys.v $$@; \
+	fi
 endef
 
 # $(call flow_gds,LEVEL)
@@ -106,7 +113,8 @@ $(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_
 $(eval $(call flow_late_stage,ldpc_engine,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_engine,grt,cts.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_engine,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
-$(eval $(call flow_late_stage,ldpc_engine,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,eco,route.odb,$(ENGINE_FLOW)/eco.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,final,eco.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_engine))
 
 engine-synth: $(ENGINE)/synth.v
@@ -115,6 +123,7 @@ engine-place: $(ENGINE)/place.odb
 engine-cts:   $(ENGINE)/cts.odb
 engine-grt:   $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb
+engine-eco:   $(ENGINE)/eco.odb
 engine-final: $(ENGINE)/final.gds
 
 # The checks read what was last built and build nothing themselves

@@ -7,6 +7,7 @@ module engine_ctrl
 (
     input  logic                clk,
     input  logic                rst_n,
+    input  logic                test_mode,
 
     input  logic                in_valid,
     input  logic                in_last,
@@ -268,8 +269,22 @@ module engine_ctrl
         end
     end
 
+    // Assertions judge nothing before the reset has been seen at a clock edge,
+    // because registers start at random values in simulation, nor in test
+    // mode, where the chains shift through every register
+    bit reset_seen = 1'b0;
+    logic judge;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assign judge = reset_seen & ~test_mode;
+
     always_ff @(posedge clk) begin
-        if (run) begin
+        if (judge && run) begin
             for (int j = 0; j < 4; j++) begin
                 assert (fetch_offset[j] == 8'(11 * position_of(stage_layer[0], stage_index[0], j)));
                 assert (!stage_valid[4] ||
@@ -376,7 +391,7 @@ module engine_ctrl
 
     // A check reads no message that a check still in flight will write
     always_ff @(posedge clk) begin
-        if (run && phase == 5'd0 && stage_valid[0] && fetch_messages) begin
+        if (judge && run && phase == 5'd0 && stage_valid[0] && fetch_messages) begin
             for (int s = 1; s < 5; s++) begin
                 if (stage_valid[s] && stage_layer[s] != stage_layer[0]) begin
                     for (int j = 0; j < 4; j++) begin
@@ -482,5 +497,21 @@ module engine_ctrl
 
     assign busy_next = (|buffer_full) || (write_address != 8'd0) || (state != IDLE) ||
                        result_full || (credit_pending != 2'd0);
+
+    // An intrinsic buffer is written only while free, never while it is decoded
+    always_ff @(posedge clk) begin
+        if (judge && istore_write_enable && istore_read_enable) begin
+            assert (istore_write_buffer != istore_read_buffer);
+        end
+    end
+
+    // A message SRAM never reads and writes one address in a cycle
+    always_ff @(posedge clk) begin
+        if (judge && mstore_read_enable && mstore_write_enable) begin
+            for (int s = 0; s < 2; s++) begin
+                assert (mstore_read_address[s] != mstore_write_address[s]);
+            end
+        end
+    end
 
 endmodule

@@ -54,13 +54,6 @@ module istore
         end
     end
 
-    // A buffer is written only while free, never while it is decoded
-    always_ff @(posedge clk) begin
-        if (write_enable && read_enable) begin
-            assert (write_buffer != read_buffer);
-        end
-    end
-
     // ==========================================================================
     // List assembly
     // ==========================================================================

@@ -126,6 +126,7 @@ module ldpc_engine
     engine_ctrl u_ctrl (
         .clk                   (clk),
         .rst_n                 (rst_sync_n),
+        .test_mode             (test_mode),
         .in_valid              (in_valid_q),
         .in_last               (in_last_q),
         .in_abort              (in_abort_q),

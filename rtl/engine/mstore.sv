@@ -66,12 +66,6 @@ module mstore
             .write_mask    (write_mask)
         );
 
-        always_ff @(posedge clk) begin
-            if (read_enable && write_enable) begin
-                assert (read_address[s] != write_address[s]);
-            end
-        end
-
         // ======================================================================
         // Read assembly
         // ======================================================================

@@ -5,6 +5,7 @@
 module dec_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     // Reorder buffer
     input  logic        write,
@@ -75,8 +76,9 @@ module dec_port (
 
     assign free = 3'(Depth + 1) - store_count_q - {2'b00, dec_valid};
 
-    // Registers start at random values in simulation, so the assertions judge
-    // nothing until the reset has been seen low at a clock edge
+    // Assertions judge nothing before the reset has been seen at a clock edge,
+    // because registers start at random values in simulation, nor in test
+    // mode, where the chains shift through every register
     bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
@@ -86,7 +88,7 @@ module dec_port (
     end
 
     always @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             assert (!(store_push && store_count_q == 3'(Depth)))
             else $error("dec_port: FIFO overflow");
         end

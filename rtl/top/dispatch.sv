@@ -5,6 +5,7 @@
 module dispatch (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         test_mode,
 
     // Intake
     input  logic         codeword_start,
@@ -249,8 +250,9 @@ module dispatch (
     // Assertions
     // ------------------------------------------------------------------------------
 
-    // Registers start at random values in simulation, so the assertions judge
-    // nothing until the reset has been seen low at a clock edge
+    // Assertions judge nothing before the reset has been seen at a clock edge,
+    // because registers start at random values in simulation, nor in test
+    // mode, where the chains shift through every register
     bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
@@ -260,7 +262,7 @@ module dispatch (
     end
 
     always @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             if (list_valid) begin
                 assert (!emit_word && aborts_q == 3'd0)
                 else $error("dispatch: list arrived while words or aborts were pending");

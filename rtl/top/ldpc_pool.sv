@@ -154,6 +154,7 @@ module ldpc_pool (
     dispatch u_dispatch (
         .clk            (clk_core),
         .rst_n          (core_reset_n),
+        .test_mode      (test_mode),
         .codeword_start (codeword_start),
         .codeword_error (codeword_error),
         .boundary_next  (boundary_next),
@@ -191,6 +192,7 @@ module ldpc_pool (
     rob u_rob (
         .clk        (clk_core),
         .rst_n      (core_reset_n),
+        .test_mode  (test_mode),
         .out_req    (hub_out_req),
         .out_grant  (hub_out_grant),
         .out_valid  (hub_out_valid),
@@ -208,6 +210,7 @@ module ldpc_pool (
     dec_port u_dec_port (
         .clk       (clk_core),
         .rst_n     (core_reset_n),
+        .test_mode (test_mode),
         .write     (fifo_write),
         .word      (fifo_word),
         .free      (fifo_free),

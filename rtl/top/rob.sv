@@ -5,6 +5,7 @@
 module rob (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  test_mode,
 
     // Engine lanes
     input  logic [3:0]            out_req,
@@ -211,8 +212,9 @@ module rob (
     // Assertions
     // ------------------------------------------------------------------------------
 
-    // Registers start at random values in simulation, so the assertions judge
-    // nothing until the reset has been seen low at a clock edge
+    // Assertions judge nothing before the reset has been seen at a clock edge,
+    // because registers start at random values in simulation, nor in test
+    // mode, where the chains shift through every register
     bit reset_seen = 1'b0;
 
     always @(posedge clk) begin
@@ -222,7 +224,7 @@ module rob (
     end
 
     always @(posedge clk) begin
-        if (rst_n && reset_seen) begin
+        if (rst_n && reset_seen && !test_mode) begin
             assert ((out_valid & (out_valid - 4'd1)) == 4'd0)
             else $error("rob: two engines send result words at once");
             if (word_valid && word_index_q == 3'd0) begin
