@@ -27,6 +27,21 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 
 # ------------------------------------------------------------------------------
+# Inferred memories
+# ------------------------------------------------------------------------------
+
+# Every store in this design is an SRAM macro, so an inferred memory above the
+# limit is an RTL fault and stops the run here. The register arrays are then
+# mapped to flip-flops word by word, ahead of coarse synthesis, whose memory
+# passes widen them (eight vnu entries a word) or drop a constant bit, after
+# which the flops no longer carry their RTL names.
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+
+# ------------------------------------------------------------------------------
 # Coarse synthesis, module hierarchy kept
 # ------------------------------------------------------------------------------
 
@@ -34,13 +49,6 @@ set adder_map "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"
 synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$adder_map
-
-# Inferred memories
-# Every store in this design is an SRAM macro, so an inferred memory above the
-# limit is an RTL fault and stops the run here.
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # ------------------------------------------------------------------------------
 # Fine synthesis

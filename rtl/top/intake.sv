@@ -207,10 +207,11 @@ module intake (
         end
     end
 
+    // Two compare levels a stage at most, the half cleaner alone in the first
     always_comb begin
-        pair_next[1] = merge_level(half_clean(kept_q, beat_sorted_q), 8);
-        pair_next[2] = merge_level(merge_level(pair_part_q[1], 4), 2);
-        pair_merged  = merge_level(pair_part_q[2], 1);
+        pair_next[1] = half_clean(kept_q, beat_sorted_q);
+        pair_next[2] = merge_level(merge_level(pair_part_q[1], 8), 4);
+        pair_merged  = merge_level(merge_level(pair_part_q[2], 2), 1);
     end
 
     always_ff @(posedge clk) begin
@@ -226,9 +227,9 @@ module intake (
     // Symbol merge and normalisation, stages 9 to 12
     // ------------------------------------------------------------------------------
 
-    // The half cleaner has a stage of its own: with the first merge level
-    // behind it, two 14-bit compares in series missed the core period by
-    // 0.72 ns at the top's clock tree.
+    // The half cleaner has a stage of its own, as in the beat pairs. With the
+    // first merge level behind it, the two 14-bit compares in series missed
+    // the core period by 0.72 ns at the top's clock tree.
     entries_t     symbol_next [1:3];
     entries_t     symbol_part_q [1:3];
     entries_t     symbol_sorted;
