@@ -18,7 +18,7 @@ orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/$(or $(2),config.mk) W
 COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
               $(FLOW_ROOT)/flow/tcl/ties.tcl
 
-.PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-eco engine-final \
+.PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
         engine-views engine-check engine-abstract-check \
         pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check handoff \
         flow-pictures FORCE
@@ -113,8 +113,7 @@ $(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_
 $(eval $(call flow_late_stage,ldpc_engine,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_engine,grt,cts.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_engine,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
-$(eval $(call flow_late_stage,ldpc_engine,eco,route.odb,$(ENGINE_FLOW)/eco.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
-$(eval $(call flow_late_stage,ldpc_engine,final,eco.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_engine))
 
 engine-synth: $(ENGINE)/synth.v
@@ -123,7 +122,6 @@ engine-place: $(ENGINE)/place.odb
 engine-cts:   $(ENGINE)/cts.odb
 engine-grt:   $(ENGINE)/grt.odb
 engine-route: $(ENGINE)/route.odb
-engine-eco:   $(ENGINE)/eco.odb
 engine-final: $(ENGINE)/final.gds
 
 # The checks read what was last built and build nothing themselves
@@ -204,7 +202,7 @@ $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail
 
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl $(POOL_FLOW)/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))

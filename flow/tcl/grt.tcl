@@ -29,7 +29,10 @@ report_tns
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 
-repair_design
+# The SRAMs' data outputs allow 64 fF. Global-route parasitics read their
+# loads low (64 fF where extraction read 89 and sign-off 99.5), so the limits
+# are taken 40% lower here.
+repair_design -cap_margin 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/${stem}_congestion_design.rpt
