@@ -103,6 +103,11 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.025 [all_outputs]
 
+# The cells allow 2.5 ns of slew, which let single buffers drive 3 mm wires
+# between the engines and the ring at the top. One nanosecond keeps repair
+# buffering them.
+set_max_transition 1.0 [current_design]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

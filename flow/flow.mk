@@ -202,7 +202,7 @@ $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail
 
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL)))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl $(POOL_FLOW)/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(POOL_FLOW)/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))

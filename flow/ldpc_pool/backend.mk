@@ -8,13 +8,13 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Leaf clusters within the kit's fanout limit of 8. A buffer every 100 um
-# cost 0.13 ns a stage on the trunk to the far engines. On Metal4 and Metal5
-# a 600 um span adds about 20 ps to a stage, against 150 ps for the buffer.
+# cost 0.13 ns a stage on the trunk to the far engines. On Metal3 to Metal5
+# a 600 um span adds about 30 ps to a stage, against 150 ps for the buffer.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 600
 
-# Global routing layers, with the clock nets on the upper metals
+# Global routing layers and derating of the top
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ldpc_pool/fastroute.tcl
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 

@@ -15,12 +15,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # hold repair ran out of buffers (RSZ-0060 at 7,018). Balanced at the engines'
 # pins, the registers lie within 4.1 to 6.2 ns, and the engines' inputs take
 # the hold buffers instead.
-# Clock wires on the upper metals
+# Clock wires off Metal2
 # The trunks run up to 3.4 mm, from the PLL to the far engines. Built for the
 # platform's clock wire (2.5 ohm/um), the tree took 4.6 ns to u_engine3/clk,
 # with 1.4 ns of slew on the last net. Global routing keeps clock nets on
-# Metal4 to TopMetal1 (fastroute.tcl), and the tree is built for their RC.
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Metal3 to TopMetal1 (fastroute.tcl), and the tree is built for their RC.
+# Held to Metal4 and above, the trunks found too few channels past the
+# engines and were detoured to 1 pF a net.
+set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
