@@ -188,7 +188,7 @@ POOL_FLOW := $(FLOW_ROOT)/flow/ldpc_pool
 
 # The PLL is a black box with no layout of its own, beside the SRAM's empty
 # bit-cell kit cells that the platform already allows
-POOL_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pll
+POOL_GDS_EMPTY := RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|pll
 
 $(eval $(call flow_synth,ldpc_pool))
 $(eval $(call flow_stage,ldpc_pool,floorplan,synth.v,$(POOL_FLOW)/floorplan.tcl,$(ENGINE_VIEW_FILES)))

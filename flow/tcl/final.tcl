@@ -22,6 +22,20 @@ foreach net [$block getNets] {
 }
 puts "final.tcl: $renamed nets renamed apart from their instances"
 
+# Port buffering leaves a port's old name on the inner net when that net has
+# loads of its own (a chain's last register, which also feeds logic). The
+# netlist writer then names that net like the port bit, and a netlist reader
+# joins the two, so such nets are renamed too.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        $net rename [$bterm getName]_inner
+        incr renamed
+    }
+}
+puts "final.tcl: $renamed nets renamed apart from the ports whose names they had"
+
 # The database and the DEF are written before extraction, which drops the
 # router's patches. The DEF also goes where the GDS merge of the flow looks
 # for it, so that the stream finds its LEFs.
