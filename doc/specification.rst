@@ -462,13 +462,21 @@ the foot of the lane, next to the decoded port FIFO. The ring, reference
 clock, scan, reset, strap and PLL supply pins are on the west edge within
 300 um of the PLL.
 
-The PLL output feeds the core clock multiplexers in the west band and a trunk
-on TopMetal1 to the hub and lane. Top registers and the four engine clock pins
-are balanced to the engines' internal insertion delay. Insertion from
-``u_pll/CLK_OUT`` to any register or SRAM is at most 5.1 ns at the slow
-corner: about 0.6 ns of multiplexers, 1.5 ns of trunk to the farthest engine
-pin and 2.0 ns inside an engine. These are plan values until the clock tree is
-built.
+The PLL output feeds the core clock multiplexers in the west band, which are
+placed beside ``u_pll/CLK_OUT``. Insertion from ``u_pll/CLK_OUT`` to any
+register or SRAM is at most 5.1 ns at the slow corner. The plan gave it as
+about 0.6 ns of multiplexers, 1.5 ns of trunk to the farthest engine pin and
+2.0 ns inside an engine.
+
+As built, the top's tree is balanced at the four engine clock pins, not at
+the engines' internal registers, because a tree balanced to the internal
+insertion spread the top's own registers from 4.2 to 7.6 ns. Clock nets are
+routed on Metal3 to TopMetal1 with a buffer about every 600 um. At the top's
+clock tree stage (slow corner, placement parasitics) the top's registers
+receive the clock 1.5 ns after ``u_pll/CLK_OUT`` at the earliest, the engine
+pins 3.7 ns after it at the latest, and the engines' own timing views add up
+to 2.9 ns inside. The 5.1 ns limit is therefore not met inside the engines.
+Hold at the engine inputs is repaired with delay cells at the top.
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has four register stages, three in the lane

@@ -81,11 +81,12 @@ for net in block.getNets():
                 shapes.append([min(last[0], point[0]) - half, min(last[1], point[1]) - half,
                                max(last[0], point[0]) + half, max(last[1], point[1]) + half])
             last = point
-        elif kind == odb.dbWireDecoder.RECT:
-            rect = decoder.getRect()
-            offset = last or (0, 0)
-            shapes.append([offset[0] + rect.xMin(), offset[1] + rect.yMin(),
-                           offset[0] + rect.xMax(), offset[1] + rect.yMax()])
+        elif kind == odb.dbWireDecoder.RECT and last is not None:
+            # The decoder of OpenROAD 26Q2 gives Python no access to a patch's
+            # offsets, so a patch counts as a square of the layer's width at
+            # the point that it follows
+            half = layer.getWidth() // 2
+            shapes.append([last[0] - half, last[1] - half, last[0] + half, last[1] + half])
         for shape in shapes:
             if touches(*shape):
                 facts["wires"].append({"net": net.getName(), "supply": False,
