@@ -166,19 +166,14 @@ if {$mode eq "shift"} {
     set_output_delay -clock $ring_clock -max 22.0 $ring_outputs
     set_output_delay -clock $ring_clock -min 0.0  $ring_outputs
 
-    # Scan ports. Their budget (a quarter of the period) belongs to clk_scan
-    # in shift, above. Outside shift they carry no data, and they are bounded
-    # by one period of the clock that drives their registers, so that every
-    # port stays timed. A quarter of the core period here held the path from
-    # u_engine0's chain end across the die to scan_out 0.88 ns short at the
-    # clock tree, for a budget that the specification does not set.
-    set_input_delay  {*}$core_outside -max 0.0 $core_scan_inputs
+    # Scan ports, a quarter of the period of the clock that shifts them
+    set_input_delay  {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_inputs
     set_input_delay  {*}$core_outside -min 0.0 $core_scan_inputs
-    set_output_delay {*}$core_outside -max 0.0 $core_scan_outputs
+    set_output_delay {*}$core_outside -max [expr {0.25 * $core_period}] $core_scan_outputs
     set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-    set_input_delay  {*}$ring_outside -max 0.0 $ring_scan_inputs
+    set_input_delay  {*}$ring_outside -max [expr {0.25 * $ring_period}] $ring_scan_inputs
     set_input_delay  {*}$ring_outside -min 0.0 $ring_scan_inputs
-    set_output_delay {*}$ring_outside -max 0.0 $ring_scan_outputs
+    set_output_delay {*}$ring_outside -max [expr {0.25 * $ring_period}] $ring_scan_outputs
     set_output_delay {*}$ring_outside -min 0.0 $ring_scan_outputs
 }
 

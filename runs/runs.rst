@@ -27,6 +27,11 @@ top       old plan     detailed placement    +0.16      0.00        not run   no
 top       scaled plan  detailed placement    0.00       0.00        not run   not run    --    555,074       ``flow_pool_first.rst``
 engine    first pass   sign-off run          +0.27      0.00        +0.016    0          0     1,160,400     ``flow_first_pass.rst``
 top       first pass   clock tree            -0.88      -17.81      -0.11     not run    --    not kept      ``flow_first_pass.rst``
+top       first pass   global route          stopped    stopped     --        229        --    not kept      ``flow_first_pass.rst``
+top       SRAM moved   global route          -23.16     -4,022.81   -13.26    0          --    not kept      ``flow_second_pass.rst``
+top       Metal4 clk   global route          -20.43     not kept    -4.44     0          --    not kept      ``flow_second_pass.rst``
+engine    second pass  sign-off run          +0.34      0.00        +0.013    0          0     1,155,900     ``flow_second_pass.rst``
+top       second pass  sign-off run          -0.40      -6.18       -1.24     0          --    670,400       ``flow_second_pass.rst``
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

@@ -9,7 +9,7 @@ on a 64-bit port with the iteration count and a pass flag. A daisy-chained
 register ring sets the PLL dividers and the iteration cap. The PLL is the
 analog team's black box. The design holds 17 SRAMs and an L-shaped outline.
 
-![Engine partition after routing](runs/ldpc_engine_routed.png)
+![The block after routing: three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the
@@ -17,18 +17,29 @@ review findings in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. The engine partition is routed and has a
-full sign-off run (`SIGNOFF FAIL`: 25 checks pass, among them slack in every
-mode and corner, DRC, LVS, routing, antenna and IR drop; gatesim, rtl and
-electrical fail and stand in `signoff/pending`). The top has been rebuilt on
-the routed engine's views and taken through its clock tree only; it has no
-routed database and no sign-off run yet. RTL freeze has not been declared.
-Open items stand in `signoff/pending`; the run record is
-`runs/flow_first_pass.rst`.
+The block is **not signed off**. Both levels are routed to GDS. The engine
+has a complete sign-off run in every mode; the top's run covered every check
+but DRC, levels, goals and record, whose DRC decks had not finished when the
+session ended (runs/flow_second_pass.rst):
+
+- The engine's run has 27 checks passing, among them slack in every mode and
+  corner (+0.34 / +0.013 ns), gatesim, equiv, DRC, LVS, antenna, IR drop and
+  mutants. rtl (286 registers not matched, down from 1,814) and electrical
+  (intrinsic store SRAM outputs up to 96 fF against 64 fF) stay open.
+- The top's run fails on slack (setup -0.40 ns in the intake, hold at a scan
+  input and at the PLL lock synchronizer in bypass), on the reorder SRAM's
+  supply pins, which are not joined to the grid (grid, macros, ir, lvs), on
+  two shorts between VDD and LLR pins at the notch edge (routing, lvs), on
+  the scan port budgets of the SDC it was built with (sdc; the SDC is back to a quarter of the period since), and on clocks, electrical and
+  crossings items. Every miss stands in `signoff/pending` with its figure.
+
+RTL freeze has not been declared: the engine's rtl item and the intake's
+setup miss may still call for RTL changes. The project's own checks ran on
+these runs where they could (see the table).
 
 ## Tools
 
-The project needs the machine's sign-off command `signoff` (version 1.6),
+The project needs the machine's sign-off command `signoff` (version 1.6d),
 which judges every level, together with OpenROAD-flow-scripts (`$FLOW_HOME`),
 OpenROAD, Yosys with `read_slang`, Verilator 5, Python 3.11 and the IHP
 SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
@@ -68,31 +79,29 @@ minutes; this one adds the coverage runs (about three minutes). Other targets:
 ## Targets and measured figures
 
 The table gives each target of the specification against the latest
-measured figure, with the run that produced it. Placement figures are at the
-slow corner with ideal clocks, 5% OCV and the 0.25 ns setup uncertainty; they
-rest on the SRAMs' Liberty views and, at the top, on engine views written
-from the placed engine, so they are estimates until sign-off.
+measured figure, with the run that produced it. Sign-off figures are the
+sign-off command's own, at the worst mode and corner; they rest on the SRAMs'
+Liberty views and, at the top, on the engine's timing views and the PLL's
+estimated views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` |
-| Cycles per iteration | 800 | 793 | bench `test=workload` |
-| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,384 | `signoff --only size`, `runs/trial_synthesis.rst` |
-| Top cells after synthesis | 45,000 (30,000 planned) | 29,949 | `make pool-synth`, `runs/flow_pool_first.rst` |
-| Placed WNS / TNS, engine | -0.42 ns | +0.30 / 0.00 ns | `make engine-place`, `runs/flow_engine_outline.rst` |
-| Placed WNS / TNS, top | -0.42 ns | 0.00 / 0.00 ns | `make pool-place`, `runs/flow_pool_first.rst` |
-| Partition utilization | 52% | 50.0% placed (1,900 x 1,600 um), 55% after the clock tree and hold buffers | `make check-partitions` (placed top), `runs/flow_first_pass.rst` |
-| Channel between partitions | 30 um | 30 um (plan) | `flow/ldpc_pool/config.mk` |
-| PLL keep-out | no cell | no cell at placement | `make pool-check` |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 (top), 27 of 30 / 19 of 20 (engine) | `signoff --only mutants` |
-| Setup and hold, engine, every mode and corner | 0 ns | +0.27 / +0.016 ns | engine sign-off run, `runs/flow_first_pass.rst` |
-| Setup and hold, top | 0 ns | -0.88 / -0.11 ns after the clock tree (flow estimate) | `make pool-cts`, `runs/flow_first_pass.rst` |
-| Insertion delay, PLL pin to any register | 5.1 ns | not run (engines' pins at 3.4 ns at the top's clock tree, 2.2 to 2.8 ns inside) | `runs/flow_first_pass.rst` |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine passes the sign-off command's ir check; top not run | engine sign-off run |
-| Flat timing across both levels | met | not run | |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs) |
+| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs) |
+| Engine logic cells (size check) | 51,000 (34,000 planned) | 48,966 after synthesis | engine sign-off run |
+| Top cells after synthesis | 45,000 (30,000 planned) | 29,596 | `make pool-synth`, `runs/flow_second_pass.rst` |
+| Setup and hold, engine, every mode and corner | 0 ns | +0.34 / +0.013 ns | engine sign-off run |
+| Setup and hold, top, every mode and corner | 0 ns | -0.40 / -1.24 ns (hold at the lock synchronizer in bypass) | top sign-off run |
+| Flat timing across both levels | met | setup -2.12 ns (func, slow), hold -2.66 ns (shift, slow) | `make check-flat-timing` on both sign-off runs |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns | 6.28 ns (inside `u_engine2`) | `make check-insertion` |
+| Partition utilization | 52% | 54.9% (1,643,559 um2 of cells and SRAMs over a 2,993,790 um2 core) | engine final stage, `runs/flow_second_pass.rst` |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.093%; top not measured (grid in two pieces) | both sign-off runs |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 28 of 30 / 19 of 20; top 26 of 30 / 18 of 20 | both sign-off runs |
+| Power, engine workload | -- | 65.4 mW | engine sign-off run |
+| DRC, engine / top | 0 | 0 / not finished (the top's deck was still running when the session ended) | both sign-off runs |
 
-Every figure above was measured on the RTL and scripts of the commit that
-adds this table.
+The outline that gives 52% from the measured area is stated in
+`runs/flow_second_pass.rst`.
 
 ## Layout of the repository
 
