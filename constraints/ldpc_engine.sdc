@@ -70,6 +70,13 @@ if {![info exists ::env(VIEW_SDC)]} {
 }
 set_load 0.025 [all_outputs]
 
+# The SRAMs' inputs allow 0.595 ns at the slow corner, and extraction at
+# sign-off read 0.619 ns on a pin that the flow had left under that; the
+# flow repairs every pin to 0.5 ns, and sign-off keeps the libraries' limits.
+if {$flow_run} {
+    set_max_transition 0.5 [current_design]
+}
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

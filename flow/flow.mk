@@ -55,6 +55,20 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(
 	    > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
 endef
 
+# $(call flow_eco_stage,LEVEL,STAGE,INPUT,SCRIPT,EXTRA)
+# The timing ECO on the routed database, which reads eco.mk (and through it
+# backend.mk and config.mk) as its settings.
+define flow_eco_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: FORCE
+	@$(FLOW_STAMP) $$@ $(4) $(5) $(COMMON_TCL) $(FLOW_ROOT)/flow/$(1)/config.mk \
+	    $(FLOW_ROOT)/flow/$(1)/backend.mk $(FLOW_ROOT)/flow/$(1)/eco.mk $(FLOW_ROOT)/constraints/$(1).sdc
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(3)
+	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
+	    $(call orfs_level,$(1),eco.mk) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) \
+	    > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
+endef
+
 # $(call flow_synth,LEVEL)
 # ORFS compares dates, so its results are removed before each synthesis that
 # the stamp calls for. Only the netlist is made, because ORFS would read the
@@ -100,15 +114,16 @@ ENGINE       := $(FLOW_BUILD)/ldpc_engine
 ENGINE_FLOW  := $(FLOW_ROOT)/flow/ldpc_engine
 SCAN_TCL     := $(FLOW_ROOT)/flow/tcl/scan_chains.tcl
 REPORT_TCL   := $(FLOW_ROOT)/flow/tcl/report_timing.tcl
+READ_TCL     := $(FLOW_ROOT)/flow/tcl/read_registers.tcl
 
 $(eval $(call flow_synth,ldpc_engine))
 $(eval $(call flow_stage,ldpc_engine,floorplan,synth.v,$(ENGINE_FLOW)/floorplan.tcl))
 $(eval $(call flow_stage,ldpc_engine,macros,floorplan.odb,$(ENGINE_FLOW)/macros.tcl))
 $(eval $(call flow_stage,ldpc_engine,scan,macros.odb,$(FLOW_ROOT)/flow/tcl/scan_replace.tcl))
 $(eval $(call flow_stage,ldpc_engine,grid,scan.odb,$(ENGINE_FLOW)/grid.tcl))
-$(eval $(call flow_stage,ldpc_engine,pins,grid.odb,$(ENGINE_FLOW)/pins.tcl,$(SCAN_TCL)))
+$(eval $(call flow_stage,ldpc_engine,pins,grid.odb,$(ENGINE_FLOW)/pins.tcl,$(SCAN_TCL) $(READ_TCL)))
 $(eval $(call flow_stage,ldpc_engine,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
-$(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
+$(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL) $(READ_TCL)))
 
 $(eval $(call flow_late_stage,ldpc_engine,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl))
 $(eval $(call flow_late_stage,ldpc_engine,grt,cts.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
@@ -195,19 +210,23 @@ $(eval $(call flow_stage,ldpc_pool,floorplan,synth.v,$(POOL_FLOW)/floorplan.tcl,
 $(eval $(call flow_stage,ldpc_pool,macros,floorplan.odb,$(POOL_FLOW)/macros.tcl))
 $(eval $(call flow_stage,ldpc_pool,scan,macros.odb,$(FLOW_ROOT)/flow/tcl/scan_replace.tcl))
 $(eval $(call flow_stage,ldpc_pool,grid,scan.odb,$(POOL_FLOW)/grid.tcl))
-$(eval $(call flow_stage,ldpc_pool,pins,grid.odb,$(POOL_FLOW)/pins.tcl,$(SCAN_TCL)))
+$(eval $(call flow_stage,ldpc_pool,pins,grid.odb,$(POOL_FLOW)/pins.tcl,$(SCAN_TCL) $(READ_TCL)))
 $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_place.tcl))
 $(eval $(call flow_stage,ldpc_pool,anchor,gpl.odb,$(POOL_FLOW)/anchor.tcl))
-$(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL)))
+$(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL) $(READ_TCL)))
 
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,diodes,cts.odb,$(POOL_FLOW)/diodes.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,shift,cts.odb,$(POOL_FLOW)/shift_hold.tcl,$(FLOW_ROOT)/flow/tcl/load.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(POOL_FLOW)/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics,route.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl))
+$(eval $(call flow_eco_stage,ldpc_pool,eco,route.odb,$(FLOW_ROOT)/flow/tcl/eco.tcl,$(POOL_FLOW)/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,final,eco.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
 
 $(POOL)/floorplan.odb: $(ENGINE_VIEW_FILES)
+$(POOL)/eco.odb: $(POOL)/eco_parasitics.odb
 $(POOL)/final.gds: $(ENGINE_VIEWS)/ldpc_engine.gds
 
 pool-synth: $(POOL)/synth.v

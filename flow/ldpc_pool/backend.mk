@@ -21,6 +21,17 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.08
 
+# Ring tree delay in the shift stage (shift_hold.tcl): buffers at the ring
+# clock multiplexer's output until the ring's mean latency lies within the
+# lag of the core's, at most RING_DELAY_MAX of them
+export RING_CLOCK_NET  = clk_ring
+export RING_DELAY_CELL = sg13g2_buf_8
+export RING_DELAY_LAG  = 0.3
+export RING_DELAY_MAX  = 24
+
+# Slew limits 15% lower for repair on global-route parasitics (grt.tcl).
+export GRT_SLEW_MARGIN = 15
+
 export ANTENNA_DIODE = sg13g2_antennanp
 export FILLER_CELLS  = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 

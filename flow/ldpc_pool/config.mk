@@ -75,11 +75,15 @@ export NOTCH     = 1995 2545 3990 5090
 
 # Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
 # above an engine's top edge and end 1 um below its bottom edge, or pdngen
-# drops the rail's vias next to the engine.
-export ROW_REGIONS = 4.80 1616 1915 1844 \
-                     1915 1616 1995 5080.32 \
-                     1915 7.56 2065 1615 \
-                     1995 1616 3975 2545
+# drops the rail's vias next to the engine. Where regions meet side by side,
+# the boundary lies on the site grid (x = 4.80 + n * 0.48), so that their rows
+# abut: at x = 1915 and 1995 the rows of the final top of the third pass left
+# a gap of one site, and the cells' pSD on either side broke pSD.b (0.31 um)
+# at seven places there.
+export ROW_REGIONS = 4.80 1616 1915.20 1844 \
+                     1915.20 1616 1995.36 5080.32 \
+                     1915.20 7.56 2065 1615 \
+                     1995.36 1616 3975 2545
 
 # Macro places: instance or master, orientation, lower-left corner. The
 # reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at

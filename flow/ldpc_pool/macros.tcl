@@ -120,7 +120,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Rows end 1 um short of a macro at either side. Cut at the reorder SRAM's
+# edge, the rails of the final top of the third pass ended 0.08 um from the
+# SRAM's own Metal1 (M1.b, 0.18 um, at seven places).
+cut_rows -halo_width_x 1 -halo_width_y 0
 report_design_area
 
 write_db $::env(STAGE_OUTPUT)

@@ -4,6 +4,7 @@
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 source $::env(PROJECT_ROOT)/flow/tcl/scan_chains.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/read_registers.tcl
 
 set block [ord::get_db_block]
 
@@ -12,6 +13,9 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 global_placement -skip_io -density $::env(PLACE_DENSITY)
+
+# The read registers go beside their SRAM before the chains are ordered
+place_read_registers pins
 
 # ------------------------------------------------------------------------------
 # Scan chains

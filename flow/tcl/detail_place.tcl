@@ -8,63 +8,8 @@ source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 # SRAM read registers
 # ------------------------------------------------------------------------------
 
-# An SRAM output drives at most 64 fF. The global placer put the read
-# registers of the engine's intrinsic store up to 350 um from their SRAM,
-# which the routed wire made 96 fF, and repair does not buffer an SRAM pin.
-# Every SRAM output whose only load is a register gets that register moved
-# beside its pin, just outside the halo on the pin's edge, before
-# legalization; the long wire is then the register's, which repair buffers.
-proc place_read_registers {} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set gap   [expr {int(($::env(MACRO_HALO) + 1) * $dbu)}]
-    set moved 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} {
-            continue
-        }
-        set box    [$inst getBBox]
-        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} {
-                continue
-            }
-            set loads {}
-            foreach other [$net getITerms] {
-                if {$other ne $iterm} {
-                    lappend loads $other
-                }
-            }
-            if {[llength $loads] != 1} {
-                continue
-            }
-            set register [[lindex $loads 0] getInst]
-            if {![[$register getMaster] isSequential]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found x y
-            if {!$found} {
-                continue
-            }
-            set width  [[$register getMaster] getWidth]
-            set height [[$register getMaster] getHeight]
-            if {$y < $middle} {
-                set y [expr {[$box yMin] - $gap - $height}]
-            } else {
-                set y [expr {[$box yMax] + $gap}]
-            }
-            $register setLocation [expr {$x - $width / 2}] $y
-            incr moved
-        }
-    }
-    puts "detail_place.tcl: $moved SRAM read registers moved beside their pins"
-}
-place_read_registers
+source $::env(PROJECT_ROOT)/flow/tcl/read_registers.tcl
+place_read_registers place
 
 # ------------------------------------------------------------------------------
 # Repair

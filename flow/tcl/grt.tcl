@@ -31,8 +31,10 @@ report_tns
 
 # The SRAMs' data outputs allow 64 fF. Global-route parasitics read their
 # loads low (64 fF where extraction read 89 and sign-off 99.5), so the limits
-# are taken 40% lower here.
-repair_design -cap_margin 40
+# are taken 40% lower here. The slew limits are taken GRT_SLEW_MARGIN percent
+# lower (the top's reorder SRAM inputs read 0.640 ns at sign-off against the
+# SRAM's 0.595 after the flow had left them under it).
+repair_design -cap_margin 40 -slew_margin $::env(GRT_SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/${stem}_congestion_design.rpt

@@ -1,0 +1,19 @@
+# ==============================================================================
+# eco.mk : top settings for the timing ECO on the routed database
+# ==============================================================================
+
+# The ECO stage takes this file as its settings; it reads backend.mk (and
+# through it config.mk) first, so a change here redoes only the ECO and what
+# follows it.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
+
+# Capacitance factors of the extracted parasitics at each corner, as the
+# sign-off command applies them to the kit's nominal extraction rules
+export ECO_CAP_FACTORS = slow 1.12 fast 0.88
+
+# Margins against those parasitics, and hold buffers at most 2% of the cells
+# (eco.tcl)
+export ECO_SETUP_MARGIN       = 0.05
+export ECO_HOLD_MARGIN        = 0.05
+export ECO_MAX_BUFFER_PERCENT = 2
