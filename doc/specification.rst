@@ -433,7 +433,12 @@ and 1.35 mm2 with the SRAMs, and placement adds about a quarter to the cell
 area, so the engine fills about 52% of that outline with its standard cells
 and SRAMs. The plan of 1,600 x 1,100 um assumed 17,000 cells and was
 abandoned when the first engine RTL filled 105% of it. The outline is fixed at
-RTL freeze from the measured area.
+RTL freeze from the measured area. The routed engine of the fourth flow pass
+fills 55.7% of the present outline (1,668,925 um2 of cells and SRAMs over a
+2,993,800 um2 core); the outline that gives 52% from that area is 1,900 x
+1,715 um, in a die bounding box of 3,990 x 5,435 um (21,685,650 um2, the L
+16,608,375 um2 with the notch kept). That outline is derived and not laid out
+(run record of the fourth pass, section 6).
 
 The regions of the top level are listed below.
 

@@ -45,9 +45,10 @@ detailed route              0 violations         -- (0 antenna nets after one ro
 final (extracted)           +0.61 / +0.03        1,668,925
 ==========================  ===================  ==================
 
-The flow's slew limit of 0.5 ns costs area: global placement's repair put
-6,341 buffers on 1,669 nets, and the design area at placement rose from
-1,493,283 um2 (third pass) to 1,540,990 um2. The engine's timing views, one
+The flow's slew limit of 0.5 ns costs area: timing-driven global
+placement's repair put 6,341 and 505 buffers on 1,669 and 456 nets (5,500
+and 143 on 1,243 and 124 at the third pass), and the design area at
+placement rose from 1,493,283 um2 (third pass) to 1,540,990 um2. The engine's timing views, one
 corner a session, give an internal clock latency of 1.79 to 2.19 ns at the
 slow corner, 1.20 to 1.46 ns at typ and 0.86 to 1.05 ns at the fast corner.
 
@@ -180,14 +181,118 @@ about 20 minutes on 8 threads.
 4. Top sign-off run
 ===================
 
-TOP_SIGNOFF
+The first run of the final top (``signoff run signoff/ldpc_pool.toml -j 10
+--record``) failed four checks on pending rows of the third pass that no
+longer had a miss under them, and left two items open::
+
+   FAIL  antenna      1 of 2 items passed, 68 s
+           fail pending/*: nothing fails under the pending row ldpc_pool:antenna: remove the row
+   OPEN  electrical   25 of 28 items passed, 146 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_rob/u_sram/u_macro/A_DIN[31] 0.6091 ns (at most 0.5952)
+   FAIL  slack        60 of 61 items passed, 147 s
+           fail pending/*: nothing fails under the pending row ldpc_pool:slack: remove the row
+   OPEN  clocks       20 of 21 items passed, 285 s
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.73697 ns (at most 0.5), u_lane0/eng_in_data[41]$_DFFE_PP_/CLK at 3.808, mean 3.071; 1 of 292 port registers over
+   FAIL  drc          3 of 4 items passed, 2654 s
+           fail pending/*: nothing fails under the pending row ldpc_pool:drc: remove the row
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ldpc_pool:levels: remove the row
+   SIGNOFF FAIL ldpc_pool (not signed off): 24 passed; failed: antenna, drc, slack, levels; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Slack now passes in every mode and corner: +0.041 / +0.021 ns (the third
+pass's final top: -0.278 / -0.916 ns). DRC has no miss (14 at the third
+pass), the antenna check none (2), electrical one SRAM input slew (3), and
+the port skew in shift passes (1.235 ns at the third pass); levels passes
+on the engine's passing run. Power 295.6 mW, 37,038 timed endpoints.
+
+The four stale rows were removed, the two open rows given this run's
+figures, and the run repeated on the same build (``-j 12 --record``):
+
+::
+
+   PASS  antenna      1 of 1 items passed, 113 s
+   OPEN  electrical   25 of 28 items passed, 147 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_rob/u_sram/u_macro/A_DIN[31] 0.6091 ns (at most 0.5952)
+   PASS  slack        60 of 60 items passed, 150 s
+   OPEN  clocks       20 of 21 items passed, 238 s
+           fail port_skew/func/slow_1p08V_125C/clk_core: 0.73697 ns (at most 0.5), u_lane0/eng_in_data[41]$_DFFE_PP_/CLK at 3.808, mean 3.071; 1 of 292 port registers over
+   PASS  drc          3 of 3 items passed, 2544 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN ldpc_pool (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Its figures equal the first run's: slack +0.041 / +0.021 ns, power 295.6
+mW, IR drop 0.129% (VSS), 0.092% (VDD) and 0.017% on the PLL supply, 26,941
+logic cells (29,473 after synthesis), coverage 100% of lines and 99.7% of
+branches, mutants 26 of 30 (all) and 18 of 20 (control), with the six
+survivors listed by the run (``engine_ctrl.sv`` lines 106 and 381,
+``ldpc_engine.sv`` line 60, ``ldpc_pkg.sv`` line 204, ``ecn.sv`` line 138,
+``vnu.sv`` line 29); no new test was written for them in this pass.
+
+Open, with their causes:
+
+- electrical: ``u_rob/u_sram/u_macro/A_DIN[31]`` at 0.609 ns against the
+  SRAM's 0.595 ns at slow, in every mode. The flow's repair on global-route
+  parasitics left the pin under its 15% lower limit; the ECO sizes for
+  timing only. Sizing the pin's driver in the ECO is the next step.
+- clocks: port skew 0.737 ns against 0.5 ns in func at slow, one of 292
+  port registers (``u_lane0/eng_in_data[41]``, which drives an engine input
+  and sits behind the lane's clock gate, at 3.808 ns against a mean of
+  3.071 ns). The tree builder balances gated branches coarsely; this pass
+  did not treat it.
 
 5. The project's own checks
 ===========================
 
-OWN_CHECKS
+Run on this pass's engine and final top (``make check-flat-timing
+check-insertion check-clock-slew``, then ``make gates-scan gates-xprop
+engine-abstract-check check-partitions check-lock-bypass``; the flat
+sessions read the first top sign-off run above and the engine's passing
+run; ``make check-ir`` read the repeated top run):
+
+- Flat timing, FAIL: setup -1.7671 ns in func at slow (the clock gate
+  enables of ``u_dec_port``, 12.13 ns against 10.37 ns, and
+  ``u_dispatch/llr_ready``), hold -0.7046 ns in func at slow (the
+  ``llr_ready`` output) and -0.4223 ns at fast; bypass and shift hold -0.70
+  and -0.42 ns; setup passes in bypass and shift. 0 unannotated nets. The
+  third pass read -1.5391 / -0.6107 ns in func on an older top layout. The
+  engines' registers see the clock later than the top's registers, which
+  the top's sign-off run through the engines' timing views does not show.
+- Insertion delay, FAIL: the delay passes, 5.091 ns at
+  ``u_engine2/u_istore/read_data[7]`` against 5.1 ns (44,805 register and
+  SRAM clock pins); hold across the engines' input edges fails by up to
+  -0.391 ns (``u_engine2``, func, slow) and -0.363 ns at fast, all on the
+  core reset into the engines' reset synchronizers (removal at their
+  RESET_B pins), and by -0.024 ns on ``u_lane1/eng_in_last`` into
+  ``u_engine1`` at fast. The engines' own SDC gives their reset input no
+  hold check, and the flat sessions do not carry that exception over; this
+  was not changed in this pass.
+- Clock slew: not measured, since no SDC sets a clock-path transition; the
+  planted clock-slew limit fails as it should (71,840 pins over 0.02 ns).
+- Partitions, FAIL only on the engine fill, 55.7% (1,181,263 um2 of cells
+  and 487,661 um2 of SRAMs over 2,993,800 um2); channels, the PLL keep-out
+  and the notch pass.
+- Scan shift simulation PASS on both netlists (engine chains of 4,885 each,
+  top stream 5,773 cycles), four-state simulation PASS on both; each
+  planted bad netlist fails. Abstract check PASS (166 pins). Lock proof PASS,
+  its bad copy fails.
+- The planted faults of flat timing and insertion (a late clock tree) fail
+  as they should: setup -11.2806 ns, insertion 14.545 ns against 5.1 ns.
+- IR share, PASS: engine 0.080% (VDD) and 0.076% (VSS), top 0.092% (VDD),
+  0.129% (VSS), PLL supply 0.017%, against 1.5% a level and 2% on the PLL
+  supply; PLL straps 0.4 mA/um against 15 mA/um on TopMetal1. Its planted
+  bad reports fail.
 
 6. Outline for 52%
 ==================
 
-OUTLINE_SECTION
+The engine's final stage of this pass: design area 1,668,925 um2 (standard
+cells and SRAMs; sign-off's cell area 1,181,300 um2 plus the SRAMs' 487,661
+um2), 55.7% of the present core of 2,993,800 um2. The flow's 0.5 ns slew
+limit and the 300 um tree added 50,867 um2 against the third pass. 52% needs
+a core of 3,209,471 um2: with the core width kept at 1,890.24 um, a core
+1,697.9 um high, and with the present margins (9.76 um across, 16.18 um up)
+an engine outline of 1,900 x 1,715 um. With the three engines of the west
+column and its channels of 15, 230, 30 and 15 um, the die's bounding box
+becomes 3,990 x 5,435 um = 21,685,650 um2; with the notch kept 1,995 x 2,545
+um, the L is 16,608,375 um2. Derived, not laid out; this replaces the third
+pass's 1,900 x 1,665 um, which was derived from that pass's smaller engine.

@@ -17,28 +17,31 @@ engines, the PLL and the reorder SRAM).
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 Level     Run          Stage reached         WNS (ns)   TNS (ns)    Hold      Overflow   DRC   Area (um2)    Record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
-engine    first RTL    detailed placement    -0.03      -0.05       not run   not run    --    1,108,213     ``flow_engine_outline.rst``
-engine    second RTL   global placement      stopped    stopped     not run   not run    --    1,252,454     ``flow_engine_outline.rst``
-engine    trial 2,000  detailed placement    +0.24      0.00        not run   not run    --    1,252,440     ``flow_engine_outline.rst``
-engine    1,900 x      detailed placement    +0.30      0.00        not run   not run    --    1,008,080     ``flow_engine_outline.rst``
+engine    first RTL    detailed placement    -0.03      -0.05       not run   not run    --    1,108,213     engine outline record
+engine    second RTL   global placement      stopped    stopped     not run   not run    --    1,252,454     engine outline record
+engine    trial 2,000  detailed placement    +0.24      0.00        not run   not run    --    1,252,440     engine outline record
+engine    1,900 x      detailed placement    +0.30      0.00        not run   not run    --    1,008,080     engine outline record
           1,600
-engine    gate fix     detailed placement    +0.30      0.00        not run   not run    --    1,008,080     ``flow_gate.rst``
-top       old plan     detailed placement    +0.16      0.00        not run   not run    --    not kept      ``flow_pool_first.rst``
-top       scaled plan  detailed placement    0.00       0.00        not run   not run    --    555,074       ``flow_pool_first.rst``
-engine    first pass   sign-off run          +0.27      0.00        +0.016    0          0     1,160,400     ``flow_first_pass.rst``
-top       first pass   clock tree            -0.88      -17.81      -0.11     not run    --    not kept      ``flow_first_pass.rst``
-top       first pass   global route          stopped    stopped     --        229        --    not kept      ``flow_first_pass.rst``
-top       SRAM moved   global route          -23.16     -4,022.81   -13.26    0          --    not kept      ``flow_second_pass.rst``
-top       Metal4 clk   global route          -20.43     not kept    -4.44     0          --    not kept      ``flow_second_pass.rst``
-engine    second pass  sign-off run          +0.34      0.00        +0.013    0          0     1,155,900     ``flow_second_pass.rst``
-top       second pass  sign-off run          -0.40      -6.18       -1.24     0          --    670,400       ``flow_second_pass.rst``
-engine    CTS trials   clock tree            +0.11 to   0.00        +0.08     not run    --    see record    ``flow_third_pass.rst``
+engine    gate fix     detailed placement    +0.30      0.00        not run   not run    --    1,008,080     flow gate record
+top       old plan     detailed placement    +0.16      0.00        not run   not run    --    not kept      top placement record
+top       scaled plan  detailed placement    0.00       0.00        not run   not run    --    555,074       top placement record
+engine    first pass   sign-off run          +0.27      0.00        +0.016    0          0     1,160,400     first pass record
+top       first pass   clock tree            -0.88      -17.81      -0.11     not run    --    not kept      first pass record
+top       first pass   global route          stopped    stopped     --        229        --    not kept      first pass record
+top       SRAM moved   global route          -23.16     -4,022.81   -13.26    0          --    not kept      second pass record
+top       Metal4 clk   global route          -20.43     not kept    -4.44     0          --    not kept      second pass record
+engine    second pass  sign-off run          +0.34      0.00        +0.013    0          0     1,155,900     second pass record
+top       second pass  sign-off run          -0.40      -6.18       -1.24     0          --    670,400       second pass record
+engine    CTS trials   clock tree            +0.11 to   0.00        +0.08     not run    --    see record    third pass record
                                              +0.15
-engine    third pass   sign-off run          +0.30      0.00        +0.021    0          0     1,130,397     ``flow_third_pass.rst``
-top       third pass   sign-off run          -0.36      -14.91      -0.58     0          27    693,349       ``flow_third_pass.rst``
-top       final top    sign-off run          -0.28      -10.1       -0.92     0          14    see record    ``flow_third_pass.rst``
-engine    trial, not   final stage           +0.62      0.00        +0.01     0          --    1,179,264     ``flow_third_pass.rst``
+engine    third pass   sign-off run          +0.30      0.00        +0.021    0          0     1,130,397     third pass record
+top       third pass   sign-off run          -0.36      -14.91      -0.58     0          27    693,349       third pass record
+top       final top    sign-off run          -0.28      -10.1       -0.92     0          14    see record    third pass record
+engine    trial, not   final stage           +0.62      0.00        +0.01     0          --    1,179,264     third pass record
           kept
+engine    fourth pass  sign-off run          +0.46      0.00        +0.014    0          0     1,181,300     fourth pass record
+top       ECO trial    ECO repair            -0.02      0.00        +0.05     --         --    not kept      fourth pass record
+top       fourth pass  sign-off run          +0.04      0.00        +0.021    0          0     711,520       fourth pass record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

@@ -11,43 +11,42 @@ analog team's black box. The design holds 17 SRAMs and an L-shaped outline.
 
 ![The block after routing: three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_routed.png)
 
-The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst` and the
-review findings in `doc/design_review.rst`.
+The datasheet (the specification), the description of the ports and
+registers, the integration notes and the design review findings are in
+`doc/`.
 
 ## Status
 
-The block is **not signed off**. Both levels have a complete sign-off run in
-every mode, DRC included (runs/flow_third_pass.rst). The engine was built
-from the files of commit 71596b0; the top was built again from commit
-24876cf, with the frozen RTL:
+The engine is **signed off**; the block as a whole is **not signed off**.
+Both levels were rebuilt in the fourth pass with the frozen RTL, and each
+has complete sign-off runs in every mode, DRC included (run record of the
+fourth pass):
 
-- Engine: `SIGNOFF FAIL`, 27 checks passing, among them slack in every mode
-  and corner (+0.299 / +0.021 ns), rtl (all registers matched), equiv,
-  gatesim, DRC, LVS, antenna, IR drop, coverage and mutants. Open:
-  electrical (four SRAM read registers drive up to 364 fF against 300 fF,
-  since their scan neighbours stayed where they were; two SRAM input slews
-  0.6% to 4% over) and clocks (one clock pin at 155 ps against 150 ps at
-  typ).
-- Top: `SIGNOFF FAIL`, 24 checks passing, among them grid,
-  macros, IR drop, LVS, routing, crossings, sdc, rtl, equiv, gatesim and
-  mutants. Open: slack (setup -0.278 ns in the intake's last beat-pair
-  merge stage; hold at a scan input and, in shift, at a ring-core
-  synchronizer and ring_sdo), clocks (port skew), electrical (3 reorder
-  SRAM input slews), antenna (2 nets), DRC (14: 7 M1.b at the reorder SRAM's west edge, 7 pSD.b at row edges of the hub and lane) and levels (the
-  engine's run fails).
+- Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing, among them slack in
+  every mode and corner (+0.463 / +0.014 ns), electrical, clocks, DRC, LVS,
+  antenna, IR drop (0.080%), rtl, equiv, gatesim, coverage and mutants.
+- Top: `SIGNOFF OPEN ldpc_pool` (not signed off), 28 checks passing, among them slack in every
+  mode and corner (+0.041 / +0.021 ns), DRC (0 violations), antenna, LVS,
+  IR drop, crossings, levels (on the engine's passing run) and mutants.
+  Open: electrical (one reorder SRAM input at 0.609 ns of slew against
+  0.595 ns) and clocks (port skew 0.737 ns against 0.5 ns in func, one of
+  292 port registers, behind a lane's clock gate).
 
-Every miss stands in `signoff/pending` with its figure and cause.
+Every miss stands in `signoff/pending` with its figure and cause, the
+project's own checks included: flat timing (setup -1.77 ns, hold -0.70 ns),
+hold across the engines' input edges (-0.39 ns, the core reset into the
+engines' reset synchronizers) and the engine's utilization (55.7% against
+52%; the outline that gives 52% is stated in the run record of the fourth
+pass, section 6).
 
 **RTL freeze** is declared at commit 21ca55f. The last RTL changes, each
 from a sign-off report: the variable-node unit keeps no register for two
 constants that synthesis removed (the engine's rtl check, 286 registers
 apart), and the intake's symbol and beat-pair merges give merge levels 8 and
-4 a stage each (the top's setup misses of -0.40 and -0.36 ns). The top's
-final run still misses setup by 0.278 ns in the beat pairs' last stage
-(merge levels 2 and 1); closing it needs either a placement fix of the
-intake or one more RTL change under the freeze, with that report as its
-reason. Any later RTL change needs a reason from a report, the review table
+4 a stage each (the top's setup misses of -0.40 and -0.36 ns). The third
+pass's final top still missed setup by 0.278 ns in the beat pairs' last
+stage (merge levels 2 and 1); the fourth pass closed it without an RTL
+change, by sizing in a timing ECO on the routed top. Any later RTL change needs a reason from a report, the review table
 or a failing test.
 
 ## Tools
@@ -76,8 +75,8 @@ share, clock slew and the lock proof in `scripts/checks`, scan shift and
 four-state netlist simulations in `tests/gates`, the engine abstract check)
 are outside CI, the lock proof aside,
 because they take hours. Each of the own checks also runs on a bad input
-that must fail. A clean-clone CI run of the previous commit set took 21
-minutes; this one adds the coverage runs (about three minutes). Other targets:
+that must fail. The last clean-clone CI run, of the third pass's commits, took
+25 minutes (1,504 s). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -89,6 +88,7 @@ minutes; this one adds the coverage runs (about three minutes). Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
+| `make pool-final` | Top through the shift-mode hold stage, routing, the timing ECO on the routed database (`eco_parasitics.tcl`, `eco.tcl`) and the final stage |
 | `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks (`make signoff-own`) |
 | `make` | Vectors and the top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
@@ -102,23 +102,26 @@ estimated views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs) |
-| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs) |
-| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, third pass |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 27,102 (29,723 after synthesis) | top sign-off run, third pass |
-| Setup and hold, engine, every mode and corner | 0 ns | +0.299 / +0.021 ns | engine sign-off run, third pass |
-| Setup and hold, top, every mode and corner | 0 ns | -0.278 / -0.916 ns (setup in the intake's beat pairs; hold in shift at a ring-core synchronizer) | top sign-off run, third pass (final top) |
-| Flat timing across both levels | met | setup -1.54 ns (func, slow), hold -1.90 ns (shift, slow) | `make check-flat-timing`, third-pass engine run with the top run of 71596b0 |
-| Insertion delay, PLL pin to any register or SRAM | 5.1 ns | 4.962 ns (inside `u_engine0`); hold across engine input edges -0.32 ns | `make check-insertion`, same runs as flat timing |
-| Partition utilization | 52% | 54.0% (1,618,058 um2 of cells and SRAMs over a 2,993,800 um2 core) | `make check-partitions`, third pass |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.093%; top 0.178% (VDD), PLL supply 0.017% | both sign-off runs, third pass |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 28 of 30 / 19 of 20; top 26 of 30 / 18 of 20 | both sign-off runs, third pass |
-| Power, workload | -- | engine 61.4 mW; top 288.9 mW (the four engines' runs and the PLL's 4.8 mW included) | both sign-off runs, third pass |
-| DRC, engine / top | 0 | 0 / 14 (7 M1.b, 7 pSD.b) | both sign-off runs, third pass |
-| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, third pass |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs, fourth pass) |
+| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs, fourth pass) |
+| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fourth pass |
+| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, fourth pass |
+| Setup and hold, engine, every mode and corner | 0 ns | +0.463 / +0.014 ns | engine sign-off run, fourth pass |
+| Setup and hold, top, every mode and corner | 0 ns | +0.041 / +0.021 ns | top sign-off run, fourth pass |
+| Flat timing across both levels | met | setup -1.77 ns (func, slow), hold -0.70 ns (func, slow) | `make check-flat-timing`, fourth pass |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns | 5.091 ns (inside `u_engine2`); hold across engine input edges -0.39 ns | `make check-insertion`, fourth pass |
+| Partition utilization | 52% | 55.7% (1,668,924 um2 of cells and SRAMs over a 2,993,800 um2 core) | `make check-partitions`, fourth pass |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.080%; top 0.129% (VSS), 0.092% (VDD), PLL supply 0.017% | both sign-off runs, fourth pass |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 28 of 30 / 19 of 20; top 26 of 30 / 18 of 20 | both sign-off runs, fourth pass |
+| Power, workload | -- | engine 62.7 mW; top 295.6 mW (the four engines' runs and the PLL's 4.8 mW included) | both sign-off runs, fourth pass |
+| DRC, engine / top | 0 | 0 / 0 | both sign-off runs, fourth pass |
+| SRAM input slew, top | 0.595 ns | 0.609 ns (one reorder SRAM input) | top sign-off run, fourth pass |
+| Port skew, top, func | 0.5 ns | 0.737 ns (one of 292 port registers) | top sign-off run, fourth pass |
+| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, fourth pass |
 
-The outline that gives 52% from the measured area is stated in
-`runs/flow_third_pass.rst` (section 5).
+The outline that gives 52% from the measured area is stated in the run
+record of the fourth pass (section 6): engine 1,900 x 1,715 um, die
+bounding box 3,990 x 5,435 um = 21,685,650 um2.
 
 ## Layout of the repository
 
