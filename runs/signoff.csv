@@ -2,19 +2,19 @@ name,figure,value
 ldpc_engine,bench_cycles,45635
 ldpc_engine,bench_cycles_per_codeword,1506
 ldpc_engine,bench_cycles_per_iteration,793
-ldpc_engine,cell_area_um2,1.18126e+06
-ldpc_engine,core_area_um2,2.9938e+06
-ldpc_engine,die_area_um2,3.04e+06
+ldpc_engine,cell_area_um2,1.18668e+06
+ldpc_engine,core_area_um2,3.23063e+06
+ldpc_engine,die_area_um2,3.2585e+06
 ldpc_engine,excepted_endpoints,592
 ldpc_engine,exceptions,6
-ldpc_engine,hold_slack_ns,0.014196
+ldpc_engine,hold_slack_ns,0.044596
 ldpc_engine,max_delays_ns,48.333
 ldpc_engine,period_ns,8.333
-ldpc_engine,power_mw,62.6765
-ldpc_engine,setup_slack_ns,0.463208
+ldpc_engine,power_mw,63.3392
+ldpc_engine,setup_slack_ns,0.599048
 ldpc_engine,synth_cells,49344
 ldpc_engine,timed_endpoints,60926
-ldpc_engine,wire_length_um,3.60371e+06
+ldpc_engine,wire_length_um,3.55803e+06
 ldpc_pool,bench_cycles,45635
 ldpc_pool,bench_cycles_per_codeword,1506
 ldpc_pool,bench_cycles_per_iteration,793

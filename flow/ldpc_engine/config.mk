@@ -56,9 +56,11 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # ------------------------------------------------------------------------------
 
 # Outline sized from the measured area, with the core on the site (0.48 um)
-# and row (3.78 um) grid
-export DIE_AREA   = 0 0 1900 1600
-export CORE_AREA  = 4.80 7.56 1895.04 1591.38
+# and row (3.78 um) grid. The core reaches to within five sites and one row
+# of the die edge: with the fourth pass's margins of 10 sites and two rows,
+# its 1,668,925 um2 of cells and SRAMs would fill 52.02% of the core.
+export DIE_AREA   = 0 0 1900 1715
+export CORE_AREA  = 2.40 3.78 1897.44 1708.56
 export MACRO_HALO = 10
 
 # Intrinsic store in the north strip, message store in the south strip, both
@@ -98,3 +100,13 @@ export SCAN_CHAINS  = 0 1
 
 export PLACE_DENSITY = 0.60
 export GPL_ARGS      = -timing_driven
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Capacitance factors of each corner against the kit's nominal figures, as the
+# sign-off command applies them: every stage's wire model (corner_rc.tcl) and
+# the final stage's extracted files take them, so that the flow's slack reads
+# like sign-off's
+export CAP_FACTORS = slow 1.12 typ 1.00 fast 0.88

@@ -49,11 +49,22 @@ write_verilog -remove_cells $::env(FILLER_CELLS) $out.v
 # Extracted timing
 # ------------------------------------------------------------------------------
 
-# One extraction set is read at both corners here, so the figures below are a
-# guide; sign-off extracts afresh, slow with max RC and fast with min RC.
+# The kit's extraction rules are nominal; sign-off takes each corner's
+# capacitance with its factor (CAP_FACTORS), so each corner gets a file of its
+# own here in the same way, and the figures below read those. The nominal
+# file is kept for the hand-off; the timing views read the corner files.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out.spef
-read_spef $out.spef
+set applied 1.0
+foreach {corner factor} $::env(CAP_FACTORS) {
+    set step [expr {$factor / $applied}]
+    adjust_rc -cc_factor $step -gndc_factor $step
+    set applied $factor
+    write_spef ${out}_$corner.spef
+}
+foreach corner [sta::scenes] {
+    read_spef -corner $corner ${out}_$corner.spef
+}
 
 report_worst_slack -max
 report_tns

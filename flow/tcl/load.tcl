@@ -19,6 +19,7 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/corner_rc.tcl
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
