@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
 orfs_level = $(ORFS) DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/$(or $(2),config.mk) WORK_HOME=$(FLOW_BUILD)/$(1)/orfs
 
 COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
-              $(FLOW_ROOT)/flow/tcl/ties.tcl
+              $(FLOW_ROOT)/flow/tcl/ties.tcl $(FLOW_ROOT)/flow/tcl/corner_rc.tcl
 
 .PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
         engine-views engine-check engine-abstract-check \
@@ -162,7 +162,7 @@ ENGINE_LIB_FILES := $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$
 $(ENGINE_LIB_FILES) &: $(ENGINE)/views.stamp $(ENGINE)/final.odb
 	mkdir -p $(ENGINE_VIEWS)
 	for corner in slow typ fast; do \
-	    STAGE_INPUT=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef VIEW_CORNER=$$corner \
+	    STAGE_INPUT=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final_$$corner.spef VIEW_CORNER=$$corner \
 	    VIEW_DIR=$(ENGINE_VIEWS) VIEW_SDC=1 \
 	    $(call orfs_level,ldpc_engine,backend.mk) CORNERS=$$corner run \
 	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
@@ -215,7 +215,7 @@ $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_pla
 $(eval $(call flow_stage,ldpc_pool,anchor,gpl.odb,$(POOL_FLOW)/anchor.tcl))
 $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL) $(READ_TCL)))
 
-$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl $(POOL_FLOW)/engine_clock.tcl $(POOL_FLOW)/gate_balance.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,shift,cts.odb,$(POOL_FLOW)/shift_hold.tcl,$(FLOW_ROOT)/flow/tcl/load.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(POOL_FLOW)/fastroute.tcl))
@@ -236,27 +236,8 @@ pool-grt:   $(POOL)/grt.odb
 pool-route: $(POOL)/route.odb
 pool-final: $(POOL)/final.gds
 
-# Hand-off views of the routed top for chip integration: stream, abstract,
-# timing views one corner a session, netlist, parasitics and constraints
-HANDOFF := $(FLOW_BUILD)/handoff
-HANDOFF_FILES := $(HANDOFF)/ldpc_pool.gds $(HANDOFF)/ldpc_pool.lef \
-                 $(foreach corner,slow typ fast,$(HANDOFF)/ldpc_pool_$(corner).lib) \
-                 $(HANDOFF)/ldpc_pool.v $(HANDOFF)/ldpc_pool.spef $(HANDOFF)/ldpc_pool.sdc
-
-$(HANDOFF_FILES) &: $(POOL)/final.gds $(FLOW_ROOT)/flow/tcl/views.tcl $(FLOW_ROOT)/constraints/ldpc_pool.sdc
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	    STAGE_INPUT=$(POOL)/final.odb VIEW_SPEF=$(POOL)/final.spef VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(HANDOFF) $(call orfs_level,ldpc_pool,backend.mk) CORNERS=$$corner run \
-	    RUN_SCRIPT=$(FLOW_ROOT)/flow/tcl/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    > $(POOL)/views_$$corner.log 2>&1 || { tail -40 $(POOL)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(POOL)/final.gds $(HANDOFF)/ldpc_pool.gds
-	cp $(POOL)/final.v $(HANDOFF)/ldpc_pool.v
-	cp $(POOL)/final.spef $(HANDOFF)/ldpc_pool.spef
-	cp $(FLOW_ROOT)/constraints/ldpc_pool.sdc $(HANDOFF)/ldpc_pool.sdc
-
-handoff: $(HANDOFF_FILES)
+# Hand-off views of the routed top for chip integration
+include $(FLOW_ROOT)/flow/handoff.mk
 
 pool-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \

@@ -18,6 +18,25 @@ export CTS_BUF_DISTANCE     = 600
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/ldpc_pool/fastroute.tcl
 export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
+# Engine clock trunk (engine_clock.tcl): a buffer about every 900 um from the
+# clock multiplexer to a junction 40 um into the lane, and from there to a
+# point 8 um in front of each engine's clock pin. At 450 um a buf_16 stage
+# took 0.13 to 0.14 ns, almost all of it the cell's own delay, so the longer
+# step halves the stages for a little more wire.
+export ENGINE_TRUNK_CELL  = sg13g2_buf_16
+export ENGINE_TRUNK_STEP  = 900
+export ENGINE_TRUNK_LANE  = 40
+export ENGINE_TRUNK_INSET = 8
+
+# Clock gates hung higher in the tree (gate_balance.tcl): runs of buf_16
+# about every 450 um behind a buf_8 tap, at an estimated 0.15 ns a stage, as
+# far as each gate's enable keeps 0.2 ns of setup slack before repair
+export CLOCK_GATE_CELLS      = sg13g2_*lgcp*
+export GATE_FEED_TAP_CELL    = sg13g2_buf_8
+export GATE_FEED_STEP        = 450
+export GATE_FEED_STAGE_DELAY = 0.15
+export GATE_ENABLE_MARGIN    = 0.2
+
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.08
 

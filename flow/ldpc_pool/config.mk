@@ -69,9 +69,9 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # ------------------------------------------------------------------------------
 
 # Rectangular die around the L, the northeast quarter is the notch
-export DIE_AREA  = 0 0 3990 5090
-export CORE_AREA = 4.80 7.56 3984.96 5080.32
-export NOTCH     = 1995 2545 3990 5090
+export DIE_AREA  = 0 0 3990 5435
+export CORE_AREA = 4.80 7.56 3984.96 5424.30
+export NOTCH     = 1995 2717.5 3990 5435
 
 # Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
 # above an engine's top edge and end 1 um below its bottom edge, or pdngen
@@ -79,18 +79,22 @@ export NOTCH     = 1995 2545 3990 5090
 # the boundary lies on the site grid (x = 4.80 + n * 0.48), so that their rows
 # abut: at x = 1915 and 1995 the rows of the final top of the third pass left
 # a gap of one site, and the cells' pSD on either side broke pSD.b (0.31 um)
-# at seven places there.
-export ROW_REGIONS = 4.80 1616 1915.20 1844 \
-                     1915.20 1616 1995.36 5080.32 \
-                     1915.20 7.56 2065 1615 \
-                     1995.36 1616 3975 2545
+# at seven places there. Beside the notch the lane's rows end two sites short
+# of it (x = 1994.40), since a cell's NWell and pSD reach 0.24 um past its
+# row: with rows to x = 1995.36 the fill cells of the fourth pass put 1,346
+# shapes 0.12 um into the notch.
+export ROW_REGIONS = 4.80 1731 1915.20 1959 \
+                     1915.20 1731 1995.36 2714.04 \
+                     1915.20 2714.04 1994.40 5424.30 \
+                     1915.20 7.56 2065 1730 \
+                     1995.36 1731 3975 2717.5
 
 # Macro places: instance or master, orientation, lower-left corner. The
 # reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at
 # x = 2000 its 784 um of blocked Metal2 to Metal4 left the lane 85 um to leave
 # by, and global routing overflowed there and over the engines (GRT-0116).
-export MACRO_PLAN = u_engine0:R0:15,3475 u_engine1:R0:15,1845 u_engine2:R0:15,15 \
-                    u_engine3:MY:2065,15 u_pll:R0:15,1630 $(SRAM):MX:2150,1635
+export MACRO_PLAN = u_engine0:R0:15,3705 u_engine1:R0:15,1960 u_engine2:R0:15,15 \
+                    u_engine3:MY:2065,15 u_pll:R0:15,1745 $(SRAM):MX:2150,1750
 export MACRO_HALO = 5
 export KEEPOUT    = u_pll:15
 
@@ -109,7 +113,7 @@ export PLAN_UTILIZATION_MAX = 60
 # pins at the foot of the lane, the rest on the west edge beside the PLL
 export LLR_PINS_X  = 2400
 export DEC_PINS_X  = 1920 2060
-export WEST_PINS_Y = 1807 1825 1826 1844
+export WEST_PINS_Y = 1922 1940 1941 1959
 export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
                      core_rst_n:west pll_bypass:west test_mode:west
 export SUPPLY_PIN_SIDES = VDDPLL:west VSSPLL:west
@@ -146,3 +150,13 @@ export PLACE_DENSITY = 0.65
 # Clock muxes fixed beside the PLL output after global placement
 export CLOCK_ROOT_CELLS = u_clkrst/u_mux_*
 export GPL_ARGS      = -timing_driven
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Capacitance factors of each corner against the kit's nominal figures, as the
+# sign-off command applies them: every stage's wire model (corner_rc.tcl) and
+# the final stage's extracted files take them, so that the flow's slack reads
+# like sign-off's
+export CAP_FACTORS = slow 1.12 typ 1.00 fast 0.88

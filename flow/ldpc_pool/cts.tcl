@@ -9,13 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The top differs from the engine's tree in one setting. With the engines'
-# internal insertion delay balanced, the tree spread the top's own registers
-# from 4.2 to 7.6 ns, because the gated branches were not brought along, and
-# hold repair ran out of buffers (RSZ-0060 at 7,018). Balanced at the engines'
-# pins, the registers lie within 4.1 to 6.2 ns, and the engines' inputs take
-# the hold buffers instead.
-# Clock wires off Metal2
+# The engines' clock pins get a trunk of their own (engine_clock.tcl), so the
+# tree below serves only the top's registers, SRAM and clock gates, and the
+# clock gates are then hung higher in it (gate_balance.tcl).
 # The trunks run up to 3.4 mm, from the PLL to the far engines. Built for the
 # platform's clock wire (2.5 ohm/um), the tree took 4.6 ns to u_engine3/clk,
 # with 1.4 ns of slew on the last net. Global routing keeps clock nets on
@@ -23,6 +19,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Held to Metal4 and above, the trunks found too few channels past the
 # engines and were detoured to 1 pF a net.
 set_wire_rc -clock -layers {Metal3 Metal4 Metal5}
+
+source $::env(PROJECT_ROOT)/flow/ldpc_pool/engine_clock.tcl
+set engine_clock_root [detach_engine_clocks]
 
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
@@ -33,6 +32,7 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
 
 source $::env(PROJECT_ROOT)/flow/tcl/clock_fanout.tcl
 split_clock_fanout 8 sg13g2_buf_8
+build_engine_trunk $engine_clock_root
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
@@ -43,6 +43,18 @@ detailed_placement
 # The port budgets count from the registers' mean clock arrival, which the
 # SDC takes from the tree once ::clock_tree_built is set.
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Two rounds, since a gate moved in the first can find a better net in the
+# second. The SDC is read again afterwards, because the registers' mean
+# arrival moves with the gates.
+source $::env(PROJECT_ROOT)/flow/ldpc_pool/gate_balance.tcl
+foreach round {1 2} {
+    balance_clock_gates $::env(CLOCK_GATE_CELLS) $::env(GATE_FEED_TAP_CELL) $::env(ENGINE_TRUNK_CELL) \
+        $::env(GATE_FEED_STEP) $::env(GATE_FEED_STAGE_DELAY) $::env(GATE_ENABLE_MARGIN)
+    detailed_placement
+}
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -17,3 +17,7 @@ export ECO_CAP_FACTORS = slow 1.12 fast 0.88
 export ECO_SETUP_MARGIN       = 0.05
 export ECO_HOLD_MARGIN        = 0.05
 export ECO_MAX_BUFFER_PERCENT = 2
+
+# Margins under the libraries' slew and capacitance limits, in percent
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN  = 5

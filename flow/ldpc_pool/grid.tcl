@@ -66,6 +66,67 @@ add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ------------------------------------------------------------------------------
+# Strap pieces over no row
+# ------------------------------------------------------------------------------
+
+# The top's Metal4 straps also run where the top has no rows: over the
+# engines, between their own shapes, and in the 30 um channel between
+# u_engine1 and u_engine0. Those pieces feed no cell, and the one in the
+# channel overlaps a TopMetal2 strap by 0.43 um, too little for a via
+# (PDN-0110). They are removed with the vias from them up to TopMetal1.
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+proc over_rows {box row_boxes} {
+    foreach row $row_boxes {
+        if {[$box xMin] < [$row xMax] && [$box xMax] > [$row xMin]
+            && [$box yMin] < [$row yMax] && [$box yMax] > [$row yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc via_bottom {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [[$via getBottomLayer] getName]
+}
+set stray_pieces 0
+set stray_vias   0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        set pieces {}
+        set doomed {}
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal4" && ![over_rows $box $row_boxes]} {
+                lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend doomed $box
+            }
+        }
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [via_bottom $box] ni {Metal4 Metal5}} {
+                continue
+            }
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach piece $pieces {
+                lassign $piece x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    lappend doomed $box
+                    incr stray_vias
+                    break
+                }
+            }
+        }
+        incr stray_pieces [llength $pieces]
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+        }
+    }
+}
+puts "grid.tcl: $stray_pieces Metal4 strap pieces over no row removed, with $stray_vias vias"
+
+# ------------------------------------------------------------------------------
 # PLL supply
 # ------------------------------------------------------------------------------
 

@@ -67,6 +67,13 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Slew and capacitance are repaired first, against the libraries' limits with
+# a small margin: the flow's repair before routing works on global-route
+# parasitics, and left one reorder SRAM input of the fourth pass at 0.609 ns
+# against the SRAM's 0.595 ns at sign-off.
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
 # Setup is repaired by sizing and pin swaps: rebuffering on the routed top
 # stopped with RSZ-0074 (no tree from the global routes of a net it had
 # split). Sizing alone took the final top of the third pass from -0.278 to
