@@ -7,7 +7,8 @@ SIGNOFF  ?= env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL signoff
 JOBS     ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all cases check-code fer model selftest ci ci-function ci-coverage ci-flow ci-early engine-gate clean \
+.PHONY: all cases check-code fer model selftest ci ci-function ci-function-pool ci-function-engine ci-flow \
+        ci-early ci-early-engine ci-early-pool engine-gate clean \
         signoff signoff-engine signoff-pool signoff-own
 
 all: cases handoff
@@ -43,25 +44,27 @@ include tests/gates/gates.mk
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The function checks and the engine flow run side by side: 7 threads for
-# the sign-off command, 8 for the flow. The sign-off command runs its own
-# make, so it gets no make flags from this one.
+# The two levels' function checks and the engine flow run side by side, on
+# 6, 3 and 8 threads: the top's mutants (about 18 minutes on 4 threads in a
+# clean clone) and the engine's global placement (13 minutes) were each
+# most of a 26-minute run when the levels ran one after the other. The
+# sign-off command runs its own make, so it gets no make flags from this one.
 ci:
 	$(MAKE) check-lock-bypass
-	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-early
+	$(MAKE) -j3 ci-function-pool ci-function-engine ci-flow
 
-ci-function:
-	$(SIGNOFF) run signoff/ldpc_pool.toml --only lock,design,bench,mutants -j 4 \
+ci-function: ci-function-pool ci-function-engine
+
+# Bench and mutants, then line and branch coverage of every bench run
+ci-function-pool:
+	$(SIGNOFF) run signoff/ldpc_pool.toml --only lock,design,bench,mutants -j 6 \
 	    --out build/signoff/ci_pool_function
+	$(SIGNOFF) run signoff/ldpc_pool.toml --only coverage -j 6 \
+	    --out build/signoff/ci_pool_coverage
+
+ci-function-engine:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only lock,design,bench,mutants -j 3 \
 	    --out build/signoff/ci_engine_function
-	$(MAKE) ci-coverage
-
-# Line and branch coverage of every bench run, at both levels
-ci-coverage:
-	$(SIGNOFF) run signoff/ldpc_pool.toml --only coverage -j 4 \
-	    --out build/signoff/ci_pool_coverage
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only coverage -j 3 \
 	    --out build/signoff/ci_engine_coverage
 
@@ -84,12 +87,16 @@ ci-flow:
 	    build/ldpc_engine/gpl.odb > build/ldpc_engine/check_fault.log 2>&1; then \
 	    echo "ci: the floorplan check passed a bad input"; exit 1; fi
 	grep -q "pin" build/ldpc_engine/check_fault.log
-	$(MAKE) engine-gate
-	$(MAKE) pool-synth
+	$(MAKE) -j2 engine-gate pool-synth
+	$(MAKE) -j2 ci-early-engine ci-early-pool
 
-ci-early:
+ci-early: ci-early-engine ci-early-pool
+
+ci-early-engine:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --early build/ldpc_engine/gpl.odb -j 4 \
 	    --out build/signoff/ci_engine_early
+
+ci-early-pool:
 	$(SIGNOFF) run signoff/ldpc_pool.toml --early build/ldpc_pool/synth.v -j 4 \
 	    --out build/signoff/ci_pool_early
 
@@ -109,7 +116,7 @@ signoff:
 # The project's own checks of what the sign-off command does not judge, each
 # also run on a bad input that must fail
 signoff-own: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
-             gates-scan gates-xprop engine-abstract-check check-lock-bypass
+             gates-scan gates-xprop engine-abstract-check check-lock-bypass handoff-check
 
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)

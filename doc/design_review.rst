@@ -70,9 +70,11 @@ R11    medium    The SRAMs take 487,661 um2 of a 1,600 x 1,000 um     Engine pla
                  cell, which fails once about a quarter of the cells  measured area at RTL freeze.                         outline calculation at RTL freeze, sign-off of
                  are 63.5 um2 scan flops and SRAM inputs need hold                                                         ``ldpc_engine``
                  buffers.
-R12    medium    A rectangular die gives a rectangular hand-off LEF   The hand-off LEF and GDS carry the L outline, and    The CI floorplan check (notch empty), the hand-off
-                 and GDS, which overlap the demodulator's quarter at  nothing lies in the notch.                           LEF read back by the make target that writes it
-                 chip level.
+R12    medium    A rectangular die gives a rectangular hand-off LEF   The hand-off LEF gives the L as a polygon on the     The notch check (``make handoff-check``: no pin,
+                 and GDS, which overlap the demodulator's quarter at  OVERLAP layer and obstructs the routing layers       obstruction or GDS shape in the notch, and a
+                 chip level.                                          over the L alone, with every pin in its own shape.   planted obstruction and cell that must fail), the
+                                                                      The hand-off GDS carries the L on prBoundary. No     abstract read back by OpenROAD as it is written,
+                                                                      shape of the top may lie in the notch.               the CI floorplan check (notch empty)
 R13    none      The decoded port appears 0.5 to 0.7 ns late when     No change. The port budgets count from the mean      Sign-off of ``ldpc_pool`` (SDC, clocks and skew at
                  its 4.5 ns is read from the PLL pin while the port   clock arrival at the port registers, so the          the port registers)
                  registers are balanced to the engines at about 3.6   insertion cancels. The port registers must lie
