@@ -50,7 +50,7 @@ include tests/gates/gates.mk
 # most of a 26-minute run when the levels ran one after the other. The
 # sign-off command runs its own make, so it gets no make flags from this one.
 ci:
-	$(MAKE) check-lock-bypass
+	$(MAKE) check-lock-bypass check-reset-release
 	$(MAKE) -j3 ci-function-pool ci-function-engine ci-flow
 
 ci-function: ci-function-pool ci-function-engine
@@ -116,7 +116,8 @@ signoff:
 # The project's own checks of what the sign-off command does not judge, each
 # also run on a bad input that must fail
 signoff-own: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
-             gates-scan gates-xprop engine-abstract-check check-lock-bypass handoff-check
+             check-forwarded-clocks check-reset-release gates-scan gates-xprop engine-abstract-check \
+             check-lock-bypass handoff-check
 
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)

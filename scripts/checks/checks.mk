@@ -1,24 +1,26 @@
 # ==============================================================================
-# checks.mk : flat timing, insertion, partition, IR and clock slew checks
+# checks.mk : timing, clocking, partition and IR checks of both levels
 # ==============================================================================
 
-CHECK_PYTHON     ?= python3
-CHECK_OUT        ?= build/checks
-CHECK_TOP_RUN    ?= build/signoff/ldpc_pool
-CHECK_ENGINE_RUN ?= build/signoff/ldpc_engine
-CHECK_TOP_ODB    ?= build/ldpc_pool/final.odb
-CHECK_ENGINE_ODB ?= build/ldpc_engine/final.odb
-CHECK_IR_ODB     ?= $(CHECK_TOP_RUN)/layout/final.odb
-CHECK_SDCS       := constraints/ldpc_pool.sdc constraints/ldpc_engine.sdc
-CHECK_CORNERS    := slow_1p08V_125C fast_1p32V_m40C
-CHECK_SCRIPTS    := scripts/checks
-CHECK_FAULTS     := scripts/checks/faults
+CHECK_PYTHON       ?= python3
+CHECK_OUT          ?= build/checks
+CHECK_TOP_RUN      ?= build/signoff/ldpc_pool
+CHECK_ENGINE_RUN   ?= build/signoff/ldpc_engine
+CHECK_ENGINE_VIEWS ?= build/ldpc_engine/views
+CHECK_JOBS         ?= 2
+CHECK_TOP_ODB      ?= build/ldpc_pool/final.odb
+CHECK_ENGINE_ODB   ?= build/ldpc_engine/final.odb
+CHECK_IR_ODB       ?= $(CHECK_TOP_RUN)/layout/final.odb
+CHECK_SDCS         := constraints/ldpc_pool.sdc constraints/ldpc_engine.sdc
+CHECK_CORNERS      := slow_1p08V_125C fast_1p32V_m40C
+CHECK_SCRIPTS      := scripts/checks
+CHECK_FAULTS       := scripts/checks/faults
 
 # Flags for a top that is not routed yet, such as --unrouted
 CHECK_PARTITION_FLAGS ?=
 
 .PHONY: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
-        check-placed-inputs check-lock-bypass
+        check-forwarded-clocks check-placed-inputs check-lock-bypass check-reset-release
 
 # $(call check_must_fail,COMMAND,LOG,PATTERN)
 # The bad-input run of a check must fail, and for the reason that it plants.
@@ -35,10 +37,11 @@ endef
 
 CHECK_FLAT_INPUTS := $(foreach run,$(CHECK_TOP_RUN) $(CHECK_ENGINE_RUN),$(run)/layout/final.v \
                          $(foreach corner,$(CHECK_CORNERS),$(run)/parasitics/$(corner).spef)) \
-                     $(CHECK_SDCS) $(CHECK_SCRIPTS)/flat_session.tcl $(CHECK_SCRIPTS)/flat_timing.py
+                     $(CHECK_SDCS) $(CHECK_SCRIPTS)/flat_session.tcl $(CHECK_SCRIPTS)/session_procs.tcl \
+                     $(CHECK_SCRIPTS)/flat_timing.py
 
 $(CHECK_OUT)/flat/sessions.done: $(CHECK_FLAT_INPUTS)
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --out $(CHECK_OUT)/flat \
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --out $(CHECK_OUT)/flat --jobs $(CHECK_JOBS) \
 	    --top $(CHECK_TOP_RUN) --engine $(CHECK_ENGINE_RUN)
 	touch $@
 
@@ -50,8 +53,36 @@ $(CHECK_OUT)/flat_fault/sessions.done: $(CHECK_FLAT_INPUTS) $(CHECK_FAULTS)/cloc
 	    --sdc constraints/ldpc_pool.sdc $(CHECK_FAULTS)/clock_derate.sdc $(CHECK_FAULTS)/clock_slew.sdc
 	touch $@
 
-check-flat-timing: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done
-	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py judge --out $(CHECK_OUT)/flat
+# ------------------------------------------------------------------------------
+# Sessions through the engines' timing views
+# ------------------------------------------------------------------------------
+
+CHECK_VIEW_INPUTS := $(CHECK_TOP_RUN)/layout/final.v \
+                     $(foreach corner,$(CHECK_CORNERS),$(CHECK_TOP_RUN)/parasitics/$(corner).spef) \
+                     $(CHECK_ENGINE_VIEWS)/ldpc_engine.lef \
+                     $(foreach corner,slow fast,$(CHECK_ENGINE_VIEWS)/ldpc_engine_$(corner).lib) \
+                     $(CHECK_SDCS) $(CHECK_SCRIPTS)/view_session.tcl $(CHECK_SCRIPTS)/session_procs.tcl \
+                     $(CHECK_SCRIPTS)/flat_timing.py
+
+$(CHECK_OUT)/views/sessions.done: $(CHECK_VIEW_INPUTS)
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --kind view --out $(CHECK_OUT)/views --jobs $(CHECK_JOBS) \
+	    --top $(CHECK_TOP_RUN) --engine-views $(CHECK_ENGINE_VIEWS)
+	touch $@
+
+# One session with a heavy load on both forwarded clock pins
+$(CHECK_OUT)/views_fault/sessions.done: $(CHECK_VIEW_INPUTS) $(CHECK_FAULTS)/forwarded_load.sdc
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py run --kind view --out $(CHECK_OUT)/views_fault \
+	    --top $(CHECK_TOP_RUN) --engine-views $(CHECK_ENGINE_VIEWS) --modes func --corners slow_1p08V_125C \
+	    --sdc constraints/ldpc_pool.sdc $(CHECK_FAULTS)/forwarded_load.sdc
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Timing and clocking checks
+# ------------------------------------------------------------------------------
+
+check-flat-timing: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done \
+                   $(CHECK_OUT)/views/sessions.done
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py judge --out $(CHECK_OUT)/flat --views $(CHECK_OUT)/views
 	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/flat_timing.py judge --out $(CHECK_OUT)/flat_fault,$(CHECK_OUT)/faults/flat_timing.log,FAIL setup slack)
 
 check-insertion: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessions.done
@@ -67,6 +98,11 @@ check-clock-slew: $(CHECK_OUT)/flat/sessions.done $(CHECK_OUT)/flat_fault/sessio
 	    echo "grep: neither $(CHECK_SDCS) sets set_max_transition -clock_path, so clock slew was not measured"; \
 	fi
 	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/clock_slew.py --sdc $(CHECK_SDCS) $(CHECK_FAULTS)/clock_slew.sdc --results $(CHECK_OUT)/flat_fault,$(CHECK_OUT)/faults/clock_slew.log,clock pins over)
+
+check-forwarded-clocks: $(CHECK_OUT)/views/sessions.done $(CHECK_OUT)/views_fault/sessions.done
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/forwarded_clocks.py $(CHECK_OUT)/views
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/forwarded_clocks.py $(CHECK_OUT)/views_fault,$(CHECK_OUT)/faults/forwarded_clocks.log,llr_clk arrives)
+	grep -q "dec_clk arrives" $(CHECK_OUT)/faults/forwarded_clocks.log
 
 # ------------------------------------------------------------------------------
 # Partitions
@@ -132,3 +168,20 @@ check-lock-bypass:
 	sed 's|rtl/top/clkrst.sv|$(CHECK_OUT)/lock_bypass/clkrst_bad.sv|' $(CHECK_SCRIPTS)/lock_bypass.ys \
 	    > $(CHECK_OUT)/lock_bypass/bad.ys
 	$(call check_must_fail,yosys -s $(CHECK_OUT)/lock_bypass/bad.ys,$(CHECK_OUT)/faults/lock_bypass.log,proof did fail)
+
+# ------------------------------------------------------------------------------
+# Reset synchronizer release
+# ------------------------------------------------------------------------------
+
+# The proof behind the engine reset exception of the flat sessions. The bad
+# input loads a constant into the second stage.
+check-reset-release:
+	@mkdir -p $(CHECK_OUT)/reset_release $(CHECK_OUT)/faults
+	yosys -s $(CHECK_SCRIPTS)/reset_release.ys > $(CHECK_OUT)/reset_release/proof.log 2>&1 \
+	    || { tail -20 $(CHECK_OUT)/reset_release/proof.log; exit 1; }
+	grep "SAT proof finished - no model found: SUCCESS" $(CHECK_OUT)/reset_release/proof.log
+	sed "s/stage2 <= stage1;/stage2 <= 1'b1;/" rtl/common/reset_sync.sv > $(CHECK_OUT)/reset_release/reset_sync_bad.sv
+	! cmp -s rtl/common/reset_sync.sv $(CHECK_OUT)/reset_release/reset_sync_bad.sv
+	sed 's|rtl/common/reset_sync.sv|$(CHECK_OUT)/reset_release/reset_sync_bad.sv|' $(CHECK_SCRIPTS)/reset_release.ys \
+	    > $(CHECK_OUT)/reset_release/bad.ys
+	$(call check_must_fail,yosys -s $(CHECK_OUT)/reset_release/bad.ys,$(CHECK_OUT)/faults/reset_release.log,proof did fail)
