@@ -78,8 +78,9 @@
       "+test=pll_reset",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=3",
-      "+test=resets +seed=4",
-      "+test=clocks"
+      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=clocks",
+      "+test=channel"
     ],
     "timescale": "1ns/1ps"
   },
