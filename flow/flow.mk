@@ -55,17 +55,18 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(
 	    > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
 endef
 
-# $(call flow_eco_stage,LEVEL,STAGE,INPUT,SCRIPT,EXTRA)
-# The timing ECO on the routed database, which reads eco.mk (and through it
-# backend.mk and config.mk) as its settings.
+# $(call flow_eco_stage,LEVEL,STAGE,INPUT,SCRIPT,EXTRA[,SETTINGS])
+# A timing ECO round on the routed database, which reads SETTINGS (eco.mk
+# unless named; it reads backend.mk and config.mk in turn) as its settings.
 define flow_eco_stage
 $(FLOW_BUILD)/$(1)/$(2).stamp: FORCE
 	@$(FLOW_STAMP) $$@ $(4) $(5) $(COMMON_TCL) $(FLOW_ROOT)/flow/$(1)/config.mk \
-	    $(FLOW_ROOT)/flow/$(1)/backend.mk $(FLOW_ROOT)/flow/$(1)/eco.mk $(FLOW_ROOT)/constraints/$(1).sdc
+	    $(FLOW_ROOT)/flow/$(1)/backend.mk $(FLOW_ROOT)/flow/$(1)/eco.mk \
+	    $(FLOW_ROOT)/flow/$(1)/$(or $(6),eco.mk) $(FLOW_ROOT)/constraints/$(1).sdc
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp $(FLOW_BUILD)/$(1)/$(3)
 	STAGE_INPUT=$(FLOW_BUILD)/$(1)/$(3) STAGE_OUTPUT=$$@ \
-	    $(call orfs_level,$(1),eco.mk) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) \
+	    $(call orfs_level,$(1),$(or $(6),eco.mk)) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=$(2) \
 	    > $(FLOW_BUILD)/$(1)/$(2).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1)/$(2).log; exit 1)
 endef
 
@@ -222,11 +223,14 @@ $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics,route.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl))
 $(eval $(call flow_eco_stage,ldpc_pool,eco,route.odb,$(FLOW_ROOT)/flow/tcl/eco.tcl,$(POOL_FLOW)/fastroute.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,final,eco.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics2,eco.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco2.mk))
+$(eval $(call flow_eco_stage,ldpc_pool,eco2,eco.odb,$(FLOW_ROOT)/flow/tcl/eco.tcl,$(POOL_FLOW)/fastroute.tcl,eco2.mk))
+$(eval $(call flow_late_stage,ldpc_pool,final,eco2.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
 
 $(POOL)/floorplan.odb: $(ENGINE_VIEW_FILES)
 $(POOL)/eco.odb: $(POOL)/eco_parasitics.odb
+$(POOL)/eco2.odb: $(POOL)/eco_parasitics2.odb
 $(POOL)/final.gds: $(ENGINE_VIEWS)/ldpc_engine.gds
 
 pool-synth: $(POOL)/synth.v

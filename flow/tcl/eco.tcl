@@ -35,8 +35,10 @@ if {![design_is_routed]} {
 # top of the third pass. So the parasitics come from the stage before
 # (eco_parasitics.tcl), one file a corner, and this database is never
 # extracted.
+# Round eco reads eco_parasitics, round eco2 eco_parasitics2
+set parasitics [string map {eco eco_parasitics} $stem]
 foreach {corner factor} $::env(ECO_CAP_FACTORS) {
-    read_spef -corner $corner $report_dir/eco_parasitics_$corner.spef
+    read_spef -corner $corner $report_dir/${parasitics}_$corner.spef
 }
 
 puts "eco.tcl: before repair"

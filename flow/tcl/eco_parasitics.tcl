@@ -14,6 +14,7 @@ set ::clock_tree_built 1
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
 
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
+set stem       [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set applied 1.0
@@ -21,7 +22,7 @@ foreach {corner factor} $::env(ECO_CAP_FACTORS) {
     set step [expr {$factor / $applied}]
     adjust_rc -cc_factor $step -gndc_factor $step
     set applied $factor
-    write_spef $report_dir/eco_parasitics_$corner.spef
+    write_spef $report_dir/${stem}_$corner.spef
 }
 
 write_db $::env(STAGE_OUTPUT)
