@@ -37,6 +37,61 @@ Codeword interval at 8 iterations         1,650 cycles at most
 Decoded throughput at 8 iterations        about 19 Mb/s
 ========================================  ==============================
 
+The block holds about two and a half times the cells that the requirements
+planned. An engine holds about 46,000 logic cells against the 17,000
+estimated, and the top's own logic about 27,000 against 15,000, so the four
+engines and the top hold about 212,000 logic cells against the 83,000 of the
+requirements. The table gives the counts of the fourth flow pass. Logic cells
+are the size check's figure, the synthesized netlist with buffers and ties
+aside, and placed cells are those of the routed layout, fill, decap and taps
+aside.
+
+=========================  =======  ===========  ===========  =======  ===================
+Level                      Planned  Logic cells  Synthesized  Placed   Run
+=========================  =======  ===========  ===========  =======  ===================
+``ldpc_engine``, each      17,000   46,210       49,344       61,071   Engine sign-off run
+``ldpc_pool``, own logic   15,000   26,941       29,473       38,553   Top sign-off run
+Four engines and the top   83,000   211,781      226,849      282,837  Top sign-off run
+=========================  =======  ===========  ===========  =======  ===================
+
+Both runs are those of the run record of the fourth flow pass (sections 1
+and 4), on the outline of that pass. The routed layout adds the clock trees,
+the hold buffers and the repair buffers to the synthesized netlist.
+
+Most of the engine's cells hold its check pipeline. About 44 lists of 176
+bits are in flight in its five stages (the fetched intrinsic and message
+lists, the variable-node sort lists, three copies of the check-node inputs,
+the forward and backward lists and the outputs), and every bit has its load
+or hold logic (run record of the trial synthesis, section 2). At the top,
+four fifths of the cells are the intake sorter, which sorts each beat's 16
+LLRs and merges the sorted runs in pipeline stages to meet 8.333 ns. The
+trial synthesis put the sorter at about 17,000 cells, before merge levels 8
+and 4 were given stages of their own. The table gives the synthesized cells
+of each unit of the frozen RTL (fourth flow pass), SRAM macros left out.
+
+=====================================  =======  ===================================  =======
+Engine unit                            Cells    Top unit                             Cells
+=====================================  =======  ===================================  =======
+Check-node unit (``cnu``, six ECNs)    19,660   Intake (``intake``)                  23,511
+Variable-node update (four ``vnu``)    12,399   Dispatcher (``dispatch``)            1,789
+Decision (four ``decision``)           6,373    Lane pipelines (four ``lane_pipe``)  1,647
+Message store (``mstore``)             3,527    Decoded port (``dec_port``)          1,139
+Syndrome test (``syndrome``)           2,869    Reorder buffer (``rob``)             1,084
+Control (``engine_ctrl``)              2,124    Ring (``ring``)                      234
+Intrinsic store (``istore``)           1,934    Clocks, resets and top level         69
+Port registers and reset               458
+Total                                  49,344   Total                                29,473
+=====================================  =======  ===================================  =======
+
+The truncation length stays at 16. A check reads up to 16 intrinsic words from
+one single-port SRAM within its slot of ``NM`` + 2 cycles (section 5.1), so 14
+is the smallest value that the present fetch allows, and ``NM`` = 12 or 13
+would need a fetch spread over two slots. The engine's control schedule is
+written for 16 and would have to be rewritten for 14. No synthesis was run at
+14, so what it would save was not counted, and the frame error study of the
+model was run at 16 only (run record of the trial synthesis, sections 3 and
+4).
+
 2 Code
 ======
 
@@ -424,36 +479,36 @@ covers those two cycles and the release synchronizer.
 8 Floorplan and clocking
 ========================
 
-The outline is an L in a bounding box of 3,990 x 5,090 um. The demodulator
-owns the northeast quarter, which is a placement and routing blockage in the
-flow and lies outside the hand-off LEF and GDS.
+The outline is an L in a bounding box of 3,990 x 5,435 um (21,685,650 um2).
+The demodulator owns the northeast quarter (1,995 x 2,717.5 um), which is a
+placement and routing blockage in the flow and lies outside the hand-off LEF
+and GDS, so the L covers 16,264,237.5 um2.
 
-The engine outline is 1,900 x 1,600 um. The first synthesis gave 49,554 cells
-and 1.35 mm2 with the SRAMs, and placement adds about a quarter to the cell
-area, so the engine fills about 52% of that outline with its standard cells
-and SRAMs. The plan of 1,600 x 1,100 um assumed 17,000 cells and was
-abandoned when the first engine RTL filled 105% of it. The outline is fixed at
-RTL freeze from the measured area. The routed engine of the fourth flow pass
-fills 55.7% of the present outline (1,668,925 um2 of cells and SRAMs over a
-2,993,800 um2 core); the outline that gives 52% from that area is 1,900 x
-1,715 um, in a die bounding box of 3,990 x 5,435 um (21,685,650 um2, the L
-16,608,375 um2 with the notch kept). That outline is derived and not laid out
-(run record of the fourth pass, section 6).
+The engine outline is 1,900 x 1,715 um. The plan gave 1,600 x 1,100 um for
+17,000 cells, and that outline was abandoned when the first engine RTL filled
+105% of it. The outline is sized from the routed engine of the fourth flow
+pass, whose standard cells and SRAMs take 1,668,925 um2 and filled 55.7% of
+that pass's 1,900 x 1,600 um outline (a core of 2,993,800 um2). A fill of 52%
+needs a core of 3,209,471 um2, which gives the engine outline above and, with
+the three engines of the west column, the die height of 5,435 um (run record
+of the fourth flow pass, section 6). The core reaches to within five sites
+and one row of the die edge (3,230,626 um2), and the routed engine of the
+fifth pass fills 51.8% of it (run record of the fifth flow pass, section 1).
 
 The regions of the top level are listed below.
 
 ==============  =====================================  ======================================
 Region          Place (x, y in um)                     Contents
 ==============  =====================================  ======================================
-``u_engine2``   15 to 1,915, 15 to 1,615               Orientation N
-West band       0 to 1,915, 1,615 to 1,845             PLL with keep-out, ring, clock root, synchronizers
-``u_engine1``   15 to 1,915, 1,845 to 3,445            Orientation N
-``u_engine0``   15 to 1,915, 3,475 to 5,075            Orientation N
-Lane            1,915 to 1,995 above 1,615,            Engine buses, pipeline registers, decoded port FIFO
+``u_engine2``   15 to 1,915, 15 to 1,730               Orientation N
+West band       0 to 1,915, 1,730 to 1,960             PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,915, 1,960 to 3,675            Orientation N
+``u_engine0``   15 to 1,915, 3,705 to 5,420            Orientation N
+Lane            1,915 to 1,995 above 1,730,            Engine buses, pipeline registers, decoded port FIFO
                 1,915 to 2,065 below it
-Hub             1,995 to 3,975, 1,615 to 2,545         Intake under the LLR pins, dispatcher, reorder buffer
-``u_engine3``   2,065 to 3,965, 15 to 1,615            Orientation FN
-Notch           1,995 to 3,990, 2,545 to 5,090         Demodulator, outside the block
+Hub             1,995 to 3,975, 1,730 to 2,717.5       Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   2,065 to 3,965, 15 to 1,730            Orientation FN
+Notch           1,995 to 3,990, 2,717.5 to 5,435       Demodulator, outside the block
 ==============  =====================================  ======================================
 
 In its own frame an engine has two SRAM strips along its north edge (intrinsic
@@ -469,19 +524,56 @@ clock, scan, reset, strap and PLL supply pins are on the west edge within
 
 The PLL output feeds the core clock multiplexers in the west band, which are
 placed beside ``u_pll/CLK_OUT``. Insertion from ``u_pll/CLK_OUT`` to any
-register or SRAM is at most 5.1 ns at the slow corner. The plan gave it as
-about 0.6 ns of multiplexers, 1.5 ns of trunk to the farthest engine pin and
-2.0 ns inside an engine.
+register or SRAM is at most 5.1 ns at the slow corner, counted from the pin
+without the PLL's own 0.6 ns of source latency and with the late derate, and
+the design aims at 4.8 ns to leave 0.3 ns. The clock reaches the groups of
+sinks below by separate paths. The table gives the latency aimed at for each
+group and the figures of the final top of the fifth flow pass (insertion
+check on that pass's sign-off layouts, func mode, slow corner).
 
-As built, the top's tree is balanced at the four engine clock pins, not at
-the engines' internal registers, because a tree balanced to the internal
-insertion spread the top's own registers from 4.2 to 7.6 ns. Clock nets are
-routed on Metal3 to TopMetal1 with a buffer about every 600 um. At the top's
-clock tree stage (slow corner, placement parasitics) the top's registers
-receive the clock 1.5 ns after ``u_pll/CLK_OUT`` at the earliest, the engine
-pins 3.7 ns after it at the latest, and the engines' own timing views add up
-to 2.9 ns inside. The 5.1 ns limit is therefore not met inside the engines.
-Hold at the engine inputs is repaired with delay cells at the top.
+==========================  ==========================================  ==================  =======================
+Sinks                       Path from the multiplexer                   Latency aimed at    Fifth pass
+==========================  ==========================================  ==================  =======================
+Top port registers          The top's tree, balanced over all of them   Within 0.5 ns of    2.56 to 3.29 ns
+                                                                        the top's mean
+Lane registers              The same tree, gates hung higher            Within 0.5 ns of    2.53 to 3.11 ns
+                                                                        the top's mean
+Engine clock pins           Own trunk along the west band and the lane  At most 2.0 ns      1.37 to 1.83 ns
+Engine registers            Engine pin, then the engine's own tree      At most 4.8 ns      3.34 to 4.17 ns
+==========================  ==========================================  ==================  =======================
+
+The engine clock pins are not sinks of the top's tree. Balanced with the top's
+registers, as in the fourth flow pass, they received the clock about 2.3 ns
+after ``u_pll/CLK_OUT``, and the engines' registers up to 5.045 ns after it,
+because an engine adds up to 2.5 ns of its own from its east-edge pin. A
+trunk of ``sg13g2_buf_16`` buffers, one about every 900 um, runs from the
+multiplexer along the west band to a junction in the lane and branches there
+to each engine's pin. The worst insertion path of the fifth pass takes
+0.477 ns in the multiplexers, 1.423 ns on the trunk and 2.401 ns inside
+``u_engine0``, 4.301 ns in all.
+
+An engine's registers therefore see the clock later than the lane registers
+that talk to them. The skew allowed across an engine boundary is what the
+engine's half-period budgets leave (integration notes, section 6.4), and the
+top's sign-off through the engines' timing views times every such path with
+the measured latencies. In the fifth pass the engine registers that exchange
+data with a lane lag its registers by 0.87 ns (``u_engine1``) to 1.18 ns
+(``u_engine0``) on the means, and hold at the engine inputs is repaired with
+delay cells at the top.
+
+A clock gate's registers see the clock later than the free registers by the
+gate and its own subtree (0.74 to 0.81 ns on the top), because the tree builder
+takes the gate's clock pin for a sink like any register. Each gate is moved up
+its branch, or onto the engines' trunk where that passes closer, to the net
+whose arrival plus a buffered run to the gate comes nearest to the free
+registers' mean less that delay, as far as the gate's enable keeps 0.2 ns of
+setup slack. The port registers are held within 0.5 ns of the mean (the
+sign-off limit for a block with macros), and the forwarded clocks
+``llr_clk`` and ``dec_clk`` and their port registers within 300 ps of it. The
+five gates of the decoded port FIFO keep their places, because their enables
+come from ``dec_ready`` with its 4.5 ns budget, and in the fifth pass 71 of
+the 81 decoded port registers lie up to 0.573 ns after the mean, which both
+limits miss.
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has four register stages, three in the lane

@@ -42,6 +42,10 @@ engine    trial, not   final stage           +0.62      0.00        +0.01     0 
 engine    fourth pass  sign-off run          +0.46      0.00        +0.014    0          0     1,181,300     fourth pass record
 top       ECO trial    ECO repair            -0.02      0.00        +0.05     --         --    not kept      fourth pass record
 top       fourth pass  sign-off run          +0.04      0.00        +0.021    0          0     711,520       fourth pass record
+top       CTS trial    clock tree            -14.74     -15.61      -0.08     not run    --    not kept      fifth pass record
+engine    fifth pass   sign-off run          +0.60      0.00        +0.045    0          0     1,186,676     fifth pass record
+top       ECO round 1  final stage           -0.04      -0.04       +0.04     0          --    see record    fifth pass record
+top       fifth pass   sign-off run          -0.04      -0.04       +0.050    0          1     730,076       fifth pass record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

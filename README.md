@@ -9,6 +9,14 @@ on a 64-bit port with the iteration count and a pass flag. A daisy-chained
 register ring sets the PLL dividers and the iteration cap. The PLL is the
 analog team's black box. The design holds 17 SRAMs and an L-shaped outline.
 
+The block holds about two and a half times the cells that the requirements
+planned. Each engine has about 46,000 logic cells against the 17,000
+estimated and the top about 27,000 against 15,000, so the four engines and
+the top hold about 212,000 logic cells against 83,000 (the levels check of
+the top's sign-off run of the fifth pass: 211,781). The engine outline is
+therefore 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
+3,990 x 5,435 um (run record of the fifth pass).
+
 ![The block after routing: three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_routed.png)
 
 The datasheet (the specification), the description of the ports and
@@ -18,36 +26,35 @@ registers, the integration notes and the design review findings are in
 ## Status
 
 The engine is **signed off**; the block as a whole is **not signed off**.
-Both levels were rebuilt in the fourth pass with the frozen RTL, and each
-has complete sign-off runs in every mode, DRC included (run record of the
-fourth pass):
+Both levels were rebuilt in the fifth pass on the outline that the
+specification's 52% gives, with the frozen RTL (run record of the fifth
+pass):
 
-- Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing, among them slack in
-  every mode and corner (+0.463 / +0.014 ns), electrical, clocks, DRC, LVS,
-  antenna, IR drop (0.080%), rtl, equiv, gatesim, coverage and mutants.
-- Top: `SIGNOFF OPEN ldpc_pool` (not signed off), 28 checks passing, among them slack in every
-  mode and corner (+0.041 / +0.021 ns), DRC (0 violations), antenna, LVS,
-  IR drop, crossings, levels (on the engine's passing run) and mutants.
-  Open: electrical (one reorder SRAM input at 0.609 ns of slew against
-  0.595 ns) and clocks (port skew 0.737 ns against 0.5 ns in func, one of
-  292 port registers, behind a lane's clock gate).
+- Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing, the die-area goal
+  included (1,900 x 1,715 um), among them slack in every mode and corner
+  (+0.599 / +0.045 ns), electrical, clocks, DRC, LVS, antenna, IR drop
+  (0.116%), coverage and mutants (29 of 30).
+- Top: `SIGNOFF FAIL ldpc_pool` (not signed off), 25 checks passing, the
+  die-area goal (3,990 x 5,435 um), electrical, IR drop, antenna, levels and
+  mutants among them. Open: slack (setup -0.036 ns on one intake endpoint)
+  and clocks (port skew 0.573 ns against 0.5 at the decoded port FIFO).
+  Failed: DRC (one TM1.b), routing (the same TopMetal1 spacing) and LVS (one
+  wire at the reorder SRAM's pin edge), all three on nets at the reorder
+  SRAM's pins that the timing ECO routed again. Their pending rows were
+  written after the run, which is why it reads FAIL and not OPEN.
 
 Every miss stands in `signoff/pending` with its figure and cause, the
-project's own checks included: flat timing (setup -1.77 ns, hold -0.70 ns),
-hold across the engines' input edges (-0.39 ns, the core reset into the
-engines' reset synchronizers) and the engine's utilization (55.7% against
-52%; the outline that gives 52% is stated in the run record of the fourth
-pass, section 6).
+project's own checks included: flat timing (the same -0.036 ns endpoint;
+hold passes), the forwarded clock `dec_clk` (decoded port registers up to
+0.573 ns from the mean, against 300 ps) and the partition check (one ring
+wire 0.7 um inside the PLL keep-out). Insertion passes with its margin
+(4.301 ns against 4.8 ns), as do the IR shares, scan shift, the four-state
+simulation, the engine abstract, the notch check of the hand-off views and
+the lock and reset proofs.
 
-**RTL freeze** is declared at commit 21ca55f. The last RTL changes, each
-from a sign-off report: the variable-node unit keeps no register for two
-constants that synthesis removed (the engine's rtl check, 286 registers
-apart), and the intake's symbol and beat-pair merges give merge levels 8 and
-4 a stage each (the top's setup misses of -0.40 and -0.36 ns). The third
-pass's final top still missed setup by 0.278 ns in the beat pairs' last
-stage (merge levels 2 and 1); the fourth pass closed it without an RTL
-change, by sizing in a timing ECO on the routed top. Any later RTL change needs a reason from a report, the review table
-or a failing test.
+**RTL freeze** is declared at commit 21ca55f; no RTL file changed in the
+fourth or fifth pass. Any later RTL change needs a reason from a report, the
+review table or a failing test.
 
 ## Tools
 
@@ -65,7 +72,8 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 
 `make ci` runs the lock synchronizer proof behind the SDC's LOCK exception
 in bypass (`make check-lock-bypass`, which also runs on a bad copy of
-`clkrst.sv` that must fail), the sign-off command's lock, design, bench,
+`clkrst.sv` that must fail) and the reset synchronizer release proof behind
+the flat sessions' reset exception (`make check-reset-release`), the sign-off command's lock, design, bench,
 mutants and coverage checks on both levels, takes the engine through global placement
 with the flow gate and the floorplan check (which must also fail on a bad
 input), places the engine, synthesizes the top and runs `signoff --early` on
@@ -73,10 +81,11 @@ both levels. The routed flow, the full sign-off runs and the project's own
 checks (`make signoff-own`: flat timing, insertion delay, partitions, IR
 share, clock slew and the lock proof in `scripts/checks`, scan shift and
 four-state netlist simulations in `tests/gates`, the engine abstract check)
-are outside CI, the lock proof aside,
+are outside CI, the lock and reset proofs aside,
 because they take hours. Each of the own checks also runs on a bad input
-that must fail. The last clean-clone CI run, of the third pass's commits, took
-25 minutes (1,504 s). Other targets:
+that must fail. CI runs the top's and the engine's function checks beside
+the engine flow; the clean-clone runs of the fifth pass are given in the
+run record of the fifth pass. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -102,26 +111,28 @@ estimated views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs, fourth pass) |
-| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs, fourth pass) |
-| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fourth pass |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, fourth pass |
-| Setup and hold, engine, every mode and corner | 0 ns | +0.463 / +0.014 ns | engine sign-off run, fourth pass |
-| Setup and hold, top, every mode and corner | 0 ns | +0.041 / +0.021 ns | top sign-off run, fourth pass |
-| Flat timing across both levels | met | setup -1.77 ns (func, slow), hold -0.70 ns (func, slow) | `make check-flat-timing`, fourth pass |
-| Insertion delay, PLL pin to any register or SRAM | 5.1 ns | 5.091 ns (inside `u_engine2`); hold across engine input edges -0.39 ns | `make check-insertion`, fourth pass |
-| Partition utilization | 52% | 55.7% (1,668,924 um2 of cells and SRAMs over a 2,993,800 um2 core) | `make check-partitions`, fourth pass |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.080%; top 0.129% (VSS), 0.092% (VDD), PLL supply 0.017% | both sign-off runs, fourth pass |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 28 of 30 / 19 of 20; top 26 of 30 / 18 of 20 | both sign-off runs, fourth pass |
-| Power, workload | -- | engine 62.7 mW; top 295.6 mW (the four engines' runs and the PLL's 4.8 mW included) | both sign-off runs, fourth pass |
-| DRC, engine / top | 0 | 0 / 0 | both sign-off runs, fourth pass |
-| SRAM input slew, top | 0.595 ns | 0.609 ns (one reorder SRAM input) | top sign-off run, fourth pass |
-| Port skew, top, func | 0.5 ns | 0.737 ns (one of 292 port registers) | top sign-off run, fourth pass |
-| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, fourth pass |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs, fifth pass) |
+| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs, fifth pass) |
+| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass |
+| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, fifth pass |
+| Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass |
+| Setup and hold, top, every mode and corner | 0 ns | -0.036 / +0.050 ns | top sign-off run, fifth pass |
+| Flat timing across both levels | met | setup -0.036 ns (func, slow, the top's own intake endpoint); hold +0.038 ns | `make check-flat-timing`, fifth pass |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.301 ns (inside `u_engine0`) | `make check-insertion`, fifth pass |
+| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, fifth pass |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of both sign-off runs, fifth pass |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.176% (VDD), 0.153% (VSS), PLL supply 0.017% | both sign-off runs and `make check-ir`, fifth pass |
+| Port skew, top, func | 0.5 ns | 0.573 ns (71 of 292 port registers, the decoded port) | top sign-off run, fifth pass |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.098 ns; `dec_clk` port registers up to 0.573 ns | `make check-forwarded-clocks`, fifth pass |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | both sign-off runs, fifth pass |
+| Power, workload | -- | engine 63.3 mW; top 301.4 mW (the four engines' runs and the PLL's 4.8 mW included) | both sign-off runs, fifth pass |
+| DRC, engine / top | 0 | 0 / 1 (TM1.b at the reorder SRAM) | both sign-off runs, fifth pass |
+| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, fifth pass |
 
-The outline that gives 52% from the measured area is stated in the run
-record of the fourth pass (section 6): engine 1,900 x 1,715 um, die
-bounding box 3,990 x 5,435 um = 21,685,650 um2.
+The figures come from the fifth pass's runs, whose flow, constraints and
+testbench are those of commit b785849. The top's figures rest on the
+engines' timing views, the PLL's estimated views and the SRAMs' Liberty
+views; the flat check times the engines from their netlists and parasitics.
 
 ## Layout of the repository
 
