@@ -579,6 +579,22 @@ Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has four register stages, three in the lane
 and the engine's input register, and a result reaches the reorder buffer in
 four. The lane stages are 3, 2, 2 and 1 for ``u_engine0`` to ``u_engine3``.
+The lane latency bench (testbench record of the fifth pass, section 4)
+counts core clock edges on the RTL, as the table gives.
+
+==============  ====================  ====================  ====================
+Engine          Dispatch to input     Dispatch to           Result to reorder
+                register              intrinsic SRAM        buffer SRAM
+==============  ====================  ====================  ====================
+``u_engine0``   4                     5                     4
+``u_engine1``   3                     4                     3
+``u_engine2``   3                     4                     3
+``u_engine3``   2                     3                     2
+==============  ====================  ====================  ====================
+
+Counted to the engine's input register, dispatch to ``u_engine0`` takes the
+4 cycles that the requirements allow. The intrinsic SRAM writes the word one
+edge after that register, so counted to the SRAM itself it takes 5.
 
 9 Dispatch protocol
 ===================
