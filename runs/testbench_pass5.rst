@@ -27,7 +27,7 @@ Run                                         Change
                                             (``+verilator+rand+reset+2 +verilator+seed+4``) and ends with four
                                             sweeps over the clock crossings and a ring frame from the first edge
                                             after a ring reset (section 3)
-``power_up`` (every run)                     Judges ``llr_ready`` and ``dec_valid`` in reset only once the core clock
+``power_up`` (every run)                    Judges ``llr_ready`` and ``dec_valid`` in reset only once the core clock
                                             has run in reset. In func mode the PLL is held while both resets are
                                             low, so with random registers the check waits for two core edges after
                                             the release, while the core is still held for the lock
@@ -96,7 +96,8 @@ No.   Level     Change                                       Effect and outcome
                 output node 3 clocked outside ``run``        no check in write-back uses. Equivalent, section 2.2
                 (``u_engine2``)
 112   top       ``vnu.sv:29``, insertion also in phase 0     Phase 1 overwrites the extra insertion before the slot
-                (``u_engine0`` block 1)                      edge takes the list. Equivalent, section 2.2
+                (``u_engine0`` block 1)                      edge takes the list. Equivalent by that argument; its
+                                                             induction is open, section 2.2
 ====  ========  ===========================================  ======================================================
 
 The seven copies that are equivalent also pass all twelve runs of the
@@ -112,21 +113,21 @@ folder, with probe ports on internal registers and with the RTL's own
 assertions switched off, since some inputs are free here. Each run is a
 base case from reset to the given depth, then temporal induction of the
 same depth. The harnesses state the environment that the specification
-gives as assumptions and the reasons as invariants, all of which the
-induction proves. Every harness was also run against a faulty copy, with
+gives as assumptions and the reasons as invariants, which the induction
+proves in every run but ``insert``. Every harness was also run against a faulty copy, with
 which it fails.
 
 =========================  ==================================  ==================================================  ===========  ================
 Run                        Unit                                Environment                                         Base case    Induction
 =========================  ==================================  ==================================================  ===========  ================
-``take`` (21)              engine_ctrl and its grant register  Grant only with ``out_req``, none until ``out_last``  24, pass     24, PASSED
+``take`` (21)              engine_ctrl and its grant register  One grant, with ``out_req``, until ``out_last``       24, pass     24, PASSED
 ``wphase`` (104)           engine_ctrl                         Reset in the first cycle only                       4, pass      4, PASSED
 ``wrun`` (0)               engine_ctrl, one word followed      Reset in the first cycle only                       4, pass      4, PASSED
 ``valid`` (12)             input registers and engine_ctrl     No word in reset                                    8, pass      8, PASSED
 ``tag`` (28)               engine_ctrl                         Two credits, streams only against one               20, pass     20, PASSED
-``hold`` (95)              engine_ctrl, output node 3 and the  Reset in the first cycle only                       HOLD_BASE    HOLD_STEP
+``hold`` (95)              engine_ctrl, output node 3 and the  Reset in the first cycle only                       6, pass      6, PASSED
                            block 3 decision unit, cut
-``insert`` (112)           block 1 vnu, cut                    The slot sequence of engine_ctrl, which             INSERT_BASE  INSERT_STEP
+``insert`` (112)           block 1 vnu, cut                    The slot sequence of engine_ctrl, which             2, pass      not finished
                                                                ``wphase`` and ``wrun`` prove
 =========================  ==================================  ==================================================  ===========  ================
 
@@ -139,8 +140,8 @@ Run                        Faulty copy                                          
 ``tag``, credits free      The mutant, with streams not limited by credits                Credit count invariant
 ``wphase``, ``wrun``       Message write in phases 1 to 13 without ``run``                Extra-write claims
 ``valid``                  Valid register loaded from ``in_valid`` or ``in_last``         Same valid out of reset
-``hold``                   ECN append without the repeat filter                           HOLD_BAD
-``insert``                 Insertion ending in phase 15                                   INSERT_BAD
+``hold``                   ECN stream positions stepped outside ``run``                   Same positions, step 1
+``insert``                 Sum register loaded outside ``run``                            Same sum, step 1
 =========================  =============================================================  ==========================
 
 Points that the runs rest on, and their limits, are given here.
@@ -150,7 +151,15 @@ Points that the runs rest on, and their limits, are given here.
   of the decision unit, and the sum and multiplied symbol of the vnu become
   inputs shared by both copies. None of that logic depends on the mutated
   signal, and free inputs take every value it can. Without the cuts the
-  induction had not finished after 23 and 35 minutes and was stopped.
+  induction of ``hold`` had not finished after 23 minutes and was stopped.
+- The induction of ``insert`` did not finish. With the cut and depth 2 it
+  ran 30 minutes on z3 (and 12 minutes on yices, tried once as a check of
+  the solver) and was stopped, so mutant 112 rests on the argument of
+  section 2.1, on the base case and on the testbench runs with the copy.
+  Depths 3 and 6 did not finish either. The harness states the slot
+  sequence as its environment: phase counts 0 to 17 while ``run`` is high,
+  and ``run`` rises and falls only in phase 0. The schedule invariants of
+  ``wphase`` and ``wrun`` prove that sequence for engine_ctrl.
 - ``wrun`` follows one word of the message store. It proves that a word an
   extra write has hit is not read in layer 0 before its layer 0 check writes
   it again, which that check does in the first iteration at least 8 slots
@@ -169,10 +178,10 @@ Points that the runs rest on, and their limits, are given here.
 3. Resets against the requirements
 ==================================
 
-The reset requirements ask for each reset alone in mid-traffic, an access in the
-first cycle after each reset ends, each reset at its minimum length alone and
-together, a random start state, and resets in each cycle of a transfer
-between the ring and core clocks. The table maps each item to the runs that
+The reset requirements ask for each reset alone in mid-traffic, an access
+in the first cycle after each reset ends, each reset at its minimum length
+alone and together, a random start state, and resets in each cycle of a
+transfer between the ring and core clocks. The table maps each item to the runs that
 cover it.
 
 ==============================  ==========================================  ======================================================
@@ -193,7 +202,8 @@ ring                                                                        afte
 Minimum length, alone and       ``core_reset``, ``ring_reset``, ``resets``  4 core cycles and 4 ``ring_clk`` cycles, ring, core
 together                                                                    and both
 Random start state              ``resets`` (new plusargs)                   The whole run, from power-up, with random registers
-                                                                            and memories
+                                                                            and memories. Six more seeds of this run and one of
+                                                                            every other run also pass (hand build, not listed)
 Each cycle of a transfer        ``resets`` sweeps (new)                     Core reset in each of 36 core cycles of a cap exchange;
                                                                             ring reset (bypass) and both resets (bypass) at 30
                                                                             offsets 10 ns apart; core reset in each of 36 cycles
@@ -232,15 +242,15 @@ testbench, whose rules exclude that.
 
 The counts per engine are listed below.
 
-============  ===========  ====================  ====================  ====================
-Engine        Lane stages  Dispatch to input     Dispatch to           Result to reorder
-                           register              intrinsic SRAM        buffer SRAM
-============  ===========  ====================  ====================  ====================
-``u_engine0`` 3            4                     5                     4
-``u_engine1`` 2            3                     4                     3
-``u_engine2`` 2            3                     4                     3
-``u_engine3`` 1            2                     3                     2
-============  ===========  ====================  ====================  ====================
+==============  ===========  ====================  ====================  ====================
+Engine          Lane stages  Dispatch to input     Dispatch to           Result to reorder
+                             register              intrinsic SRAM        buffer SRAM
+==============  ===========  ====================  ====================  ====================
+``u_engine0``   3            4                     5                     4
+``u_engine1``   2            3                     4                     3
+``u_engine2``   2            3                     4                     3
+``u_engine3``   1            2                     3                     2
+==============  ===========  ====================  ====================  ====================
 
 Across the notch both paths take 4 cycles to ``u_engine0``, as the
 specification derives (section 8). The intrinsic SRAM takes a word one edge
@@ -250,21 +260,24 @@ to ``u_engine0`` is 5.
 5. Sign-off runs
 ================
 
-Every run had its own ``--out`` folder. The commands were these::
+Every run had its own ``--out`` folder, and the final runs came after the
+last change to the testbench. The commands were these::
 
-    signoff run signoff/ldpc_pool.toml --only bench -j 3 --out .../so_pool_bench
-    signoff run signoff/ldpc_engine.toml --only bench -j 3 --out .../so_engine_bench
-    signoff run signoff/ldpc_pool.toml --only mutants -j 2 --out .../so_pool_mutants
+    signoff run signoff/ldpc_pool.toml --only bench -j 2 --out .../so_pool_bench
+    signoff run signoff/ldpc_engine.toml --only bench -j 2 --out .../so_engine_bench
     signoff run signoff/ldpc_engine.toml --only mutants -j 2 --out .../so_engine_mutants
+    signoff run signoff/ldpc_pool.toml --only mutants -j 2 --out .../so_pool_mutants
 
 The key lines are these::
 
-    PASS  bench        17 of 17 items passed, 64 s            (pool)
-    PASS  bench        15 of 15 items passed, 67 s            (engine)
-    all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
-    control pass 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
-    all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
-    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  bench        17 of 17 items passed, 82 s            (pool)
+    PASS  bench        15 of 15 items passed, 75 s            (engine)
+    PASS  mutants      2 of 2 items passed, 386 s             (engine)
+      all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+      control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 1555 s            (pool)
+      all pass 90 % (at least 85), 27 of 30 caught (0 others proved equivalent, 1 set aside)
+      control pass 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
 
 The command drew the same mutants as in the fourth pass at both levels (50
 at the engine, 54 at the top). The table compares the two passes.
@@ -277,17 +290,21 @@ Engine, control             19 of 20         19 of 20
 Top, all                    26 of 30         27 of 30
 Top, control                18 of 20         18 of 20
 RTL simulation, top (s)     9.3              10.6
-RTL simulation, engine (s)  8.3              10.3
+RTL simulation, engine (s)  8.3              9.2
 ==========================  ===============  ===============
 
 The bench figures did not move (1,506 cycles per codeword, 793 per
-iteration, 45,635 cycles). The survivors left are 21 and 104 at the engine
-and 0, 12, 28, 95 and 112 at the top, each shown equivalent in section 2.2.
-The command still lists them as survivors, because its own proof did not
-decide them.
+iteration, 45,635 cycles). The channel run is the first to fail for
+mutants 2, 4, 20, 23 and 24 at the engine and 25 and 30 at the top, of
+which only 23 and 30 had survived before. The survivors left are 21 and
+104 at the engine and 0, 12, 28, 95 and 112 at the top. All but 112 are
+proved equivalent in section 2.2, and 112 rests on the argument given
+there. The command still lists them as survivors, because its own proof
+did not decide them.
 
 6. Not run
 ==========
 
 The full sign-off runs, coverage and gate simulation were not run in this
-pass. The mutant runs used two cores, not three.
+pass. The sign-off runs used two cores, so that one was left for the
+formal runs. The induction of ``insert`` is open (section 2.2).

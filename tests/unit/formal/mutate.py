@@ -104,7 +104,6 @@ COPIES = {
                     ("    always_ff @(posedge clk) begin\n        if (run) begin\n            candidate_ok",
                      "    always_ff @(posedge clk) begin\n        if (1'b1) begin\n            candidate_ok")),
 }
-                        "assign inserting    = run && (phase >= 5'd1) && (phase <= 5'(PAIRS - 1));"))
 COPIES["vnu_sum"] = ("rtl/engine/vnu.sv", "vnu", "vnu_sum",
                      ("assign summing      = run && (phase < 5'(PAIRS));", "assign summing      = (phase < 5'(PAIRS));"))
 COPIES["ecn_step"] = ("rtl/engine/ecn.sv", "ecn", "ecn_step",
