@@ -307,7 +307,4 @@ count the engine's clock tree differently there, and are not judged.
 
 - The setup miss and the three layout misses at the reorder SRAM were not
   mended: there was no time left for another ECO round and sign-off run.
-- The commit message of the top's flow changes says that the gated
-  registers came within about 0.3 ns of the mean; that holds for the 27
-  gates that moved, not for the decoded port's five (section 2).
 - No clean-checkout ``make signoff`` and no release run were made.

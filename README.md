@@ -130,7 +130,7 @@ estimated views.
 | Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, fifth pass |
 
 The figures come from the fifth pass's runs, whose flow, constraints and
-testbench are those of commit b785849. The top's figures rest on the
+testbench are those of commit 1fd7f24. The top's figures rest on the
 engines' timing views, the PLL's estimated views and the SRAMs' Liberty
 views; the flat check times the engines from their netlists and parasitics.
 
