@@ -302,7 +302,19 @@ are the ones judged. Pins bounded by ``set_max_delay -ignore_clock_latency``
 (``rst_n``, ``stat_busy``) differ by up to 2.5 ns, because the two sessions
 count the engine's clock tree differently there, and are not judged.
 
-4. Not done in this pass
+4. Continuous integration
+=========================
+
+``.ci/run`` now runs the top's and the engine's function checks (lock,
+design, bench, mutants, then coverage, on 6 and 3 threads) beside the engine
+flow through placement and the flow gate, and the early runs of both levels
+at the end. On a clean clone with an empty HOME and an otherwise idle
+machine it passed in 14 min 53 s (the flow and checks of commit 1fd7f24);
+the top's function checks took 11 minutes and the engine flow with its
+early run 15. A first run of the same structure, niced beside the top's
+routing, passed in 29 min 40 s.
+
+5. Not done in this pass
 ========================
 
 - The setup miss and the three layout misses at the reorder SRAM were not
