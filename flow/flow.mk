@@ -219,7 +219,7 @@ $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl $(POOL_FLOW)/engine_clock.tcl $(POOL_FLOW)/gate_balance.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,shift,cts.odb,$(POOL_FLOW)/shift_hold.tcl,$(FLOW_ROOT)/flow/tcl/load.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(POOL_FLOW)/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(POOL_FLOW)/grt.tcl,$(FLOW_ROOT)/flow/tcl/grt.tcl $(POOL_FLOW)/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics,route.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl))
 $(eval $(call flow_eco_stage,ldpc_pool,eco,route.odb,$(FLOW_ROOT)/flow/tcl/eco.tcl,$(POOL_FLOW)/fastroute.tcl))

@@ -30,12 +30,19 @@ export ENGINE_TRUNK_INSET = 8
 
 # Clock gates hung higher in the tree (gate_balance.tcl): runs of buf_16
 # about every 450 um behind a buf_8 tap, at an estimated 0.15 ns a stage, as
-# far as each gate's enable keeps 0.2 ns of setup slack before repair
+# far as each gate's enable, before repair, keeps no less than the margin of
+# setup slack. The margin is negative: a gate may move up to 0.5 ns past its
+# enable's slack, and the timing repair after balancing sizes the enable's
+# path. With 0.2 ns, the fifth pass left the decoded port's output gate low:
+# its enable path from dec_ready (weak cells, a buf_1 driving eight gates at
+# 0.42 ns of slew) kept 0.45 ns of slack at sign-off while its 71 port
+# registers lay 0.573 ns after the mean (port skew limit 0.5 ns). The store
+# gates' enables were repaired from -0.77 ns before repair to +0.40 ns.
 export CLOCK_GATE_CELLS      = sg13g2_*lgcp*
 export GATE_FEED_TAP_CELL    = sg13g2_buf_8
 export GATE_FEED_STEP        = 450
 export GATE_FEED_STAGE_DELAY = 0.15
-export GATE_ENABLE_MARGIN    = 0.2
+export GATE_ENABLE_MARGIN    = -0.5
 
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.08

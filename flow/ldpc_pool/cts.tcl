@@ -90,6 +90,16 @@ check_placement -verbose
 
 puts "cts.tcl: after repair"
 report_design_area
+# Each clock gate's arrival and its enable's setup slack after repair, since
+# the gates may be hung past their enables' slack before it (gate_balance.tcl)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} {
+        set name [$inst getName]
+        puts [format "cts.tcl: clock gate %s CLK %.3f, enable slack %.3f" $name \
+                  [get_property [get_pins $name/CLK] arrival_max_rise] \
+                  [get_property [get_pins $name/GATE] slack_max]]
+    }
+}
 report_clock_skew
 report_clock_latency -include_internal_latency
 source $::env(PROJECT_ROOT)/flow/tcl/report_timing.tcl

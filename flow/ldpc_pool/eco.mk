@@ -21,3 +21,17 @@ export ECO_MAX_BUFFER_PERCENT = 2
 # Margins under the libraries' slew and capacitance limits, in percent
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN  = 5
+
+# Masters whose pins' nets are routed again in every round beside the top's
+# pins (eco.tcl): the engines. The SRAMs' and the PLL's nets are routed again
+# only where a cell on them changed.
+export ECO_REROUTE_MASTERS = ldpc_engine
+
+# Useful skew for endpoints that sizing leaves under the setup margin
+# (eco.tcl): buf_2 stages (about 0.1 ns each at slow) in front of the clock
+# gate's or the register's clock pin, at most three a pin and round, while
+# the registers' mean arrival stays within 0.25 ns after the mean of the free
+# registers on the same root
+export ECO_SKEW_CELL = sg13g2_buf_2
+export ECO_SKEW_MAX  = 3
+export ECO_SKEW_LEAD = 0.25

@@ -15,7 +15,9 @@
 # for the gates on the same root.
 # A gate moves no earlier than its enable's setup slack allows, less
 # ENABLE_MARGIN: hung 0.75 ns higher, the decoded port's gates, whose enable
-# comes from dec_ready, missed setup by 0.30 ns.
+# comes from dec_ready, missed setup by 0.30 ns before repair. A negative
+# margin lets a gate move that much past its enable's slack, which the timing
+# repair after balancing then makes up by sizing the enable's path.
 # Gates that shared a net and move to the same one share the run. The root
 # net, which the multiplexer drives, takes no run, because every load there
 # delays the whole tree and the engines' trunk.

@@ -72,12 +72,22 @@ odb::dbObstruction_create $block [$tech findLayer TopMetal1] \
     [expr {[$box xMin] + $supply_strip}] [$box yMin] [$box xMax] [$box yMax]
 
 # No-route zone: the keep-out ring is closed to signal wires on every routing
-# layer, except a corridor on Metal2 to Metal4 in front of the PLL's east
-# pins. The west strip stays open on TopMetal1, where the PLL's own supply
-# straps enter from the die edge.
+# layer, except a corridor on Metal2 to Metal4 in front of the PLL's east pins
+# (on Metal3). The fifth pass left the corridor open up to the keep-out's
+# edge, and a ring net ran upright along that edge on Metal2, 0.7 um inside
+# (the partition check's foreign wire). So the corridor's east 3.6 um are a
+# fence, closed on Metal2 to Metal4 except a band reaching 0.5 um beyond each
+# pin on either side, where the pin's own net leaves. Closed between the bands
+# across the corridor's whole width, the global router found no upright
+# capacity in the corridor for two pin nets (GRT-0116, pll_clk and the
+# reference clock). The west strip stays open on TopMetal1, where the PLL's
+# own supply straps enter from the die edge.
 set pll_box   [$pll getBBox]
 set pin_low   [expr {[$pll_box yMax]}]
 set pin_high  [expr {[$pll_box yMin]}]
+set bands {}
+set band_margin [expr {int(0.5 * $dbu)}]
+set fence [expr {int(3.6 * $dbu)}]
 foreach term [$pll getITerms] {
     if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
         continue
@@ -85,7 +95,9 @@ foreach term [$pll getITerms] {
     set pin_box [$term getBBox]
     set pin_low  [expr {min($pin_low, [$pin_box yMin])}]
     set pin_high [expr {max($pin_high, [$pin_box yMax])}]
+    lappend bands [list [expr {[$pin_box yMin] - $band_margin}] [expr {[$pin_box yMax] + $band_margin}]]
 }
+set bands [lsort -integer -index 0 $bands]
 set margin   [expr {int(3 * $dbu)}]
 set corridor [list [expr {$pin_low - $margin}] [expr {$pin_high + $margin}]]
 set strips [list \
@@ -99,6 +111,24 @@ foreach {name strip} $strips {
     lassign $strip x1 y1 x2 y2
     if {$name eq "corridor"} {
         set layers {Metal1 Metal5 TopMetal1}
+        set gaps {}
+        set from $y1
+        foreach band $bands {
+            lassign $band low high
+            if {$low > $from} {
+                lappend gaps [list $from $low]
+            }
+            set from [expr {max($from, $high)}]
+        }
+        if {$y2 > $from} {
+            lappend gaps [list $from $y2]
+        }
+        set fence_x [expr {$x2 - $fence}]
+        foreach gap $gaps {
+            foreach layer {Metal2 Metal3 Metal4} {
+                odb::dbObstruction_create $block [$tech findLayer $layer] $fence_x [lindex $gap 0] $x2 [lindex $gap 1]
+            }
+        }
     } elseif {$name eq "west"} {
         set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
     } else {
