@@ -152,8 +152,15 @@ foreach inst [$block getInsts] {
 
 # Rows end 1 um short of a macro at either side. Cut at the reorder SRAM's
 # edge, the rails of the final top of the third pass ended 0.08 um from the
-# SRAM's own Metal1 (M1.b, 0.18 um, at seven places).
-cut_rows -halo_width_x 1 -halo_width_y 0
+# SRAM's own Metal1 (M1.b, 0.18 um, at seven places). Rows are also cut where
+# they start or end within 0.5 um above or below a macro: on the fifth pass's
+# top a row began 0.04 um above the reorder SRAM, and its 0.44 um Metal1 rail
+# ran 0.18 um into the SRAM across its whole width, touching the SRAM's own
+# Metal1 at its edge (the LVS fault at 2,542.24, 1,814.27 um, which the ECO
+# rounds had been blamed for; a trial ECO that routed no SRAM net again kept
+# it). The nearest other row edge to a macro lies 0.6 um from one (below
+# u_engine2).
+cut_rows -halo_width_x 1 -halo_width_y 0.5
 report_design_area
 
 write_db $::env(STAGE_OUTPUT)
