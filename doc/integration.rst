@@ -138,11 +138,12 @@ Metal1 to TopMetal2 over the whole macro outside the pin windows.
 A keep-out of 15 um surrounds the PLL (x = 0 to 210 um, y = 1,730 to
 1,920 um). No standard cell is placed in it, and it is closed to signal wires
 on every routing layer except a corridor on Metal2 to Metal4 in front of the
-PLL's east pins. The strip west of the PLL stays open on TopMetal1, where the
-supply straps enter. The partition check judges the keep-out. On the fifth pass's routed top it
-found one ring wire (``u_ring/net4344``) on Metal2 0.7 um inside the
-keep-out's east edge, in the corridor, which stands open in the pending
-list.
+PLL's east pins. The corridor's east 3.6 um (x = 206.4 to 210 um) are a
+fence, open on those layers only in a band reaching 0.5 um beyond each pin
+on either side, where the pin's own net leaves. The strip west of the PLL
+stays open on TopMetal1, where the supply straps enter. The partition check
+judges the keep-out; on the sixth pass's routed top it found no cell and no
+foreign signal wire in it (run record of the sixth pass, section 4).
 
 5.2 Supply straps
 -----------------
@@ -163,7 +164,7 @@ Strap       Layer      Width  Length  y (um)            Density    DC limit
 The limit is the ``DCCURRENTDENSITY AVERAGE`` of TopMetal1 in the kit's
 technology LEF. At 4 mA over 10 um the straps carry 0.4 mA/um, 2.7% of it.
 The 4 mA is the PLL's estimated draw, from its own 1.2 V supply. The IR share
-check of the fifth pass read 0.4 mA/um in each strap.
+check of the sixth pass read 0.4 mA/um in each strap.
 
 5.3 Timing
 ----------
@@ -230,25 +231,30 @@ Every port register must also lie within 300 ps of the mean.
 
 The forwarded-clock check (``make check-forwarded-clocks``) measures both,
 in every mode, one corner a session. The table gives its figures on the
-fifth pass's top in func mode, against the mean that the budgets count
-from. Both arrivals include the PLL's 0.6 ns of source latency, which
-cancels in the skew, and the figures rest on the PLL's estimated timing
-view.
+sixth pass's top in func mode, against the mean that the budgets count
+from and against the mean of the clock's own port registers. Both arrivals
+include the PLL's 0.6 ns of source latency, which cancels in the skew, and
+the figures rest on the PLL's estimated timing view.
 
-===========  ===============  ============  ============  ==========  =====================
-Clock        Corner           At the pin    Mean          Skew        Port registers over
-===========  ===============  ============  ============  ==========  =====================
-``llr_clk``  slow_1p08V_125C  3.253 ns      3.156 ns      +0.098 ns   0 of 209
-``llr_clk``  fast_1p32V_m40C  1.762 ns      1.716 ns      +0.046 ns   0 of 209
-``dec_clk``  slow_1p08V_125C  3.381 ns      3.156 ns      +0.225 ns   71 of 81, to +0.573 ns
-``dec_clk``  fast_1p32V_m40C  1.839 ns      1.716 ns      +0.123 ns   0 of 81
-===========  ===============  ============  ============  ==========  =====================
+===========  ===============  ============  ==============  ===============  =====================
+Clock        Corner           At the pin    Budgets' mean   Own registers'   Port registers over
+                                            (skew)          mean (skew)
+===========  ===============  ============  ==============  ===============  =====================
+``llr_clk``  slow_1p08V_125C  3.271 ns      3.151 (+0.120)  3.088 (+0.182)   0 of 209
+``llr_clk``  fast_1p32V_m40C  1.768 ns      1.711 (+0.056)  1.675 (+0.092)   0 of 209
+``dec_clk``  slow_1p08V_125C  3.366 ns      3.151 (+0.215)  3.030 (+0.335)   0 of 81
+``dec_clk``  fast_1p32V_m40C  1.829 ns      1.711 (+0.118)  1.636 (+0.193)   0 of 81
+===========  ===============  ============  ==============  ===============  =====================
 
-Both clocks meet 300 ps at their pins. The decoded port's registers do not:
-they lie behind five clock gates whose enables come from ``dec_ready``,
-which had no setup slack to let the gates be hung higher in the tree, and
-the sign-off clocks check also finds them over its 500 ps (0.573 ns, 71 of
-292 port registers). Both misses stand open in the pending list.
+Every port register lies within 0.168 ns of either mean, and both clocks
+reach their pins within 300 ps of the mean that the budgets count from.
+``dec_clk`` misses 300 ps against the mean of its own port registers by
+35 ps at the slow corner, in every mode: since the sixth pass the decoded
+port's output gate hangs where its registers meet the mean, 0.12 ns before
+the budgets' mean, while the buffer that feeds the ``dec_clk`` pin kept its
+place in the tree. The miss stands open in the pending list; the sign-off
+clocks check passes (port skew 0.405 ns against 500 ps, 0 of 292 port
+registers over).
 
 6.3 Insertion delay and sink groups
 -----------------------------------
@@ -263,21 +269,21 @@ buffered trunk of their own from the clock multiplexer, which is not
 balanced with the top's registers, and the top's clock gates are hung
 higher in the tree so that the registers behind them meet the free
 registers (specification, section 8). The table gives the latency of each
-group from the insertion check on the fifth pass's sign-off layouts (func,
+group from the insertion check on the sixth pass's sign-off layouts (func,
 slow corner, late, counted from ``u_pll/CLK_OUT`` without the PLL's source
 latency).
 
 ==================  ======  ==============================  ==============================
-Sinks               Count   Aim                             Fifth pass
+Sinks               Count   Aim                             Sixth pass
 ==================  ======  ==============================  ==============================
-Top port registers  290     Within 300 ps of the mean       2.563 to 3.287 ns, mean 2.774
-Lane registers      1,200   Within 500 ps of the mean       2.527 to 3.111 ns, mean 2.733
-Engine clock pins   4       At most 2.0 ns                  1.366 to 1.828 ns
-Engine registers    39,108  At most 4.8 ns                  3.343 to 4.170 ns, mean 3.790
+Top port registers  290     Within 300 ps of the mean       2.534 to 2.793 ns, mean 2.600
+Lane registers      1,200   Within 500 ps of the mean       2.520 to 3.113 ns, mean 2.739
+Engine clock pins   4       At most 2.0 ns                  1.372 to 1.841 ns
+Engine registers    39,108  At most 4.8 ns                  3.351 to 4.183 ns, mean 3.798
 ==================  ======  ==============================  ==============================
 
-The worst insertion is 4.301 ns, at ``u_engine0/u_mstore``: 0.477 ns in the
-multiplexers, 1.423 ns on the trunk and 2.401 ns inside the engine. The
+The worst insertion is 4.312 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
+multiplexers, 1.428 ns on the trunk and 2.401 ns inside the engine. The
 insertion check read 44,805 register and SRAM clock pins.
 
 6.4 Skew across the engine boundaries
@@ -308,10 +314,10 @@ within 300 ps of the engine's mean (its sign-off clocks check, 0.104 ns in
 the engine's sign-off run of the fifth pass) and the lane registers within
 500 ps of the top's.
 
-In the fifth pass the engine registers that exchange data with a lane lag
-its registers by 0.87 ns (``u_engine1``) to 1.18 ns (``u_engine0``) on the
+In the sixth pass the engine registers that exchange data with a lane lag
+its registers by 0.86 ns (``u_engine1``) to 1.19 ns (``u_engine0``) on the
 means. Hold across every engine edge passes in the flat sessions, by at
-least 0.038 ns at the fast corner, and setup by at least 1.0 ns.
+least 0.051 ns at the fast corner, and setup by at least 0.74 ns.
 
 7 Port timing budgets
 =====================
@@ -351,8 +357,8 @@ decoded budgets stay at 3.3 ns and 4.5 ns.
 
 The reference is the clock arrival, at every corner, at the register whose
 arrival lies nearest the mean of all the level's registers on that clock.
-Before the clock tree is built it is the ideal clock. In the fifth pass's
-top sign-off run the mean was 3.156 ns (func, slow corner, source latency
+Before the clock tree is built it is the ideal clock. In the sixth pass's
+top sign-off run the mean was 3.151 ns (func, slow corner, source latency
 included).
 
 The budgets hold with every input driven by ``sg13g2_buf_4`` and every output
@@ -393,20 +399,18 @@ The table gives the worst slack over every mode and corner. The top's figures
 rest on the engines' timing views and the PLL's estimated views.
 
 =============================  =========================  ======================================
-Check                          Fifth pass (setup, hold)   Run
+Check                          Setup, hold                Run
 =============================  =========================  ======================================
-Engine sign-off                +0.599 ns, +0.045 ns       Engine sign-off run
-Top sign-off                   -0.036 ns, +0.050 ns       Top sign-off run
-Flat timing of both levels     -0.036 ns, +0.038 ns       Flat timing check
+Engine sign-off                +0.599 ns, +0.045 ns       Engine sign-off run, fifth pass
+Top sign-off                   +0.068 ns, +0.052 ns       Top sign-off run, sixth pass
+Flat timing of both levels     +0.068 ns, +0.045 ns       Flat timing check, sixth pass
 =============================  =========================  ======================================
 
-The one setup miss is inside the top (a compare chain of the intake's
-beat-pair merge) and stands open in the pending list, with the top's other
-open items: the decoded port's port skew, and one TopMetal1 spacing miss and
-one wire at the reorder SRAM's pin edge (DRC, routing and LVS). The flat
-sessions and the top's sessions through the engines' timing views agree
-within 0.4 ns on setup and 0.16 ns on hold at every engine pin (run record
-of the fifth flow pass, section 3).
+The worst setup path is inside the top, a compare chain of the intake's
+beat-pair merge. The flat sessions and the top's sessions through the
+engines' timing views agree within 0.36 ns on setup and 0.16 ns on hold at
+every engine pin, the views mostly optimistic (run record of the sixth
+flow pass, section 5).
 
 8 Supplies, IR drop and power
 =============================
@@ -420,7 +424,7 @@ The macro has two supply pairs.
 Pair                   Voltage  Current                      Connection                   Static IR-drop limit
 =====================  =======  ===========================  ===========================  ===============================
 ``VDD``, ``VSS``       1.2 V    About 247 mA at the          TopMetal2 stripes across     1.5% in each engine and 1.5%
-                                workload (fifth pass,        the L                        at the top, 3% in all
+                                workload (sixth pass,        the L                        at the top, 3% in all
                                 derived from its power)
 ``VDDPLL``,            1.2 V    4 mA (estimate)              Own TopMetal1 straps at the  1.5%, within the top's share
 ``VSSPLL``                                                   west edge
@@ -438,17 +442,18 @@ measured from its own supply pins.
 The table gives the static drop of each level at the workload.
 
 ===============  ===================  ======  =============  =======================================
-Level            Net                  Limit   Fifth pass     Run
+Level            Net                  Limit   Measured       Run
 ===============  ===================  ======  =============  =======================================
 ``ldpc_engine``  ``VDD``              1.5%    0.116%         Engine sign-off run, IR share check
 ``ldpc_engine``  ``VSS``              1.5%    0.082%         Engine sign-off run, IR share check
-``ldpc_pool``    ``VDD``              1.5%    0.176%         Top sign-off run, IR share check
-``ldpc_pool``    ``VSS``              1.5%    0.153%         Top sign-off run, IR share check
+``ldpc_pool``    ``VDD``              1.5%    0.185%         Top sign-off run, IR share check
+``ldpc_pool``    ``VSS``              1.5%    0.148%         Top sign-off run, IR share check
 ``ldpc_pool``    ``VDDPLL``,          1.5%    0.017%         Top sign-off run, IR share check
                  ``VSSPLL``
 ===============  ===================  ======  =============  =======================================
 
-The worst engine and top drops add up to 0.292% of the 3%. At the top the
+The worst engine and top drops add up to 0.301% of the 3% (engine: fifth
+pass; top: sixth pass). At the top the
 engines enter by their abstracts. The IR share check holds the PLL supply to
 2%, the specification's figure for the PLL; the top's sign-off limit holds
 it to its 1.5%.
@@ -460,13 +465,13 @@ The table gives the power on the testbench's workload in func mode at the
 typical corner, where the SRAMs enter by their typical Liberty views.
 
 ===================================  ==========================  =====================================
-Part                                 Fifth pass                  Run
+Part                                 Measured                    Run
 ===================================  ==========================  =====================================
-``ldpc_engine``, each                63.3 mW                     Engine sign-off run
-Top's own logic and reorder SRAM     43.2 mW                     Derived from the other rows
+``ldpc_engine``, each                63.3 mW                     Engine sign-off run, fifth pass
+Top's own logic and reorder SRAM     43.6 mW                     Derived from the other rows
 PLL                                  4.8 mW (estimate, 4 mA at   Top sign-off configuration
                                      1.2 V)
-``ldpc_pool`` in all                 301.4 mW                    Top sign-off run
+``ldpc_pool`` in all                 301.6 mW                    Top sign-off run, sixth pass
 ===================================  ==========================  =====================================
 
 The top's figure takes each engine's power from the engine's own run and the
@@ -477,8 +482,9 @@ PLL's from its estimate.
 
 ``make handoff`` builds the views below into ``build/handoff`` from the final
 databases of both levels, with a generated ``README.rst`` that lists each
-file and what it was made from. The views of the fifth pass come from its
-final top, which is not signed off (section 7.3).
+file and what it was made from. The views of the sixth pass come from its
+final top, whose sign-off run passed (section 7.3); release 1.0 has not been
+made from a clean checkout yet.
 
 ======================================  ======================================================================
 View                                    Contents
@@ -498,4 +504,4 @@ View                                    Contents
 The flow reads no layout for the PLL, so the GDS holds its cell without the
 analog layout, which must be merged at chip level. The notch check
 (``make handoff-check``) reads the LEF and GDS back and finds nothing of the
-macro in the notch on the fifth pass's views.
+macro in the notch on the sixth pass's views.

@@ -46,6 +46,12 @@ top       CTS trial    clock tree            -14.74     -15.61      -0.08     no
 engine    fifth pass   sign-off run          +0.60      0.00        +0.045    0          0     1,186,676     fifth pass record
 top       ECO round 1  final stage           -0.04      -0.04       +0.04     0          --    see record    fifth pass record
 top       fifth pass   sign-off run          -0.04      -0.04       +0.050    0          1     730,076       fifth pass record
+top       ECO trial    final stage           +0.01      0.00        +0.05     --         0     not kept      sixth pass record
+top       SDC at load  global route          -0.53      -28.52      +0.06     0          --    not kept      sixth pass record
+top       sixth pass   global route          -0.22      -5.06       +0.08     0          --    see record    sixth pass record
+top       ECO sizing   final stage           -0.08      -0.64       +0.05     0          --    not kept      sixth pass record
+          round 3
+top       sixth pass   sign-off run          +0.07      0.00        +0.052    0          0     733,246       sixth pass record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

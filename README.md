@@ -25,35 +25,38 @@ registers, the integration notes and the design review findings are in
 
 ## Status
 
-The engine is **signed off**; the block as a whole is **not signed off**.
-Both levels were rebuilt in the fifth pass on the outline that the
-specification's 52% gives, with the frozen RTL (run record of the fifth
-pass):
+Both levels are **signed off** by the sign-off command on the working
+build; the project's own forwarded-clock check is not met, and release 1.0
+has not been made (no clean-checkout `make signoff` and no release run yet).
 
 - Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing, the die-area goal
   included (1,900 x 1,715 um), among them slack in every mode and corner
   (+0.599 / +0.045 ns), electrical, clocks, DRC, LVS, antenna, IR drop
-  (0.116%), coverage and mutants (29 of 30).
-- Top: `SIGNOFF FAIL ldpc_pool` (not signed off), 25 checks passing, the
-  die-area goal (3,990 x 5,435 um), electrical, IR drop, antenna, levels and
-  mutants among them. Open: slack (setup -0.036 ns on one intake endpoint)
-  and clocks (port skew 0.573 ns against 0.5 at the decoded port FIFO).
-  Failed: DRC (one TM1.b), routing (the same TopMetal1 spacing) and LVS (one
-  wire at the reorder SRAM's pin edge), all three on nets at the reorder
-  SRAM's pins that the timing ECO routed again. Their pending rows were
-  written after the run, which is why it reads FAIL and not OPEN.
+  (0.116%), coverage and mutants (29 of 30). The engine was built and run in
+  the fifth pass (run record of the fifth pass) and is unchanged since.
+- Top: `SIGNOFF PASS ldpc_pool`, 30 checks passing, the die-area goal
+  included (3,990 x 5,435 um), among them slack (+0.068 / +0.052 ns),
+  clocks (port skew 0.405 ns against 0.5), electrical, DRC (0), LVS,
+  routing, antenna, IR drop (0.185%), levels and mutants (27 of 30), on the
+  engine's timing views, the PLL's estimated views and the SRAMs' Liberty
+  views (run record of the sixth pass).
 
-Every miss stands in `signoff/pending` with its figure and cause, the
-project's own checks included: flat timing (the same -0.036 ns endpoint;
-hold passes), the forwarded clock `dec_clk` (decoded port registers up to
-0.573 ns from the mean, against 300 ps) and the partition check (one ring
-wire 0.7 um inside the PLL keep-out). Insertion passes with its margin
-(4.301 ns against 4.8 ns), as do the IR shares, scan shift, the four-state
-simulation, the engine abstract, the notch check of the hand-off views and
-the lock and reset proofs.
+The project's own checks pass on the sixth pass's layouts except one: flat
+timing in every mode at both corners (+0.0677 / +0.0446 ns), insertion with
+its margin (4.312 ns against 4.8 ns), the partition check (fill 51.8%,
+channels, notch, PLL keep-out), the IR shares, scan shift through every
+chain, the four-state simulation, the engine abstract, the notch check of
+the hand-off views and the lock and reset proofs. The forwarded-clock check
+fails: `dec_clk` reaches its pin 0.335 ns after the mean of its own port
+registers, against 300 ps (0.215 ns after the mean that the port budgets
+count from, and every port register within 0.168 ns of either mean). It
+stands in `signoff/pending` with its cause, beside the dispatch latency to
+`u_engine0`'s intrinsic SRAM (5 cycles against 4, in the frozen RTL). Clock
+slew is not measured by the own check, since no SDC limits it; the sign-off
+clocks check reads 114 ps at typical against 150 ps.
 
 **RTL freeze** is declared at commit 21ca55f; no RTL file changed in the
-fourth or fifth pass. Any later RTL change needs a reason from a report, the
+fourth, fifth or sixth pass. Any later RTL change needs a reason from a report, the
 review table or a failing test.
 
 ## Tools
@@ -97,7 +100,7 @@ run record of the fifth pass. Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, the timing ECO on the routed database (`eco_parasitics.tcl`, `eco.tcl`) and the final stage |
+| `make pool-final` | Top through the shift-mode hold stage, routing, three timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`) and the final stage |
 | `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks (`make signoff-own`) |
 | `make` | Vectors and the top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
@@ -111,28 +114,30 @@ estimated views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (both sign-off runs, fifth pass) |
-| Cycles per iteration | 800 | 793 | bench `test=workload` (both sign-off runs, fifth pass) |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the sixth pass) |
+| Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the sixth pass) |
 | Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, fifth pass |
+| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, sixth pass |
 | Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass |
-| Setup and hold, top, every mode and corner | 0 ns | -0.036 / +0.050 ns | top sign-off run, fifth pass |
-| Flat timing across both levels | met | setup -0.036 ns (func, slow, the top's own intake endpoint); hold +0.038 ns | `make check-flat-timing`, fifth pass |
-| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.301 ns (inside `u_engine0`) | `make check-insertion`, fifth pass |
-| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, fifth pass |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of both sign-off runs, fifth pass |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.176% (VDD), 0.153% (VSS), PLL supply 0.017% | both sign-off runs and `make check-ir`, fifth pass |
-| Port skew, top, func | 0.5 ns | 0.573 ns (71 of 292 port registers, the decoded port) | top sign-off run, fifth pass |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.098 ns; `dec_clk` port registers up to 0.573 ns | `make check-forwarded-clocks`, fifth pass |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | both sign-off runs, fifth pass |
-| Power, workload | -- | engine 63.3 mW; top 301.4 mW (the four engines' runs and the PLL's 4.8 mW included) | both sign-off runs, fifth pass |
-| DRC, engine / top | 0 | 0 / 1 (TM1.b at the reorder SRAM) | both sign-off runs, fifth pass |
-| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | both sign-off runs, fifth pass |
+| Setup and hold, top, every mode and corner | 0 ns | +0.068 / +0.052 ns | top sign-off run, sixth pass |
+| Flat timing across both levels | met | setup +0.0677 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing`, sixth pass |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.312 ns (inside `u_engine0`) | `make check-insertion`, sixth pass |
+| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, sixth pass (the fifth pass's engine) |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (sixth pass) |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.148% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), top sign-off run and `make check-ir` (sixth pass) |
+| Port skew, top, func | 0.5 ns | 0.405 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | top sign-off run, sixth pass |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.182 ns; `dec_clk` 0.335 ns after its port registers' mean (miss), 0.215 ns after the budgets' mean; port registers within 0.168 ns | `make check-forwarded-clocks`, sixth pass |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
+| Power, workload | -- | engine 63.3 mW; top 301.6 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
+| DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
+| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
 
-The figures come from the fifth pass's runs, whose flow, constraints and
-testbench are those of commit 1fd7f24. The top's figures rest on the
-engines' timing views, the PLL's estimated views and the SRAMs' Liberty
-views; the flat check times the engines from their netlists and parasitics.
+The engine's figures come from the fifth pass's runs (flow, constraints and
+testbench of commit 1fd7f24); the top's and the own checks' from the sixth
+pass's runs, whose flow is that of commit 83f81d9. The top's figures rest
+on the engines' timing views, the PLL's estimated views and the SRAMs'
+Liberty views; the flat check times the engines from their netlists and
+parasitics.
 
 ## Layout of the repository
 
