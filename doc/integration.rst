@@ -143,7 +143,7 @@ fence, open on those layers only in a band reaching 0.5 um beyond each pin
 on either side, where the pin's own net leaves. The strip west of the PLL
 stays open on TopMetal1, where the supply straps enter. The partition check
 judges the keep-out; on the sixth pass's routed top it found no cell and no
-foreign signal wire in it (run record of the sixth pass, section 4).
+foreign signal wire in it (run record of the sixth pass, section 5).
 
 5.2 Supply straps
 -----------------

@@ -96,9 +96,9 @@ configuration with ``--only drc,lvs,routing``:
 3. Top flow
 ===========
 
-The rebuild ran from the macro stage (placement is unchanged from the fifth
-pass: the same design area and slack at detailed placement, since neither
-the corridor's obstructions nor the cut rows reach the placer's inputs).
+The rebuild ran from the macro stage. Detailed placement gave the same
+design area and slack as in the fifth pass, and the clock tree stage the
+same figures with and without the cut rows.
 
 ==========================  ===================  ==================
 Stage                       Setup / hold (ns)    Design area (um2)
@@ -255,7 +255,15 @@ to 0.107 ns better than flat at the slow corner, and setup 0.007 to
 (``make check-flat-timing`` prints the tables). The flat sessions are the
 ones judged.
 
-6. Not done in this pass
+6. Continuous integration
+=========================
+
+A clean clone of commit d639fc1 (this pass's flow and documents, before
+this section) with an empty HOME passed ``.ci/run`` in 13 min 50 s. CI runs
+no stage that this pass changed (the top's flow after placement is outside
+it).
+
+7. Not done in this pass
 ========================
 
 - The engine was not rebuilt; its figures are the fifth pass's.

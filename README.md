@@ -87,8 +87,8 @@ four-state netlist simulations in `tests/gates`, the engine abstract check)
 are outside CI, the lock and reset proofs aside,
 because they take hours. Each of the own checks also runs on a bad input
 that must fail. CI runs the top's and the engine's function checks beside
-the engine flow; the clean-clone runs of the fifth pass are given in the
-run record of the fifth pass. Other targets:
+the engine flow; the latest clean-clone run (13 min 50 s) is given in the
+run record of the sixth pass. Other targets:
 
 | Target | What it does |
 |---|---|
