@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all cases check-code fer model selftest ci ci-function ci-function-pool ci-function-engine ci-flow \
         ci-early ci-early-engine ci-early-pool engine-gate clean \
-        signoff signoff-engine signoff-pool signoff-own
+        signoff signoff-engine signoff-pool signoff-pool-build signoff-own
 
 all: cases handoff
 
@@ -104,11 +104,13 @@ ci-early-pool:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Each level is built to GDS and run whole by the sign-off command, the engine
-# first, because the top's levels check reads the engine's run. A level that
-# fails still lets the next one run, and the target fails at the end.
+# Each level is built to GDS and run whole by the sign-off command. The top is
+# built beside the engine's sign-off run, which needs only the engine's views,
+# and is signed off after it, because the top's levels check reads the
+# engine's run. A level that fails still lets the next one run, and the
+# target fails at the end.
 signoff:
-	$(MAKE) signoff-engine; engine=$$?; \
+	$(MAKE) -k -j 2 signoff-engine signoff-pool-build; engine=$$?; \
 	$(MAKE) signoff-pool; pool=$$?; \
 	$(MAKE) -k signoff-own; own=$$?; \
 	test $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
@@ -121,6 +123,8 @@ signoff-own: check-flat-timing check-insertion check-partitions check-ir check-c
 
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)
+
+signoff-pool-build: pool-final handoff
 
 signoff-pool: pool-final handoff
 	$(SIGNOFF) run signoff/ldpc_pool.toml -j $(JOBS)
