@@ -105,15 +105,18 @@ ci-early-pool:
 # ------------------------------------------------------------------------------
 
 # Each level is built to GDS and run whole by the sign-off command. The top is
-# built beside the engine's sign-off run, which needs only the engine's views,
-# and is signed off after it, because the top's levels check reads the
-# engine's run. A level that fails still lets the next one run, and the
-# target fails at the end.
+# synthesized beside the engine's flow, placed and routed beside the engine's
+# sign-off run once the engine's views exist (the top's floorplan stage
+# stamps them, so they must be there before that make starts), and signed
+# off after the engine, because the top's levels check reads the engine's
+# run. A level that fails still lets the next one run, and the target fails
+# at the end.
 signoff:
+	$(MAKE) -k -j 2 engine-final engine-views pool-synth; built=$$?; \
 	$(MAKE) -k -j 2 signoff-engine signoff-pool-build; engine=$$?; \
 	$(MAKE) signoff-pool; pool=$$?; \
 	$(MAKE) -k signoff-own; own=$$?; \
-	test $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
+	test $$built -eq 0 -a $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
 
 # The project's own checks of what the sign-off command does not judge, each
 # also run on a bad input that must fail
