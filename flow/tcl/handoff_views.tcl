@@ -18,8 +18,28 @@ set sdc $::env(SDC_FILE)
 if {[info exists ::env(HANDOFF_SDC_READ)]} {
     set sdc $::env(HANDOFF_SDC_READ)
 }
+
+# A timing view is written without the SDC's driving cells: write_timing_model
+# counts an input's driving cell into every arc from that input, the clock
+# inputs' included, and the integrator's own tool adds the real driver on
+# top. The constraints written below keep them, as the top's SDC has them.
+if {[info exists ::env(HANDOFF_LIB)]} {
+    set in [open $sdc]
+    set text [read $in]
+    close $in
+    if {![regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]} {
+        error "handoff_views.tcl: $sdc sets no driving cell, so the view's constraints are not the expected ones"
+    }
+    set sdc [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] handoff_view_[pid].sdc]
+    set out [open $sdc w]
+    puts -nonewline $out $text
+    close $out
+}
 set ::clock_tree_built 1
 read_sdc $sdc
+if {[info exists ::env(HANDOFF_LIB)]} {
+    file delete $sdc
+}
 set_propagated_clock [all_clocks]
 
 report_parasitic_annotation
