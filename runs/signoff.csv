@@ -18,16 +18,16 @@ ldpc_engine,wire_length_um,3.55803e+06
 ldpc_pool,bench_cycles,45635
 ldpc_pool,bench_cycles_per_codeword,1506
 ldpc_pool,bench_cycles_per_iteration,793
-ldpc_pool,cell_area_um2,733246
+ldpc_pool,cell_area_um2,733355
 ldpc_pool,core_area_um2,2.15595e+07
 ldpc_pool,die_area_um2,2.16856e+07
 ldpc_pool,excepted_endpoints,842
 ldpc_pool,exceptions,21
-ldpc_pool,hold_slack_ns,0.051732
+ldpc_pool,hold_slack_ns,0.049413
 ldpc_pool,max_delays_ns,98.333
 ldpc_pool,period_ns,40
-ldpc_pool,power_mw,301.62
-ldpc_pool,setup_slack_ns,0.06772
+ldpc_pool,power_mw,301.655
+ldpc_pool,setup_slack_ns,0.067725
 ldpc_pool,synth_cells,29473
 ldpc_pool,timed_endpoints,37038
-ldpc_pool,wire_length_um,3.02014e+06
+ldpc_pool,wire_length_um,3.02022e+06
