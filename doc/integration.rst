@@ -142,8 +142,8 @@ PLL's east pins. The corridor's east 3.6 um (x = 206.4 to 210 um) are a
 fence, open on those layers only in a band reaching 0.5 um beyond each pin
 on either side, where the pin's own net leaves. The strip west of the PLL
 stays open on TopMetal1, where the supply straps enter. The partition check
-judges the keep-out; on the sixth pass's routed top it found no cell and no
-foreign signal wire in it (run record of the sixth pass, section 5).
+judges the keep-out; on the seventh pass's routed top it found no cell and no
+foreign signal wire in it (run record of the seventh pass, section 4).
 
 5.2 Supply straps
 -----------------
@@ -164,7 +164,7 @@ Strap       Layer      Width  Length  y (um)            Density    DC limit
 The limit is the ``DCCURRENTDENSITY AVERAGE`` of TopMetal1 in the kit's
 technology LEF. At 4 mA over 10 um the straps carry 0.4 mA/um, 2.7% of it.
 The 4 mA is the PLL's estimated draw, from its own 1.2 V supply. The IR share
-check of the sixth pass read 0.4 mA/um in each strap.
+check of the seventh pass read 0.4 mA/um in each strap.
 
 5.3 Timing
 ----------
@@ -231,30 +231,35 @@ Every port register must also lie within 300 ps of the mean.
 
 The forwarded-clock check (``make check-forwarded-clocks``) measures both,
 in every mode, one corner a session. The table gives its figures on the
-sixth pass's top in func mode, against the mean that the budgets count
-from and against the mean of the clock's own port registers. Both arrivals
-include the PLL's 0.6 ns of source latency, which cancels in the skew, and
-the figures rest on the PLL's estimated timing view.
+seventh pass's top (the sixth pass's layout after a fourth ECO round) in
+func mode, against the mean that the budgets count from and against the
+mean of the clock's own port registers. Both arrivals include the PLL's
+0.6 ns of source latency, which cancels in the skew, and the figures rest
+on the PLL's estimated timing view.
 
 ===========  ===============  ============  ==============  ===============  =====================
 Clock        Corner           At the pin    Budgets' mean   Own registers'   Port registers over
                                             (skew)          mean (skew)
 ===========  ===============  ============  ==============  ===============  =====================
-``llr_clk``  slow_1p08V_125C  3.271 ns      3.151 (+0.120)  3.088 (+0.182)   0 of 209
-``llr_clk``  fast_1p32V_m40C  1.768 ns      1.711 (+0.056)  1.675 (+0.092)   0 of 209
-``dec_clk``  slow_1p08V_125C  3.366 ns      3.151 (+0.215)  3.030 (+0.335)   0 of 81
-``dec_clk``  fast_1p32V_m40C  1.829 ns      1.711 (+0.118)  1.636 (+0.193)   0 of 81
+``llr_clk``  slow_1p08V_125C  3.177 ns      3.150 (+0.027)  3.086 (+0.091)   0 of 209
+``llr_clk``  fast_1p32V_m40C  1.737 ns      1.711 (+0.027)  1.674 (+0.063)   0 of 209
+``dec_clk``  slow_1p08V_125C  3.295 ns      3.150 (+0.145)  3.028 (+0.267)   0 of 81
+``dec_clk``  fast_1p32V_m40C  1.813 ns      1.711 (+0.102)  1.635 (+0.178)   0 of 81
 ===========  ===============  ============  ==============  ===============  =====================
 
-Every port register lies within 0.168 ns of either mean, and both clocks
-reach their pins within 300 ps of the mean that the budgets count from.
-``dec_clk`` misses 300 ps against the mean of its own port registers by
-35 ps at the slow corner, in every mode: since the sixth pass the decoded
-port's output gate hangs where its registers meet the mean, 0.12 ns before
-the budgets' mean, while the buffer that feeds the ``dec_clk`` pin kept its
-place in the tree. The miss stands open in the pending list; the sign-off
-clocks check passes (port skew 0.405 ns against 500 ps, 0 of 292 port
-registers over).
+Both clocks reach their pins within 300 ps of both means in every mode, and
+every port register lies within 0.170 ns of either mean. The check fails on
+its planted bad input (a heavy load on both pins), where ``dec_clk`` reads
+0.411 ns. Each clock's last stage is its port buffer beside the pin, a
+``sg13g2_buf_16`` since the fourth ECO round, which sized it from the
+``sg13g2_buf_1`` that port buffering left there (0.27 ns at slow into the
+pin's 25 fF). ``dec_clk`` has the least margin (33 ps at slow): its port
+buffer at the south edge hangs on a tree leaf 1.3 mm north of it, which
+the tree builder balanced like a register's, so the edge leaves that leaf
+at about the port registers' own latency (0.03 ns after their mean, late at
+slow, on the sixth pass's top) and the wire and the buffer come on top.
+The sign-off clocks check passes (port skew 0.403 ns against 500 ps, 0 of
+292 port registers over).
 
 6.3 Insertion delay and sink groups
 -----------------------------------
@@ -269,21 +274,21 @@ buffered trunk of their own from the clock multiplexer, which is not
 balanced with the top's registers, and the top's clock gates are hung
 higher in the tree so that the registers behind them meet the free
 registers (specification, section 8). The table gives the latency of each
-group from the insertion check on the sixth pass's sign-off layouts (func,
+group from the insertion check on the seventh pass's sign-off layouts (func,
 slow corner, late, counted from ``u_pll/CLK_OUT`` without the PLL's source
 latency).
 
 ==================  ======  ==============================  ==============================
-Sinks               Count   Aim                             Sixth pass
+Sinks               Count   Aim                             Seventh pass
 ==================  ======  ==============================  ==============================
-Top port registers  290     Within 300 ps of the mean       2.534 to 2.793 ns, mean 2.600
-Lane registers      1,200   Within 500 ps of the mean       2.520 to 3.113 ns, mean 2.739
-Engine clock pins   4       At most 2.0 ns                  1.372 to 1.841 ns
-Engine registers    39,108  At most 4.8 ns                  3.351 to 4.183 ns, mean 3.798
+Top port registers  290     Within 300 ps of the mean       2.531 to 2.793 ns, mean 2.597
+Lane registers      1,200   Within 500 ps of the mean       2.520 to 3.110 ns, mean 2.737
+Engine clock pins   4       At most 2.0 ns                  1.369 to 1.837 ns
+Engine registers    39,108  At most 4.8 ns                  3.348 to 4.179 ns, mean 3.795
 ==================  ======  ==============================  ==============================
 
-The worst insertion is 4.312 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
-multiplexers, 1.428 ns on the trunk and 2.401 ns inside the engine. The
+The worst insertion is 4.308 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
+multiplexers, 1.424 ns on the trunk and 2.401 ns inside the engine. The
 insertion check read 44,805 register and SRAM clock pins.
 
 6.4 Skew across the engine boundaries
@@ -314,10 +319,10 @@ within 300 ps of the engine's mean (its sign-off clocks check, 0.104 ns in
 the engine's sign-off run of the fifth pass) and the lane registers within
 500 ps of the top's.
 
-In the sixth pass the engine registers that exchange data with a lane lag
+In the seventh pass the engine registers that exchange data with a lane lag
 its registers by 0.86 ns (``u_engine1``) to 1.19 ns (``u_engine0``) on the
 means. Hold across every engine edge passes in the flat sessions, by at
-least 0.051 ns at the fast corner, and setup by at least 0.74 ns.
+least 0.053 ns at the fast corner, and setup by at least 0.74 ns.
 
 7 Port timing budgets
 =====================
@@ -357,8 +362,8 @@ decoded budgets stay at 3.3 ns and 4.5 ns.
 
 The reference is the clock arrival, at every corner, at the register whose
 arrival lies nearest the mean of all the level's registers on that clock.
-Before the clock tree is built it is the ideal clock. In the sixth pass's
-top sign-off run the mean was 3.151 ns (func, slow corner, source latency
+Before the clock tree is built it is the ideal clock. In the seventh pass's
+top sign-off run the mean was 3.150 ns (func, slow corner, source latency
 included).
 
 The budgets hold with every input driven by ``sg13g2_buf_4`` and every output
@@ -402,15 +407,15 @@ rest on the engines' timing views and the PLL's estimated views.
 Check                          Setup, hold                Run
 =============================  =========================  ======================================
 Engine sign-off                +0.599 ns, +0.045 ns       Engine sign-off run, fifth pass
-Top sign-off                   +0.068 ns, +0.052 ns       Top sign-off run, sixth pass
-Flat timing of both levels     +0.068 ns, +0.045 ns       Flat timing check, sixth pass
+Top sign-off                   +0.068 ns, +0.049 ns       Top sign-off run, seventh pass
+Flat timing of both levels     +0.068 ns, +0.045 ns       Flat timing check, seventh pass
 =============================  =========================  ======================================
 
 The worst setup path is inside the top, a compare chain of the intake's
 beat-pair merge. The flat sessions and the top's sessions through the
 engines' timing views agree within 0.36 ns on setup and 0.16 ns on hold at
-every engine pin, the views mostly optimistic (run record of the sixth
-flow pass, section 5).
+every engine pin, the views mostly optimistic (run record of the seventh
+pass, section 4).
 
 8 Supplies, IR drop and power
 =============================
@@ -424,7 +429,7 @@ The macro has two supply pairs.
 Pair                   Voltage  Current                      Connection                   Static IR-drop limit
 =====================  =======  ===========================  ===========================  ===============================
 ``VDD``, ``VSS``       1.2 V    About 247 mA at the          TopMetal2 stripes across     1.5% in each engine and 1.5%
-                                workload (sixth pass,        the L                        at the top, 3% in all
+                                workload (seventh pass,      the L                        at the top, 3% in all
                                 derived from its power)
 ``VDDPLL``,            1.2 V    4 mA (estimate)              Own TopMetal1 straps at the  1.5%, within the top's share
 ``VSSPLL``                                                   west edge
@@ -453,7 +458,7 @@ Level            Net                  Limit   Measured       Run
 ===============  ===================  ======  =============  =======================================
 
 The worst engine and top drops add up to 0.301% of the 3% (engine: fifth
-pass; top: sixth pass). At the top the
+pass; top: seventh pass). At the top the
 engines enter by their abstracts. The IR share check holds the PLL supply to
 2%, the specification's figure for the PLL; the top's sign-off limit holds
 it to its 1.5%.
@@ -471,7 +476,7 @@ Part                                 Measured                    Run
 Top's own logic and reorder SRAM     43.6 mW                     Derived from the other rows
 PLL                                  4.8 mW (estimate, 4 mA at   Top sign-off configuration
                                      1.2 V)
-``ldpc_pool`` in all                 301.6 mW                    Top sign-off run, sixth pass
+``ldpc_pool`` in all                 301.7 mW                    Top sign-off run, seventh pass
 ===================================  ==========================  =====================================
 
 The top's figure takes each engine's power from the engine's own run and the
@@ -482,9 +487,12 @@ PLL's from its estimate.
 
 ``make handoff`` builds the views below into ``build/handoff`` from the final
 databases of both levels, with a generated ``README.rst`` that lists each
-file and what it was made from. The views of the sixth pass come from its
-final top, whose sign-off run passed (section 7.3); release 1.0 has not been
-made from a clean checkout yet.
+file and what it was made from. The views of release 1.0 come from the
+seventh pass's final top, whose full and release sign-off runs passed
+(section 7.3). The top's timing views are written without the SDC's driving
+cells, which the timing model would otherwise count into every arc from an
+input (0.1 ns on ``ref_clk``'s clock path at slow); the integrator's tool
+adds the real drivers. The constraints of each mode keep them.
 
 ======================================  ======================================================================
 View                                    Contents
@@ -501,7 +509,22 @@ View                                    Contents
 ``pll*``                                The PLL's behavioural model, abstract and timing views (estimates)
 ======================================  ======================================================================
 
+The top's timing views time only the ports whose clock enters at a pin:
+the ring interface and its scan chain against ``ring_clk``, and
+``ring_rst_n`` against ``ref_clk``. The LLR and decoded ports are timed
+against ``clk_core``, which starts inside the block at the PLL's output, so
+the timing model has no input pin to relate them to and carries no arcs for
+them; besides those, it gives each forwarded clock pin an arc from itself
+(``llr_clk`` to ``llr_clk``, ``dec_clk`` to ``dec_clk``), whose figures
+mean nothing: two writes of the fast view from the same database, parasitics
+and script gave 1.782 and -0.0003 ns for the first fall figure of the
+``llr_clk`` arc. A read of the slow view of release 1.0 found these arcs and
+no others. The integrator times the
+LLR and decoded interfaces from their budgets against the forwarded clocks
+(sections 6.2 and 7) or with the top's SDC of each mode, not from the
+Liberty views.
+
 The flow reads no layout for the PLL, so the GDS holds its cell without the
 analog layout, which must be merged at chip level. The notch check
 (``make handoff-check``) reads the LEF and GDS back and finds nothing of the
-macro in the notch on the sixth pass's views.
+macro in the notch on the seventh pass's views.

@@ -528,11 +528,11 @@ register or SRAM is at most 5.1 ns at the slow corner, counted from the pin
 without the PLL's own 0.6 ns of source latency and with the late derate, and
 the design aims at 4.8 ns to leave 0.3 ns. The clock reaches the groups of
 sinks below by separate paths. The table gives the latency aimed at for each
-group and the figures of the final top of the sixth flow pass (insertion
+group and the figures of the final top of the seventh flow pass (insertion
 check on that pass's sign-off layouts, func mode, slow corner).
 
 ==========================  ==========================================  ==================  =======================
-Sinks                       Path from the multiplexer                   Latency aimed at    Sixth pass
+Sinks                       Path from the multiplexer                   Latency aimed at    Seventh pass
 ==========================  ==========================================  ==================  =======================
 Top port registers          The top's tree, balanced over all of them   Within 0.5 ns of    2.53 to 2.79 ns
                                                                         the top's mean
@@ -548,15 +548,15 @@ after ``u_pll/CLK_OUT``, and the engines' registers up to 5.045 ns after it,
 because an engine adds up to 2.5 ns of its own from its east-edge pin. A
 trunk of ``sg13g2_buf_16`` buffers, one about every 900 um, runs from the
 multiplexer along the west band to a junction in the lane and branches there
-to each engine's pin. The worst insertion path of the sixth pass takes
-0.483 ns in the multiplexers, 1.428 ns on the trunk and 2.401 ns inside
-``u_engine0``, 4.312 ns in all.
+to each engine's pin. The worst insertion path of the seventh pass takes
+0.483 ns in the multiplexers, 1.424 ns on the trunk and 2.401 ns inside
+``u_engine0``, 4.308 ns in all.
 
 An engine's registers therefore see the clock later than the lane registers
 that talk to them. The skew allowed across an engine boundary is what the
 engine's half-period budgets leave (integration notes, section 6.4), and the
 top's sign-off through the engines' timing views times every such path with
-the measured latencies. In the sixth pass the engine registers that exchange
+the measured latencies. In the seventh pass the engine registers that exchange
 data with a lane lag its registers by 0.86 ns (``u_engine1``) to 1.19 ns
 (``u_engine0``) on the means, and hold at the engine inputs is repaired with
 delay cells at the top.
@@ -571,12 +571,14 @@ enable's setup slack, which the timing repair then makes up by sizing the
 enable's path. The port registers are held within 0.5 ns of the mean (the
 sign-off limit for a block with macros), and the forwarded clocks
 ``llr_clk`` and ``dec_clk`` and their port registers within 300 ps of it.
-In the sixth pass every port register lies within 0.168 ns of the mean, the
+In the seventh pass every port register lies within 0.170 ns of the mean, the
 decoded port's output gate included (its enable comes from ``dec_ready``
 with its 4.5 ns budget and kept 0.17 ns of setup slack on the flow's
-final extraction), and ``dec_clk`` reaches
-its pin 0.215 ns after the mean but 0.335 ns after the mean of its own port
-registers, which the 300 ps aim misses (integration notes, section 6.2).
+final extraction of the sixth pass). Each forwarded clock leaves the tree
+through a ``sg13g2_buf_16`` beside its pin, sized in the last timing ECO
+round: ``dec_clk`` reaches its pin 0.145 ns after the mean and 0.267 ns
+after the mean of its own port registers, ``llr_clk`` 0.027 and 0.091 ns
+after them, at the slow corner (integration notes, section 6.2).
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has four register stages, three in the lane

@@ -52,6 +52,13 @@ top       sixth pass   global route          -0.22      -5.06       +0.08     0 
 top       ECO sizing   final stage           -0.08      -0.64       +0.05     0          --    not kept      sixth pass record
           round 3
 top       sixth pass   sign-off run          +0.07      0.00        +0.052    0          0     733,246       sixth pass record
+top       ECO round 4  final stage           +0.07      0.00        +0.05     0          --    see record    seventh pass record
+top       seventh      sign-off run          +0.07      0.00        +0.049    0          0     733,355       seventh pass record
+          pass
+engine    clean        sign-off run          +0.60      0.00        +0.045    0          0     1,186,676     seventh pass record
+          checkout
+top       clean        sign-off run          +0.07      0.00        +0.049    0          0     733,355       seventh pass record
+          checkout
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

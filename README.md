@@ -25,38 +25,54 @@ registers, the integration notes and the design review findings are in
 
 ## Status
 
-Both levels are **signed off** by the sign-off command on the working
-build; the project's own forwarded-clock check is not met, and release 1.0
-has not been made (no clean-checkout `make signoff` and no release run yet).
+**Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
+hand-off scripts; later commits change only documents, records and the
+project's own pending row). Both levels are signed off by the sign-off
+command: `SIGNOFF PASS ldpc_engine` and `SIGNOFF PASS ldpc_pool`, in full
+runs, in release runs (`signoff run --release`) and in `make signoff` from a
+clean checkout (cloned at 9e7fc71 and brought to 5c968e6 while the engine's
+flow ran, which reads neither change; exit status 0 in 3 h 46 min), whose
+own checks passed as well and whose layouts, netlists and timing views equal
+the working build's (dates and one self-arc figure of the top's fast Liberty
+view aside). The figures below come from the runs named in the targets table
+(run record of the seventh pass).
 
-- Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing, the die-area goal
+- Engine: `SIGNOFF PASS ldpc_engine`, 29 checks passing in the full run and
+  30 in the release run (which adds the record check), the die-area goal
   included (1,900 x 1,715 um), among them slack in every mode and corner
   (+0.599 / +0.045 ns), electrical, clocks, DRC, LVS, antenna, IR drop
-  (0.116%), coverage and mutants (29 of 30). The engine was built and run in
-  the fifth pass (run record of the fifth pass) and is unchanged since.
-- Top: `SIGNOFF PASS ldpc_pool`, 30 checks passing, the die-area goal
-  included (3,990 x 5,435 um), among them slack (+0.068 / +0.052 ns),
-  clocks (port skew 0.405 ns against 0.5), electrical, DRC (0), LVS,
-  routing, antenna, IR drop (0.185%), levels and mutants (27 of 30), on the
-  engine's timing views, the PLL's estimated views and the SRAMs' Liberty
-  views (run record of the sixth pass).
+  (0.116%), coverage and mutants (29 of 30). The engine was built in the
+  fifth pass; its clean-checkout rebuild gives the same netlist and timing
+  views.
+- Top: `SIGNOFF PASS ldpc_pool`, 30 checks passing in the full run and 31
+  in the release run, the die-area goal included (3,990 x 5,435 um), among
+  them slack (+0.068 / +0.049 ns), clocks (port skew 0.403 ns against 0.5),
+  electrical, DRC (0), LVS, routing, antenna, IR drop (0.185%), levels and
+  mutants (27 of 30). These figures rest on the engine's timing views, the
+  PLL's estimated views and the SRAMs' Liberty views.
 
-The project's own checks pass on the sixth pass's layouts except one: flat
-timing in every mode at both corners (+0.0677 / +0.0446 ns), insertion with
-its margin (4.312 ns against 4.8 ns), the partition check (fill 51.8%,
-channels, notch, PLL keep-out), the IR shares, scan shift through every
-chain, the four-state simulation, the engine abstract, the notch check of
-the hand-off views and the lock and reset proofs. The forwarded-clock check
-fails: `dec_clk` reaches its pin 0.335 ns after the mean of its own port
-registers, against 300 ps (0.215 ns after the mean that the port budgets
-count from, and every port register within 0.168 ns of either mean). It
-stands in `signoff/pending` with its cause, beside the dispatch latency to
-`u_engine0`'s intrinsic SRAM (5 cycles against 4, in the frozen RTL). Clock
+The project's own checks pass on the seventh pass's layouts: flat timing in
+every mode at both corners (+0.0677 / +0.0446 ns), insertion with its margin
+(4.308 ns against 4.8 ns), the partition check (fill 51.8%, channels, notch,
+PLL keep-out), the IR shares, the forwarded clocks (`dec_clk` 0.267 ns and
+`llr_clk` 0.091 ns after their port registers' means, against 300 ps), scan
+shift through every chain, the four-state simulation, the engine abstract,
+the notch check of the hand-off views and the lock and reset proofs. Clock
 slew is not measured by the own check, since no SDC limits it; the sign-off
-clocks check reads 114 ps at typical against 150 ps.
+clocks check reads 108 ps at typical against 150 ps.
+
+Not met, and listed in `signoff/pending` with its cause: dispatch to
+`u_engine0`'s intrinsic store takes 4 cycles to the engine's input register
+and 5 to the intrinsic SRAM's write, against at most 4 (the lane latency
+bench, on the RTL frozen at 21ca55f). The release runs leave out the kit's
+extra DRC rules at this size, as the command does at every release of over
+10,000 cells; the full runs ran them and passed. The top's hand-off Liberty
+views carry no arcs for the LLR and decoded ports, which are clocked from
+the PLL inside the block; those interfaces are timed from their budgets or
+the top's SDC (integration notes, section 9).
 
 **RTL freeze** is declared at commit 21ca55f; no RTL file changed in the
-fourth, fifth or sixth pass. Any later RTL change needs a reason from a report, the
+fourth to seventh passes. Any later RTL change needs a reason from a report, the
 review table or a failing test.
 
 ## Tools
@@ -87,8 +103,8 @@ four-state netlist simulations in `tests/gates`, the engine abstract check)
 are outside CI, the lock and reset proofs aside,
 because they take hours. Each of the own checks also runs on a bad input
 that must fail. CI runs the top's and the engine's function checks beside
-the engine flow; the latest clean-clone run (13 min 50 s) is given in the
-run record of the sixth pass. Other targets:
+the engine flow; the latest clean-clone run is given in the run record of
+the seventh pass. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -100,41 +116,43 @@ run record of the sixth pass. Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, three timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`) and the final stage |
-| `make signoff` | Both levels to GDS, the sign-off command on each, then the project's own checks (`make signoff-own`) |
+| `make pool-final` | Top through the shift-mode hold stage, routing, four timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`) and the final stage |
+| `make signoff` | Both levels to GDS, the sign-off command on each (the top built beside the engine's run), then the project's own checks (`make signoff-own`) |
 | `make` | Vectors and the top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
 ## Targets and measured figures
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. Sign-off figures are the
-sign-off command's own, at the worst mode and corner; they rest on the SRAMs'
-Liberty views and, at the top, on the engine's timing views and the PLL's
-estimated views.
+sign-off command's own, at the worst mode and corner. The last column marks
+the figures that rest on the SRAMs' Liberty views (S), the engines' timing
+views or the engines' own runs (E) and the PLL's estimated views (P).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the sixth pass) |
-| Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the sixth pass) |
-| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, sixth pass |
-| Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass |
-| Setup and hold, top, every mode and corner | 0 ns | +0.068 / +0.052 ns | top sign-off run, sixth pass |
-| Flat timing across both levels | met | setup +0.0677 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing`, sixth pass |
-| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.312 ns (inside `u_engine0`) | `make check-insertion`, sixth pass |
-| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, sixth pass (the fifth pass's engine) |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (sixth pass) |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.148% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), top sign-off run and `make check-ir` (sixth pass) |
-| Port skew, top, func | 0.5 ns | 0.405 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | top sign-off run, sixth pass |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.182 ns; `dec_clk` 0.335 ns after its port registers' mean (miss), 0.215 ns after the budgets' mean; port registers within 0.168 ns | `make check-forwarded-clocks`, sixth pass |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
-| Power, workload | -- | engine 63.3 mW; top 301.6 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
-| DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
-| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | engine sign-off run (fifth pass), top sign-off run (sixth pass) |
+| Target | Limit | Measured | Run | Rests on |
+|---|---|---|---|---|
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
+| Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
+| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
+| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, seventh pass | -- |
+| Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass | S |
+| Setup and hold, top, every mode and corner | 0 ns | +0.068 / +0.049 ns | top sign-off run, seventh pass | S, E, P |
+| Flat timing across both levels | met | setup +0.0677 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing`, seventh pass | S, P |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.308 ns (inside `u_engine0`) | `make check-insertion`, seventh pass | S, P |
+| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, seventh pass (the fifth pass's engine) | -- |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (seventh pass) | -- |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.148% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), top sign-off run and `make check-ir` (seventh pass) | S, E, P |
+| Port skew, top, func | 0.5 ns | 0.403 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | top sign-off run, seventh pass | P |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.091 ns; `dec_clk` 0.267 ns after its port registers' mean, 0.145 ns after the budgets' mean; port registers within 0.170 ns | `make check-forwarded-clocks`, seventh pass | P |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
+| Power, workload | -- | engine 63.3 mW; top 301.7 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), top sign-off run (seventh pass) | S, E, P |
+| DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
+| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
 
 The engine's figures come from the fifth pass's runs (flow, constraints and
-testbench of commit 1fd7f24); the top's and the own checks' from the sixth
-pass's runs, whose flow is that of commit 83f81d9. The top's figures rest
+testbench of commit 1fd7f24, which the flow of release 1.0 rebuilds bit for
+bit); the top's and the own checks' from the seventh pass's runs, whose flow
+is that of commit 008d96e (the hand-off views' script and the forwarded-clock
+check's bad input those of 5c968e6). The top's figures rest
 on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
