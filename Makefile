@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all cases check-code fer model selftest ci ci-function ci-function-pool ci-function-engine ci-flow \
         ci-early ci-early-engine ci-early-pool engine-gate clean \
-        signoff signoff-engine signoff-pool signoff-pool-build signoff-own
+        signoff signoff-engine signoff-pool signoff-eco1 signoff-eco1-build signoff-own
 
 all: cases handoff
 
@@ -37,6 +37,7 @@ model:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
+-include eco/eco1.mk
 include scripts/checks/checks.mk
 include tests/gates/gates.mk
 
@@ -47,13 +48,21 @@ include tests/gates/gates.mk
 # The two levels' function checks and the engine flow run side by side, on
 # 6, 3 and 8 threads: the top's mutants (about 18 minutes on 4 threads in a
 # clean clone) and the engine's global placement (13 minutes) were each
-# most of a 26-minute run when the levels ran one after the other. The
-# sign-off command runs its own make, so it gets no make flags from this one.
+# most of a 26-minute run when the levels ran one after the other. ECO 1's
+# checks follow the engine's on the same 3 threads, which are otherwise idle
+# while the top's mutants finish. The sign-off command runs its own make, so
+# it gets no make flags from this one.
+.PHONY: ci-function-engine-eco1 ci-function-eco1
+
 ci:
 	$(MAKE) check-lock-bypass check-reset-release
-	$(MAKE) -j3 ci-function-pool ci-function-engine ci-flow
+	$(MAKE) -j3 ci-function-pool ci-function-engine-eco1 ci-flow
 
 ci-function: ci-function-pool ci-function-engine
+
+ci-function-engine-eco1:
+	$(MAKE) ci-function-engine
+	$(MAKE) ci-function-eco1
 
 # Bench and mutants, then line and branch coverage of every bench run
 ci-function-pool:
@@ -67,6 +76,15 @@ ci-function-engine:
 	    --out build/signoff/ci_engine_function
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only coverage -j 3 \
 	    --out build/signoff/ci_engine_coverage
+
+# ECO 1's function checks on the patched copy. The lane latency bench must
+# pass on that copy and fail on the frozen RTL.
+ci-function-eco1:
+	$(MAKE) eco1-rtl
+	$(SIGNOFF) run signoff/ldpc_pool-eco1.toml --only lock,design,bench -j 3 \
+	    --out build/signoff/ci_eco1_function
+	$(MAKE) eco1-latency
+	$(MAKE) eco1-latency-frozen
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine
@@ -109,14 +127,17 @@ ci-early-pool:
 # sign-off run once the engine's views exist (the top's floorplan stage
 # stamps them, so they must be there before that make starts), and signed
 # off after the engine, because the top's levels check reads the engine's
-# run. A level that fails still lets the next one run, and the target fails
-# at the end.
+# run. Functional ECO 1 (release 1.1) is laid on release 1.0's final top
+# beside the top's sign-off run, and signed off after it. The project's own
+# checks judge the ECO's layout. A level that fails still lets the next one
+# run, and the target fails at the end.
 signoff:
-	$(MAKE) -k -j 2 engine-final engine-views pool-synth; built=$$?; \
-	$(MAKE) -k -j 2 signoff-engine signoff-pool-build; engine=$$?; \
-	$(MAKE) signoff-pool; pool=$$?; \
+	$(MAKE) -k -j 2 engine-final engine-views pool-synth eco1-synth; built=$$?; \
+	$(MAKE) -k -j 2 signoff-engine pool-final; engine=$$?; \
+	$(MAKE) -k -j 2 signoff-pool signoff-eco1-build; pool=$$?; \
+	$(MAKE) signoff-eco1; eco=$$?; \
 	$(MAKE) -k signoff-own; own=$$?; \
-	test $$built -eq 0 -a $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
+	test $$built -eq 0 -a $$engine -eq 0 -a $$pool -eq 0 -a $$eco -eq 0 -a $$own -eq 0
 
 # The project's own checks of what the sign-off command does not judge, each
 # also run on a bad input that must fail
@@ -127,10 +148,13 @@ signoff-own: check-flat-timing check-insertion check-partitions check-ir check-c
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)
 
-signoff-pool-build: pool-final handoff
-
-signoff-pool: pool-final handoff
+signoff-pool: pool-final
 	$(SIGNOFF) run signoff/ldpc_pool.toml -j $(JOBS)
+
+signoff-eco1-build: eco1-final handoff
+
+signoff-eco1: eco1-final handoff
+	$(SIGNOFF) run signoff/ldpc_pool-eco1.toml -j $(JOBS)
 
 clean:
 	rm -rf build/*

@@ -116,3 +116,65 @@ exists for up to nine checks in flight.
 
 The dispatch protocol was model-checked after the review. What the models found
 is given in section 9 of the specification.
+
+3 Review of ECO 1
+=================
+
+ECO 1 takes ``u_lane0`` from three stages to two (specification, section
+10). Before the patch and the layout rounds, its plan was reviewed by working
+concrete cases through the RTL, the patched copy and release 1.0's final
+top: the credit and grant round trips at the new depth, a codeword
+dispatched in the cycle its engine's credit returns, an aborted stream, a
+core reset in mid-transfer, the scan chains through the removed registers,
+hold and setup on the joined hops and at ``u_engine0``'s pins, the clock
+gates whose enables move, the equivalence naming, the latency counts and the
+model depths. The cases below held. The round trips do not depend on the
+depth, because each engine's requests and bursts pass through the same lane
+stages. A credit that arrives in the cycle its engine is chosen is counted
+but not spent, since the choice reads the credit count from before that
+cycle. A core reset clears every lane valid, credit, grant and request
+register at once, and the unreset word registers are read only with a
+valid. The kept registers' names equal those of the patched RTL's synthesis,
+and the lane latency bench counts 3, 4 and 3 cycles for ``u_engine0`` on the
+patched copy.
+
+The table lists each fault that the review showed, with its fix and the test
+or run that covers it.
+
+=====  ========  ===================================================  ===================================================  ==================================================
+ID     Severity  Failing case                                         Fix                                                  Covering test or run
+=====  ========  ===================================================  ===================================================  ==================================================
+E1     high      Seven middle-stage registers drive one delay cell    The ECO script leaves a repeater that feeds both     The scan shift simulation on the ECO's netlist
+                 that feeds both a last-stage data input and the      logic and a scan input with the logic, and moves     (``make gates-scan``, every chain), and a trace of
+                 next register's scan input (``forward_word[140]``    the scan input to the net on the removed register's  the chains on the first round's database: chain 8
+                 through ``hold18631`` to ``eng_in_data[0]`` and to   scan input. Section 10.3 gives the rule.             holds 5,543 registers in release 1.0's order less
+                 ``eng_in_data[58]``). Joining the output net to the                                                       the 150 removed
+                 data net as planned would close a two-register scan
+                 loop and cut ``eng_in_data[0]`` off its chain.
+E2     medium    Where a removed register's scan input and data       The shared-repeater rule is taken only where the     Hold in shift mode at the fast corner in the ECO's
+                 input are on the same net (``forward_word[198]``,    two nets differ, so that the delay cells keep        sign-off run, and the second round's hold repair on
+                 behind ``forward_word[128]``), the first version of  serving the scan hop. Every new scan hop is then     extracted parasitics
+                 the rule moved ``forward_valid[1]``'s scan input     repaired for hold in each round, with the scan
+                 past its three delay cells, which were then removed  controls free.
+                 as unloaded.
+E3     medium    The ECO reroutes every net at the engines' pins and  The project's own checks read the ECO's layout by    ``make signoff-own`` on the ECO's layout (flat
+                 removes a clock gate whose feed hangs on the net     default (flat timing, insertion, forwarded clocks,   timing in every mode at both corners, insertion,
+                 that drives ``u_engine0``'s clock pin, while the     clock slew, partitions, IR shares, scan shift,       forwarded clocks, scan shift), run by
+                 engine views read hold up to 0.16 ns better than     four-state), and ``make signoff`` builds and judges  ``make signoff``
+                 flat timing. A flat hold miss at ``u_engine0``'s     the ECO.
+                 inputs could pass the ECO's repair and sign-off,
+                 and the own checks still named release 1.0's
+                 layout.
+E4     low       The model table of section 9.2 gave "up to 4" lane   The table gives 2 and 1 after the ECO (3 and 1 in    ``make model``, with a pipeline model of two equal
+                 stages for both ``u_engine0`` and the nearest        release 1.0), and the models run at the ECO's        lanes of two stages (Murphi run record)
+                 engine, which the design never had.                  depths.
+E5     medium    The ECO configuration's frozen exceptions named 70   The exceptions are written from the first round's    ``signoff run`` of ``ldpc_pool-eco1`` (frozen), which
+                 of the 235 cells that the first round removes, so    list of removed cells and the second round's         fails with one name left out
+                 the frozen check would fail on the rest.             changed cells.
+=====  ========  ===================================================  ===================================================  ==================================================
+
+Two points were left as they are. The lane bench never starts a codeword on
+an engine in the cycle that engine's credit arrives (a probe counted none in
+all twelve runs, on both RTLs), so that case rests on the Murphi pipeline
+model alone. The reorder buffer's comment on lanes of equal depth is true per
+engine only, and the frozen RTL keeps it.

@@ -668,20 +668,23 @@ Deadlock      A decoded codeword can be delivered from every reachable state
 ============  ===============================================================
 
 The pipeline model is smaller than the design in the ways listed below,
-so that it finishes in less than five minutes.
+so that it finishes in less than five minutes. ``make model`` also runs two
+copies of it with equal lanes to both engines, of one stage and of two, the
+depth of ``u_engine0`` to ``u_engine2`` after ECO 1 (section 10); the copy
+with two stages takes about 8 minutes and has a limit of 15.
 
-=====================================  ==============  ============
-Figure                                 Design          Model
-=====================================  ==============  ============
-Engines, buffers per engine, tags      4, 2, 12        2, 2, 3
-Beats per codeword                     352             2
-Words per result burst                 5               2
-Decoded port FIFO                      6 words         3 words
-Lane stages to ``u_engine0``           up to 4         2
-Lane stages to the nearest engine      up to 4         1
-Release reads in flight                up to 4         2
-Burst start after ``out_grant``        1 to 3 cycles   1 cycle
-=====================================  ==============  ============
+=====================================  ====================  ============
+Figure                                 Design                Model
+=====================================  ====================  ============
+Engines, buffers per engine, tags      4, 2, 12              2, 2, 3
+Beats per codeword                     352                   2
+Words per result burst                 5                     2
+Decoded port FIFO                      6 words               3 words
+Lane stages to ``u_engine0``           2 (3 in release 1.0)  2
+Lane stages to the nearest engine      1                     1
+Release reads in flight                up to 4               2
+Burst start after ``out_grant``        1 to 3 cycles         1 cycle
+=====================================  ====================  ============
 
 Neither model covers a core reset, the iteration cap crossing, the intake
 latency (the first word is sent with the first beat) or data values. A
@@ -708,3 +711,123 @@ C2    An aborted stream reaches an engine in the     ``test=frame_errors``: end 
       pulse is lost, so the engine is left with one  that both credits return and that the engine
       usable buffer.                                 takes two codewords again
 ====  =============================================  ==============================================
+
+10 ECO 1: two lane stages to ``u_engine0`` (release 1.1)
+========================================================
+
+10.1 Change
+-----------
+
+Release 1.0 dispatches to ``u_engine0``'s intrinsic store in 5 core cycles
+(section 8), against at most 4 in the requirements. ECO 1 takes ``u_lane0``
+from three register stages to two, as a functional ECO on release 1.0's
+routed top. The engine, its layout and its views stay those of release 1.0.
+The RTL change is the patch ``eco/ldpc_pool-eco1.patch`` (``STAGES`` 3 to 2
+on ``u_lane0``), which the build applies to a copy of the RTL tree; the
+frozen RTL is not touched. The ECO's sign-off configuration is
+``ldpc_pool-eco1``, a variant of the top.
+
+Other changes were weighed against it. The engine's input register and its
+intrinsic SRAM write cannot be merged without changing the engine, whose
+hardened layout stays. Taking a stage from the dispatcher's output register
+would change every lane and the dispatcher's credit timing. A lane stage is
+the smallest change: one lane, two clock gates, no new logic, and the
+protocol rules of section 9 hold for any lane depth that is the same for a
+lane's requests and its bursts (rule 7).
+
+10.2 Which stage goes
+---------------------
+
+In release 1.0 the placer put each lane's stage registers where their long
+hop ends: the forward stages beside ``u_engine0``'s input pins, the backward
+stages beside the reorder buffer. Each lane therefore has one long hop and
+two short ones. The table gives each hop of ``u_lane0`` on release 1.0's
+final top, at the slow corner with the top's extracted parasitics (sign-off's
+capacitance factor), read by a session on the final database: the longest
+Manhattan distance from a driving register's centre to a receiving
+register's centre, and the worst setup slack of the hop's paths.
+
+========================================================  =====  ============  ===========
+Hop (stage registers as synthesis names them)             Paths  Longest (um)  Worst slack
+========================================================  =====  ============  ===========
+Dispatcher to stage 1 (``forward_word[70..139]``)         72     2,387         +5.30 ns
+Stage 1 to stage 2 (``forward_word[140..209]``)           72     429           +6.80 ns
+Stage 2 to stage 3 (``eng_in_*``)                         72     285           +6.68 ns
+Engine outputs to stage 1 (``backward_word[75..149]``)    78     2,306         +3.53 ns
+Stage 1 to stage 2 (``backward_word[150..224]``)          78     372           +6.37 ns
+Stage 2 to stage 3 (``hub_out_*``)                        78     235           +6.76 ns
+========================================================  =====  ============  ===========
+
+The middle stage (``g_stage[1]``) goes. Its removal joins two short hops
+into one of at most 714 um forward and 607 um backward (the sums above),
+which at the slow corner is well under a nanosecond of wire and buffers
+against more than 6 ns of slack; the long hops stay as they are, and so
+remain the longest. No kept register has to move, so the ECO places
+nothing: the derived hops want the kept registers where they already are.
+Removing the middle stage also keeps the names of the kept registers those
+that synthesis of the patched RTL gives (the first stage's
+``forward_word[70..139]`` and ``backward_word[75..149]``, the last stage's
+``eng_in_*``, ``eng_out_grant``, ``hub_in_credit`` and ``hub_out_*``), so
+that equivalence compares like with like. Taking the first or the last
+stage instead would give the same hops but rename 150 registers.
+
+10.3 What the ECO changes in the layout
+---------------------------------------
+
+Removed: the middle stage's 150 registers (``u_lane0/forward_word[140..209]``,
+``forward_valid[2]``, ``forward_grant[2]``, ``backward_word[150..224]``,
+``backward_valid[2]``, ``backward_credit[2]``, ``backward_req[2]``), the two
+clock gates that enable its word registers (their enables are
+``forward_valid[1]`` and ``backward_valid[1]``), the clock buffers below
+those gates, and any buffer left with no load.
+
+Joined: each removed register's output net is joined to its data input's
+net, so that the loads of the middle stage (the last stage's data inputs and
+the last stage's clock gates' enables) are driven by the first stage through
+the buffers that were already on both hops. The last stage's word gates then
+take ``forward_valid[1]`` and ``backward_valid[1]`` as their enables, as in
+the patched RTL.
+
+Scan: each removed register's place in its scan chain is closed by joining
+its scan output's scan loads (the next register's scan input, or a
+``scan_out`` port) to the net on its scan input. Where one repeater feeds
+both a last-stage data input and the next scan input (seven registers in
+release 1.0, each through one delay cell), the repeater stays with the logic
+and the scan input moves to the net on the removed register's scan input,
+unless that net is also its data input's. All 150 registers lie on chain 8,
+which becomes 5,543 registers long in release 1.0's order less the removed
+ones, and every new scan hop is repaired for hold with the scan controls
+free.
+
+Clock: the two removed gates take their subtrees with them (53 clock cells).
+The feed of the forward gate hangs on the net that drives ``u_engine0``'s
+clock pin, and that of the backward gate on one half of the top's main tree,
+so both nets lose a load and are routed again. The engine's clock latency,
+the skew across its edge and the forwarded clocks are therefore measured
+again on the ECO's layout.
+
+Forwarded clock: ``dec_clk``'s port buffer takes its input from the clock
+tree net, on its present leaf's path from the root, that brings the pin
+nearest the mean clock arrival of its port registers; ``llr_clk`` stays.
+
+Every other cell keeps its place and is locked while the ECO's new cells
+(hold buffers) are legalized. The touched nets are routed again
+incrementally; timing and hold are repaired on extracted parasitics as in
+the release's ECO rounds, then fill, the final stage and the GDS.
+
+10.4 Latency after the ECO
+--------------------------
+
+==============  ====================  ====================  ====================
+Engine          Dispatch to input     Dispatch to           Result to reorder
+                register              intrinsic SRAM        buffer SRAM
+==============  ====================  ====================  ====================
+``u_engine0``   3                     4                     3
+``u_engine1``   3                     4                     3
+``u_engine2``   3                     4                     3
+``u_engine3``   2                     3                     2
+==============  ====================  ====================  ====================
+
+These are the targets of the ECO's configuration, counted by the lane
+latency bench on the patched RTL; release 1.0's configuration keeps the
+table of section 8.

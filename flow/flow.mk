@@ -176,7 +176,12 @@ TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ENGINE_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                $(foreach m,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 
-$(ENGINE_VIEWS)/ldpc_engine.lef: $(ENGINE)/final.odb $(FLOW_ROOT)/scripts/abstract_lef.py
+# The script is stamped by content, since a fresh checkout dates it anew and
+# a newer LEF would rebuild the whole top.
+$(ENGINE)/abstract.stamp: FORCE
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/scripts/abstract_lef.py
+
+$(ENGINE_VIEWS)/ldpc_engine.lef: $(ENGINE)/final.odb $(ENGINE)/abstract.stamp
 	mkdir -p $(ENGINE_VIEWS)
 	$(PYTHON_EXE) $(FLOW_ROOT)/scripts/abstract_lef.py $(ENGINE)/final.def --tech $(TECH_LEF) \
 	    $(addprefix --lef ,$(ENGINE_LEFS)) --output $@ > $(ENGINE)/abstract.log 2>&1 \

@@ -2,6 +2,8 @@
 # handoff.mk : hand-off views of the routed top for chip integration
 # ==============================================================================
 
+# The hand-off is release 1.1's: the top after functional ECO 1
+HANDOFF_TOP     ?= $(FLOW_BUILD)/ldpc_pool_eco1
 HANDOFF         := $(FLOW_BUILD)/handoff
 HANDOFF_RUN     := $(FLOW_BUILD)/handoff_run
 HANDOFF_SCRIPTS := $(FLOW_ROOT)/scripts/handoff
@@ -29,13 +31,13 @@ HANDOFF_FILES  := $(HANDOFF)/ldpc_pool.gds $(HANDOFF)/ldpc_pool.lef $(HANDOFF_LI
 # $(call handoff_fresh,FILE)
 # The final stage writes its DEF, netlist and parasitics after its database,
 # and make knows none of them as a target, so each rule tests its own.
-handoff_fresh = test -f $(1) -a ! $(1) -ot $(POOL)/final.odb \
-                || { echo "handoff.mk: $(1) is missing or older than $(POOL)/final.odb"; exit 1; }
+handoff_fresh = test -f $(1) -a ! $(1) -ot $(HANDOFF_TOP)/final.odb \
+                || { echo "handoff.mk: $(1) is missing or older than $(HANDOFF_TOP)/final.odb"; exit 1; }
 
 # $(call handoff_session,LOG,VARIABLES,CORNERS,TARGET)
 # One OpenROAD session of handoff_views.tcl on the final database
 define handoff_session
-	STAGE_INPUT=$(POOL)/final.odb HANDOFF_SPEF=$(POOL)/final $(2) \
+	STAGE_INPUT=$(HANDOFF_TOP)/final.odb HANDOFF_SPEF=$(HANDOFF_TOP)/final $(2) \
 	    $(call orfs_level,ldpc_pool,backend.mk) CORNERS="$(3)" run \
 	    RUN_SCRIPT=$(HANDOFF_TCL) RUN_LOG_NAME_STEM=$(basename $(notdir $(1))) > $(1) 2>&1 \
 	    || { tail -40 $(1); rm -f $(4); exit 1; }
@@ -65,16 +67,16 @@ $(HANDOFF_RUN)/readme.stamp: FORCE
 # Layout views
 # ------------------------------------------------------------------------------
 
-$(HANDOFF)/ldpc_pool.lef: $(HANDOFF_RUN)/abstract.stamp $(POOL)/final.odb
+$(HANDOFF)/ldpc_pool.lef: $(HANDOFF_RUN)/abstract.stamp $(HANDOFF_TOP)/final.odb
 	mkdir -p $(HANDOFF) $(HANDOFF_RUN)
-	openroad -python -no_init -threads 1 -exit $(HANDOFF_SCRIPTS)/l_abstract.py $(POOL)/final.odb \
+	openroad -python -no_init -threads 1 -exit $(HANDOFF_SCRIPTS)/l_abstract.py $(HANDOFF_TOP)/final.odb \
 	    --config $(HANDOFF_CONFIG) --tech $(HANDOFF_TECH) --output $@ > $(HANDOFF_RUN)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_RUN)/abstract.log; rm -f $@; exit 1; }
 
-$(HANDOFF)/ldpc_pool.gds: $(HANDOFF_RUN)/stream.stamp $(POOL)/final.gds $(POOL)/final.odb
-	@$(call handoff_fresh,$(POOL)/final.def)
+$(HANDOFF)/ldpc_pool.gds: $(HANDOFF_RUN)/stream.stamp $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.odb
+	@$(call handoff_fresh,$(HANDOFF_TOP)/final.def)
 	mkdir -p $(HANDOFF) $(HANDOFF_RUN)
-	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/l_stream.py $(POOL)/final.gds --def $(POOL)/final.def \
+	$(PYTHON_EXE) $(HANDOFF_SCRIPTS)/l_stream.py $(HANDOFF_TOP)/final.gds --def $(HANDOFF_TOP)/final.def \
 	    --config $(HANDOFF_CONFIG) --map $(HANDOFF_MAP) --output $@ > $(HANDOFF_RUN)/stream.log 2>&1 \
 	    || { tail -20 $(HANDOFF_RUN)/stream.log; rm -f $@; exit 1; }
 
@@ -84,15 +86,15 @@ $(HANDOFF)/ldpc_pool.gds: $(HANDOFF_RUN)/stream.stamp $(POOL)/final.gds $(POOL)/
 
 # One corner a session, because with several corners loaded every view gets
 # the slow corner's clock-to-output
-$(HANDOFF_LIBS): $(HANDOFF)/ldpc_pool_%.lib: $(HANDOFF_RUN)/views.stamp $(POOL)/final.odb $(ENGINE_VIEW_FILES)
-	@$(call handoff_fresh,$(POOL)/final_$*.spef)
+$(HANDOFF_LIBS): $(HANDOFF)/ldpc_pool_%.lib: $(HANDOFF_RUN)/views.stamp $(HANDOFF_TOP)/final.odb $(ENGINE_VIEW_FILES)
+	@$(call handoff_fresh,$(HANDOFF_TOP)/final_$*.spef)
 	mkdir -p $(HANDOFF) $(HANDOFF_RUN)
 	$(call handoff_session,$(HANDOFF_RUN)/lib_$*.log,SIGNOFF_MODE=func HANDOFF_LIB=$@,$*,$@)
 
 # Each mode is written from a session of its own and read back in another,
 # and both sessions must report the same slack
-$(HANDOFF_SDCS): $(HANDOFF)/ldpc_pool_%.sdc: $(HANDOFF_RUN)/views.stamp $(POOL)/final.odb $(ENGINE_VIEW_FILES)
-	@$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_fresh,$(POOL)/final_$(corner).spef);)
+$(HANDOFF_SDCS): $(HANDOFF)/ldpc_pool_%.sdc: $(HANDOFF_RUN)/views.stamp $(HANDOFF_TOP)/final.odb $(ENGINE_VIEW_FILES)
+	@$(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_fresh,$(HANDOFF_TOP)/final_$(corner).spef);)
 	mkdir -p $(HANDOFF) $(HANDOFF_RUN)
 	$(call handoff_session,$(HANDOFF_RUN)/sdc_$*.log,SIGNOFF_MODE=$* HANDOFF_SDC=$@,$(HANDOFF_SDC_CORNERS),$@)
 	$(call handoff_session,$(HANDOFF_RUN)/sdc_$*_read.log,SIGNOFF_MODE=$* HANDOFF_SDC_READ=$@,$(HANDOFF_SDC_CORNERS),$@)
@@ -108,15 +110,15 @@ $(HANDOFF_SDCS): $(HANDOFF)/ldpc_pool_%.sdc: $(HANDOFF_RUN)/views.stamp $(POOL)/
 # Copies
 # ------------------------------------------------------------------------------
 
-$(HANDOFF)/ldpc_pool.v: $(POOL)/final.odb
-	@$(call handoff_fresh,$(POOL)/final.v)
+$(HANDOFF)/ldpc_pool.v: $(HANDOFF_TOP)/final.odb
+	@$(call handoff_fresh,$(HANDOFF_TOP)/final.v)
 	mkdir -p $(HANDOFF)
-	cp $(POOL)/final.v $@
+	cp $(HANDOFF_TOP)/final.v $@
 
-$(HANDOFF_SPEFS): $(HANDOFF)/ldpc_pool_%.spef: $(POOL)/final.odb
-	@$(call handoff_fresh,$(POOL)/final_$*.spef)
+$(HANDOFF_SPEFS): $(HANDOFF)/ldpc_pool_%.spef: $(HANDOFF_TOP)/final.odb
+	@$(call handoff_fresh,$(HANDOFF_TOP)/final_$*.spef)
 	mkdir -p $(HANDOFF)
-	cp $(POOL)/final_$*.spef $@
+	cp $(HANDOFF_TOP)/final_$*.spef $@
 
 $(HANDOFF_ENGINE): $(HANDOFF)/%: $(ENGINE_VIEWS)/%
 	mkdir -p $(HANDOFF)
@@ -134,14 +136,14 @@ $(HANDOFF_PLL): $(HANDOFF)/%: $(HANDOFF_PLL_DIR)/%
 # no longer made are removed
 HANDOFF_COMMA       := ,
 HANDOFF_SPACE       := $() $()
-HANDOFF_SDC_SOURCES := $(subst $(HANDOFF_SPACE),$(HANDOFF_COMMA),$(HANDOFF_SDC) $(POOL)/final.odb \
-                           $(foreach corner,$(HANDOFF_SDC_CORNERS),$(POOL)/final_$(corner).spef))
+HANDOFF_SDC_SOURCES := $(subst $(HANDOFF_SPACE),$(HANDOFF_COMMA),$(HANDOFF_SDC) $(HANDOFF_TOP)/final.odb \
+                           $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_TOP)/final_$(corner).spef))
 HANDOFF_SOURCES     := \
-    ldpc_pool.gds=$(POOL)/final.gds$(HANDOFF_COMMA)$(POOL)/final.def \
-    ldpc_pool.lef=$(POOL)/final.odb \
-    $(foreach corner,$(HANDOFF_CORNERS),ldpc_pool_$(corner).lib=$(POOL)/final.odb$(HANDOFF_COMMA)$(POOL)/final_$(corner).spef) \
-    ldpc_pool.v=$(POOL)/final.v \
-    $(foreach corner,$(HANDOFF_CORNERS),ldpc_pool_$(corner).spef=$(POOL)/final_$(corner).spef) \
+    ldpc_pool.gds=$(HANDOFF_TOP)/final.gds$(HANDOFF_COMMA)$(HANDOFF_TOP)/final.def \
+    ldpc_pool.lef=$(HANDOFF_TOP)/final.odb \
+    $(foreach corner,$(HANDOFF_CORNERS),ldpc_pool_$(corner).lib=$(HANDOFF_TOP)/final.odb$(HANDOFF_COMMA)$(HANDOFF_TOP)/final_$(corner).spef) \
+    ldpc_pool.v=$(HANDOFF_TOP)/final.v \
+    $(foreach corner,$(HANDOFF_CORNERS),ldpc_pool_$(corner).spef=$(HANDOFF_TOP)/final_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),ldpc_pool_$(mode).sdc=$(HANDOFF_SDC_SOURCES)) \
     $(foreach file,$(HANDOFF_ENGINE),$(notdir $(file))=$(ENGINE_VIEWS)/$(notdir $(file))) \
     $(foreach file,$(HANDOFF_PLL),$(notdir $(file))=$(HANDOFF_PLL_DIR)/$(notdir $(file)))

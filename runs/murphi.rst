@@ -12,23 +12,48 @@ LDPC decoder pool ``ldpc_pool``: Murphi runs
 The two models of the dispatch protocol (the specification, section 9) were
 run with Rumur 2025.02.02 by ``make model`` in ``model/murphi``. The verifiers
 were compiled with ``gcc -O2 -mcx16`` and ran on two threads. Both models
-pass. The last lines of each report are below.
+and the equal-lane copy pass. The last lines of each report are below.
 
 .. code-block:: text
 
-   dispatch_messages    No error found.
-                        7702872 states, 34442472 rules fired in 127s.
-   dispatch_pipeline    No error found.
-                        639949 states, 20478368 rules fired in 227s.
+   dispatch_messages         No error found.
+                             7702872 states, 34442472 rules fired in 102s.
+   dispatch_pipeline         No error found.
+                             639949 states, 20478368 rules fired in 181s.
+   dispatch_pipeline_equal1  No error found.
+                             183865 states, 5883680 rules fired in 39s.
 
-The table gives the figures of the final runs.
+ECO 1 takes ``u_lane0`` from three register stages to two, so the lanes to
+engines 0 to 3 now have 2, 2, 2 and 1 stages (3, 2, 2 and 1 in release 1.0).
+The pipeline model's lanes of 2 and 1 stages stand for the 2-stage lanes and
+the 1-stage lane. Two lanes of equal depth, as to engines 0 to 2, are checked
+in a copy made by the Makefile with both lanes at one stage
+(``dispatch_pipeline_equal1``). The copy with both lanes at two stages
+(``dispatch_pipeline_equal2``) passes, but it takes 503 s, so it was run by
+hand without the five-minute limit and is not part of ``make model``.
 
-=====================  ===========  ==========  ===========  ======  =========
-Model                  State bits   States      Rules fired  Time    Memory
-=====================  ===========  ==========  ===========  ======  =========
-``dispatch_messages``  191          7,702,872   34,442,472   127 s   446 MB
-``dispatch_pipeline``  244          639,949     20,478,368   227 s   41 MB
-=====================  ===========  ==========  ===========  ======  =========
+The table gives the figures of the runs made after ECO 1. Memory is the peak
+resident size. The first two models gave the same state and rule counts
+before the ECO, in 127 s and 227 s.
+
+============================  ==========  =========  ===========  =====  ======
+Model                         State bits  States     Rules fired  Time   Memory
+============================  ==========  =========  ===========  =====  ======
+``dispatch_messages``         191         7,702,872  34,442,472   102 s  446 MB
+``dispatch_pipeline``         244         639,949    20,478,368   181 s  41 MB
+``dispatch_pipeline_equal1``  196         183,865    5,883,680    39 s   13 MB
+``dispatch_pipeline_equal2``  244         1,695,289  54,249,248   503 s  126 MB
+============================  ==========  =========  ===========  =====  ======
+
+In the by-hand run of ``dispatch_pipeline_equal2`` the search ended at 291 s
+and the liveness proof took the rest. When the copy was run by ``make model``
+it was cut off by the limit.
+
+.. code-block:: text
+
+   thread 1: 1620000 states explored in 268s, with 25233525 rules fired and 30425 states in t
+   Command exited with non-zero status 124
+   wall 300.00 s, peak 126272 kB
 
 ``make counterexamples`` rebuilds the pipeline model with each of rules 4 and 5
 of the specification's section 9.1 turned off, and passes only if each copy
@@ -37,9 +62,12 @@ fails with its own assertion.
 .. code-block:: text
 
    no_ready_bypass   Assertion failed: beat accepted with no free buffer
-                     191 states, 2992 rules fired in 0s (trace of 9 cycles)
+                     212 states, 2096 rules fired in 0s (trace of 8 cycles)
    no_credit_queue   Assertion failed: two buffers released in one cycle
-                     120 states, 1505 rules fired in 0s (trace of 7 cycles)
+                     230 states, 3170 rules fired in 0s (trace of 7 cycles)
+
+The counts up to a failure differ from run to run, because two threads
+search at once.
 
 2 Message model cut down
 ========================
@@ -82,9 +110,10 @@ Both are listed with their tests in the specification, section 9.3.
 =============
 
 The pipeline model runs at the reduced sizes given in the specification's
-section 9.2, and its run of 227 s leaves little room under the limit, so a
-larger lane or burst was not tried. Neither model covers a core reset, the
-iteration cap crossing or the intake latency. The deadlock check is the
-liveness property that a decoded codeword can be delivered from every
-reachable state. Rumur's default deadlock check was also on and found no
+section 9.2, and its run of 181 s leaves little room under the limit, so a
+larger burst was not tried. Equal lanes of two stages are checked only by the
+by-hand run above, which ``make model`` does not repeat. Neither model covers
+a core reset, the iteration cap crossing or the intake latency. The deadlock
+check is the liveness property that a decoded codeword can be delivered from
+every reachable state. Rumur's default deadlock check was also on and found no
 state without progress.

@@ -3,13 +3,16 @@
 # latency.sh : builds and runs the lane latency bench
 # ==============================================================================
 # Run from the project root. RTL names another copy of the RTL tree and BUILD
-# another build folder (defaults: rtl and build/top_rtl/latency).
+# another build folder (defaults: rtl and build/top_rtl/latency). The exit
+# status is 0 only when the bench ends with BENCH PASS, and the bench's output
+# is kept in BUILD/run.log.
 
-set -e
+set -e -o pipefail
 rtl=${RTL:-rtl}
 build=${BUILD:-build/top_rtl/latency}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p $build
+rm -f $build/run.log
 
 verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL --top-module latency_tb -Mdir $build \
     $rtl/pkg/ldpc_pkg.sv $rtl/common/sync_2ff.sv $rtl/common/reset_sync.sv $rtl/common/clock_mux.sv \
@@ -18,4 +21,5 @@ verilator --binary --timing -j 3 -Wno-fatal --timescale 1ns/1ps +define+FUNCTION
     $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     tests/unit/top/latency_tb.sv > $build/build.log 2>&1 || { echo "latency: build failed, see $build/build.log"; exit 1; }
-$build/Vlatency_tb "$@" | grep -v "^-"
+$build/Vlatency_tb "$@" | grep -v "^-" | tee $build/run.log
+[ "$(tail -n 1 $build/run.log)" = "BENCH PASS" ]

@@ -9,7 +9,6 @@ module latency_tb;
     localparam int BEATS      = 352;
     localparam int CODEWORDS  = 8;
     localparam int LIMIT      = 4;
-    localparam int LANE [4]   = '{3, 2, 2, 1};
 
     logic         ref_clk    = 1'b0;
     logic         ring_clk   = 1'b0;
@@ -81,23 +80,33 @@ module latency_tb;
 
     // A hop count is the number of rising core edges from the one that loads
     // the launching register to the one that captures the word at the far
-    // end: the engine's input register for dispatch, the reorder buffer's
-    // SRAM for results. The intrinsic SRAM captures one edge after the input
-    // register, which is reported as the store count.
-    longint cycle = 0;
-    int     errors = 0;
-    longint dispatch_launch [4][$];
+    // end: the engine's input register and its intrinsic SRAM for dispatch,
+    // the reorder buffer's SRAM for results. The intrinsic SRAM captures one
+    // edge after the input register. All three counts are held to LIMIT.
+    longint      cycle = 0;
+    int          errors = 0;
+    longint      dispatch_launch [4][$];
     logic [63:0] dispatch_word [4][$];
-    longint store_launch [4][$];
-    longint result_launch [4][$];
+    longint      store_launch [4][$];
+    logic [63:0] store_word [4][$];
+    longint      result_launch [4][$];
     logic [63:0] result_word [4][$];
-    int     dispatch_most [4] = '{0, 0, 0, 0};
-    int     dispatch_least [4] = '{99, 99, 99, 99};
-    int     store_most [4] = '{0, 0, 0, 0};
-    int     result_most [4] = '{0, 0, 0, 0};
-    int     result_least [4] = '{99, 99, 99, 99};
-    int     dispatch_count [4] = '{0, 0, 0, 0};
-    int     result_count [4] = '{0, 0, 0, 0};
+    int          dispatch_most [4] = '{0, 0, 0, 0};
+    int          dispatch_least [4] = '{99, 99, 99, 99};
+    int          store_most [4] = '{0, 0, 0, 0};
+    int          store_least [4] = '{99, 99, 99, 99};
+    int          result_most [4] = '{0, 0, 0, 0};
+    int          result_least [4] = '{99, 99, 99, 99};
+    int          dispatch_count [4] = '{0, 0, 0, 0};
+    int          store_count [4] = '{0, 0, 0, 0};
+    int          result_count [4] = '{0, 0, 0, 0};
+
+    // Lane depths as the design under test sets them
+    int lane_stages [4];
+
+    initial begin
+        lane_stages = '{dut.u_lane0.STAGES, dut.u_lane1.STAGES, dut.u_lane2.STAGES, dut.u_lane3.STAGES};
+    end
 
     task automatic fail(input string what);
         errors++;
@@ -114,6 +123,7 @@ module latency_tb;
                     dispatch_launch[e].push_back(cycle);
                     dispatch_word[e].push_back(dut.u_dispatch.in_data);
                     store_launch[e].push_back(cycle);
+                    store_word[e].push_back(dut.u_dispatch.in_data);
                 end
                 if (arrive_valid[e]) begin
                     if (dispatch_launch[e].size() == 0) begin
@@ -127,7 +137,8 @@ module latency_tb;
                         if (hops > dispatch_most[e]) dispatch_most[e] = hops;
                         if (hops < dispatch_least[e]) dispatch_least[e] = hops;
                         if (hops > LIMIT) begin
-                            fail($sformatf("dispatch to engine %0d took %0d cycles, limit %0d", e, hops, LIMIT));
+                            fail($sformatf("dispatch to engine %0d took %0d cycles to the input register, limit %0d",
+                                           e, hops, LIMIT));
                         end
                     end
                 end
@@ -136,7 +147,16 @@ module latency_tb;
                         fail($sformatf("engine %0d intrinsic write with no word launched", e));
                     end else begin
                         hops = int'(cycle + 1 - store_launch[e].pop_front());
+                        if (store_data[e] !== store_word[e].pop_front()) begin
+                            fail($sformatf("engine %0d intrinsic SRAM writes another word than the one launched", e));
+                        end
+                        store_count[e]++;
                         if (hops > store_most[e]) store_most[e] = hops;
+                        if (hops < store_least[e]) store_least[e] = hops;
+                        if (hops > LIMIT) begin
+                            fail($sformatf("dispatch to engine %0d took %0d cycles to the intrinsic SRAM, limit %0d",
+                                           e, hops, LIMIT));
+                        end
                     end
                 end
                 if (result_valid[e]) begin
@@ -216,21 +236,40 @@ module latency_tb;
         disable fork;
         if (released != CODEWORDS) fail($sformatf("%0d of %0d codewords released", released, CODEWORDS));
 
+        // Counts per engine
         for (int e = 0; e < 4; e++) begin
-            if (dispatch_count[e] == 0 || result_count[e] == 0) begin
+            if (dispatch_count[e] == 0 || store_count[e] == 0 || result_count[e] == 0) begin
                 fail($sformatf("engine %0d took no codeword", e));
             end
-            $display("engine %0d, %0d lane stages: dispatch %0d to %0d cycles to the input register, %0d to the intrinsic SRAM; result %0d to %0d cycles to the reorder buffer (%0d and %0d words)",
-                     e, LANE[e], dispatch_least[e], dispatch_most[e], store_most[e], result_least[e], result_most[e],
-                     dispatch_count[e], result_count[e]);
+            $display("engine %0d, lane stages %0d: dispatch %0d to %0d cycles to the input register, %0d to %0d to the intrinsic SRAM; result %0d to %0d cycles to the reorder buffer (%0d, %0d and %0d words)",
+                     e, lane_stages[e], dispatch_least[e], dispatch_most[e], store_least[e], store_most[e],
+                     result_least[e], result_most[e], dispatch_count[e], store_count[e], result_count[e]);
         end
+
+        // Misses, printed past the cap on error lines
         for (int e = 0; e < 4; e++) begin
-            if (dispatch_launch[e].size() != 0 || result_launch[e].size() != 0) begin
+            if (dispatch_most[e] > LIMIT) begin
+                $display("engine %0d over the limit: %0d cycles to the input register, limit %0d",
+                         e, dispatch_most[e], LIMIT);
+            end
+            if (store_most[e] > LIMIT) begin
+                $display("engine %0d over the limit: %0d cycles to the intrinsic SRAM, limit %0d",
+                         e, store_most[e], LIMIT);
+            end
+            if (result_most[e] > LIMIT) begin
+                $display("engine %0d over the limit: %0d cycles to the reorder buffer, limit %0d",
+                         e, result_most[e], LIMIT);
+            end
+        end
+
+        for (int e = 0; e < 4; e++) begin
+            if (dispatch_launch[e].size() != 0 || store_launch[e].size() != 0 || result_launch[e].size() != 0) begin
                 fail($sformatf("engine %0d: %0d words launched and not arrived", e,
-                               dispatch_launch[e].size() + result_launch[e].size()));
+                               dispatch_launch[e].size() + store_launch[e].size() + result_launch[e].size()));
             end
         end
         $display("FIGURE dispatch_cycles_engine0 %0d", dispatch_most[0]);
+        $display("FIGURE store_cycles_engine0 %0d", store_most[0]);
         $display("FIGURE result_cycles_engine0 %0d", result_most[0]);
         if (errors == 0) begin
             $display("BENCH PASS");
