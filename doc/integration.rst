@@ -231,8 +231,7 @@ Every port register must also lie within 300 ps of the mean.
 
 The forwarded-clock check (``make check-forwarded-clocks``) measures both,
 in every mode, one corner a session. The table gives its figures on the
-seventh pass's top (the sixth pass's layout after a fourth ECO round) in
-func mode, against the mean that the budgets count from and against the
+top of release 1.1 (ECO 1's final layout) in func mode, against the mean that the budgets count from and against the
 mean of the clock's own port registers. Both arrivals include the PLL's
 0.6 ns of source latency, which cancels in the skew, and the figures rest
 on the PLL's estimated timing view.
@@ -241,25 +240,23 @@ on the PLL's estimated timing view.
 Clock        Corner           At the pin    Budgets' mean   Own registers'   Port registers over
                                             (skew)          mean (skew)
 ===========  ===============  ============  ==============  ===============  =====================
-``llr_clk``  slow_1p08V_125C  3.177 ns      3.150 (+0.027)  3.086 (+0.091)   0 of 209
-``llr_clk``  fast_1p32V_m40C  1.737 ns      1.711 (+0.027)  1.674 (+0.063)   0 of 209
-``dec_clk``  slow_1p08V_125C  3.295 ns      3.150 (+0.145)  3.028 (+0.267)   0 of 81
-``dec_clk``  fast_1p32V_m40C  1.813 ns      1.711 (+0.102)  1.635 (+0.178)   0 of 81
+``llr_clk``  slow_1p08V_125C  3.158 ns      3.142 (+0.016)  3.094 (+0.064)   0 of 209
+``llr_clk``  fast_1p32V_m40C  1.728 ns      1.707 (+0.021)  1.679 (+0.049)   0 of 209
+``dec_clk``  slow_1p08V_125C  3.292 ns      3.142 (+0.150)  3.031 (+0.261)   0 of 81
+``dec_clk``  fast_1p32V_m40C  1.870 ns      1.707 (+0.162)  1.636 (+0.233)   0 of 81
 ===========  ===============  ============  ==============  ===============  =====================
 
 Both clocks reach their pins within 300 ps of both means in every mode, and
-every port register lies within 0.170 ns of either mean. The check fails on
-its planted bad input (a heavy load on both pins), where ``dec_clk`` reads
-0.411 ns. Each clock's last stage is its port buffer beside the pin, a
+every port register lies within 0.165 ns of either mean. The check fails on
+its planted bad input (a heavy load on both pins). Each clock's last stage is its port buffer beside the pin, a
 ``sg13g2_buf_16`` since the fourth ECO round, which sized it from the
 ``sg13g2_buf_1`` that port buffering left there (0.27 ns at slow into the
-pin's 25 fF). ``dec_clk`` has the least margin (33 ps at slow): its port
-buffer at the south edge hangs on a tree leaf 1.3 mm north of it, which
-the tree builder balanced like a register's, so the edge leaves that leaf
-at about the port registers' own latency (0.03 ns after their mean, late at
-slow, on the sixth pass's top) and the wire and the buffer come on top.
-The sign-off clocks check passes (port skew 0.403 ns against 500 ps, 0 of
-292 port registers over).
+pin's 25 fF). ``dec_clk`` has the least margin (39 ps at slow). Its port
+buffer at the south edge hung on a tree leaf 1.3 mm north of it in release
+1.0 (0.267 ns), and ECO 1 hung it one level higher, on the net above that
+leaf; the 1.75 mm branch slows the buffer's input, so the move gained 6 ps
+(ECO run record, section 5). The sign-off clocks check passes (port skew
+0.413 ns against 500 ps, 0 of 292 port registers over).
 
 6.3 Insertion delay and sink groups
 -----------------------------------
@@ -274,22 +271,22 @@ buffered trunk of their own from the clock multiplexer, which is not
 balanced with the top's registers, and the top's clock gates are hung
 higher in the tree so that the registers behind them meet the free
 registers (specification, section 8). The table gives the latency of each
-group from the insertion check on the seventh pass's sign-off layouts (func,
-slow corner, late, counted from ``u_pll/CLK_OUT`` without the PLL's source
-latency).
+group from the insertion check on the sign-off layouts of release 1.1
+(func, slow corner, late, counted from ``u_pll/CLK_OUT`` without the PLL's
+source latency).
 
 ==================  ======  ==============================  ==============================
-Sinks               Count   Aim                             Seventh pass
+Sinks               Count   Aim                             Release 1.1
 ==================  ======  ==============================  ==============================
-Top port registers  290     Within 300 ps of the mean       2.531 to 2.793 ns, mean 2.597
-Lane registers      1,200   Within 500 ps of the mean       2.520 to 3.110 ns, mean 2.737
-Engine clock pins   4       At most 2.0 ns                  1.369 to 1.837 ns
-Engine registers    39,108  At most 4.8 ns                  3.348 to 4.179 ns, mean 3.795
+Top port registers  290     Within 300 ps of the mean       2.535 to 2.797 ns, mean 2.604
+Lane registers      1,050   Within 500 ps of the mean       2.546 to 3.108 ns, mean 2.725
+Engine clock pins   4       At most 2.0 ns                  1.374 to 1.839 ns
+Engine registers    39,108  At most 4.8 ns                  3.353 to 4.180 ns, mean 3.804
 ==================  ======  ==============================  ==============================
 
-The worst insertion is 4.308 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
-multiplexers, 1.424 ns on the trunk and 2.401 ns inside the engine. The
-insertion check read 44,805 register and SRAM clock pins.
+The worst insertion is 4.309 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
+multiplexers, 1.426 ns on the trunk and 2.400 ns inside the engine. The
+insertion check read 44,655 register and SRAM clock pins.
 
 6.4 Skew across the engine boundaries
 -------------------------------------
@@ -319,10 +316,10 @@ within 300 ps of the engine's mean (its sign-off clocks check, 0.104 ns in
 the engine's sign-off run of the fifth pass) and the lane registers within
 500 ps of the top's.
 
-In the seventh pass the engine registers that exchange data with a lane lag
-its registers by 0.86 ns (``u_engine1``) to 1.19 ns (``u_engine0``) on the
+In release 1.1 the engine registers that exchange data with a lane lag its
+registers by 0.88 ns (``u_engine1``) to 1.19 ns (``u_engine0``) on the
 means. Hold across every engine edge passes in the flat sessions, by at
-least 0.053 ns at the fast corner, and setup by at least 0.74 ns.
+least 0.056 ns at the fast corner, and setup by at least 0.73 ns.
 
 7 Port timing budgets
 =====================
@@ -407,8 +404,9 @@ rest on the engines' timing views and the PLL's estimated views.
 Check                          Setup, hold                Run
 =============================  =========================  ======================================
 Engine sign-off                +0.599 ns, +0.045 ns       Engine sign-off run, fifth pass
-Top sign-off                   +0.068 ns, +0.049 ns       Top sign-off run, seventh pass
-Flat timing of both levels     +0.068 ns, +0.045 ns       Flat timing check, seventh pass
+Top sign-off, release 1.0      +0.068 ns, +0.049 ns       Top sign-off run, seventh pass
+Top sign-off, release 1.1      +0.067 ns, +0.050 ns       ECO 1 sign-off run
+Flat timing of both levels     +0.067 ns, +0.045 ns       Flat timing check, ECO 1 layout
 =============================  =========================  ======================================
 
 The worst setup path is inside the top, a compare chain of the intake's
@@ -473,10 +471,10 @@ typical corner, where the SRAMs enter by their typical Liberty views.
 Part                                 Measured                    Run
 ===================================  ==========================  =====================================
 ``ldpc_engine``, each                63.3 mW                     Engine sign-off run, fifth pass
-Top's own logic and reorder SRAM     43.6 mW                     Derived from the other rows
+Top's own logic and reorder SRAM     43.3 mW                     Derived from the other rows
 PLL                                  4.8 mW (estimate, 4 mA at   Top sign-off configuration
                                      1.2 V)
-``ldpc_pool`` in all                 301.7 mW                    Top sign-off run, seventh pass
+``ldpc_pool`` in all                 301.5 mW                    ECO 1 sign-off run
 ===================================  ==========================  =====================================
 
 The top's figure takes each engine's power from the engine's own run and the
@@ -487,9 +485,12 @@ PLL's from its estimate.
 
 ``make handoff`` builds the views below into ``build/handoff`` from the final
 databases of both levels, with a generated ``README.rst`` that lists each
-file and what it was made from. The views of release 1.0 come from the
-seventh pass's final top, whose full and release sign-off runs passed
-(section 7.3). The top's timing views are written without the SDC's driving
+file and what it was made from. The views belong to release 1.1 and come
+from the final top of functional ECO 1, which takes ``u_lane0`` from three
+register stages to two (specification, section 10) on release 1.0's layout;
+its sign-off runs are given in the ECO's run record. Ports, pins, the
+outline and every other cell's place are those of release 1.0, whose views
+came from the seventh pass's final top (section 7.3). The top's timing views are written without the SDC's driving
 cells, which the timing model would otherwise count into every arc from an
 input (0.1 ns on ``ref_clk``'s clock path at slow); the integrator's tool
 adds the real drivers. The constraints of each mode keep them.

@@ -831,3 +831,22 @@ Engine          Dispatch to input     Dispatch to           Result to reorder
 These are the targets of the ECO's configuration, counted by the lane
 latency bench on the patched RTL; release 1.0's configuration keeps the
 table of section 8.
+
+10.5 Frozen figures
+-------------------
+
+The ECO's configuration holds ports, pins, their order, the outline and
+every start cell's place to release 1.0's final top, except the cells that
+the first round removes, which it lists by name. The table gives the
+targets and the figures of the ECO's sign-off run (ECO run record).
+
+=====================  ================================  =========
+Figure                 Target                            ECO 1
+=====================  ================================  =========
+Cells removed          The middle stage and what served  232
+                       it alone
+Cells resized          None                              0
+Cells moved            None                              0
+Cells added            Hold buffers and diodes           18
+Nets routed again      Those the ECO touched             1,083
+=====================  ================================  =========

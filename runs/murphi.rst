@@ -12,48 +12,41 @@ LDPC decoder pool ``ldpc_pool``: Murphi runs
 The two models of the dispatch protocol (the specification, section 9) were
 run with Rumur 2025.02.02 by ``make model`` in ``model/murphi``. The verifiers
 were compiled with ``gcc -O2 -mcx16`` and ran on two threads. Both models
-and the equal-lane copy pass. The last lines of each report are below.
+and both equal-lane copies pass. The last lines of each report are below.
 
 .. code-block:: text
 
    dispatch_messages         No error found.
-                             7702872 states, 34442472 rules fired in 102s.
+                             7702872 states, 34442472 rules fired in 94s.
    dispatch_pipeline         No error found.
-                             639949 states, 20478368 rules fired in 181s.
+                             639949 states, 20478368 rules fired in 178s.
    dispatch_pipeline_equal1  No error found.
-                             183865 states, 5883680 rules fired in 39s.
+                             183865 states, 5883680 rules fired in 40s.
+   dispatch_pipeline_equal2  No error found.
+                             1695289 states, 54249248 rules fired in 489s.
 
 ECO 1 takes ``u_lane0`` from three register stages to two, so the lanes to
 engines 0 to 3 now have 2, 2, 2 and 1 stages (3, 2, 2 and 1 in release 1.0).
 The pipeline model's lanes of 2 and 1 stages stand for the 2-stage lanes and
 the 1-stage lane. Two lanes of equal depth, as to engines 0 to 2, are checked
-in a copy made by the Makefile with both lanes at one stage
-(``dispatch_pipeline_equal1``). The copy with both lanes at two stages
-(``dispatch_pipeline_equal2``) passes, but it takes 503 s, so it was run by
-hand without the five-minute limit and is not part of ``make model``.
+in copies made by the Makefile with both lanes at one stage
+(``dispatch_pipeline_equal1``) and at two (``dispatch_pipeline_equal2``).
+The copy at two stages needs more than the five minutes of the other runs,
+so it has a limit of fifteen. In an earlier run under the five-minute limit
+it was cut off after 1.62 million states, with no error.
 
-The table gives the figures of the runs made after ECO 1. Memory is the peak
-resident size. The first two models gave the same state and rule counts
-before the ECO, in 127 s and 227 s.
+The table gives the figures of the ``make model`` run after ECO 1. Memory is
+the peak resident size. The first two models gave the same state and rule
+counts before the ECO, in 127 s and 227 s.
 
 ============================  ==========  =========  ===========  =====  ======
 Model                         State bits  States     Rules fired  Time   Memory
 ============================  ==========  =========  ===========  =====  ======
-``dispatch_messages``         191         7,702,872  34,442,472   102 s  446 MB
-``dispatch_pipeline``         244         639,949    20,478,368   181 s  41 MB
-``dispatch_pipeline_equal1``  196         183,865    5,883,680    39 s   13 MB
-``dispatch_pipeline_equal2``  244         1,695,289  54,249,248   503 s  126 MB
+``dispatch_messages``         191         7,702,872  34,442,472   94 s   446 MB
+``dispatch_pipeline``         244         639,949    20,478,368   178 s  41 MB
+``dispatch_pipeline_equal1``  196         183,865    5,883,680    40 s   13 MB
+``dispatch_pipeline_equal2``  244         1,695,289  54,249,248   489 s  126 MB
 ============================  ==========  =========  ===========  =====  ======
-
-In the by-hand run of ``dispatch_pipeline_equal2`` the search ended at 291 s
-and the liveness proof took the rest. When the copy was run by ``make model``
-it was cut off by the limit.
-
-.. code-block:: text
-
-   thread 1: 1620000 states explored in 268s, with 25233525 rules fired and 30425 states in t
-   Command exited with non-zero status 124
-   wall 300.00 s, peak 126272 kB
 
 ``make counterexamples`` rebuilds the pipeline model with each of rules 4 and 5
 of the specification's section 9.1 turned off, and passes only if each copy

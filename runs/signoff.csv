@@ -31,3 +31,19 @@ ldpc_pool,setup_slack_ns,0.067725
 ldpc_pool,synth_cells,29473
 ldpc_pool,timed_endpoints,37038
 ldpc_pool,wire_length_um,3.02022e+06
+ldpc_pool-eco1,bench_cycles,45635
+ldpc_pool-eco1,bench_cycles_per_codeword,1506
+ldpc_pool-eco1,bench_cycles_per_iteration,793
+ldpc_pool-eco1,cell_area_um2,722030
+ldpc_pool-eco1,core_area_um2,2.15595e+07
+ldpc_pool-eco1,die_area_um2,2.16856e+07
+ldpc_pool-eco1,excepted_endpoints,832
+ldpc_pool-eco1,exceptions,21
+ldpc_pool-eco1,hold_slack_ns,0.049534
+ldpc_pool-eco1,max_delays_ns,98.333
+ldpc_pool-eco1,period_ns,40
+ldpc_pool-eco1,power_mw,301.474
+ldpc_pool-eco1,setup_slack_ns,0.06701
+ldpc_pool-eco1,synth_cells,29326
+ldpc_pool-eco1,timed_endpoints,36117
+ldpc_pool-eco1,wire_length_um,3.0077e+06

@@ -1,0 +1,191 @@
+.. flow_eco1.rst : functional ECO 1 on release 1.0's top, release 1.1
+
+===============================================================
+ECO 1: two lane stages to ``u_engine0``, release 1.1
+===============================================================
+
+Every figure here comes from the ECO's flow logs in
+``build/ldpc_pool_eco1``, the sign-off command's run of the
+``ldpc_pool-eco1`` configuration and the project's own checks on it. The
+RTL is the frozen one (commit 21ca55f) with the ECO's patch applied to a
+copy, the engine is the fifth pass's, and the start is release 1.0's final
+top (the seventh pass's). No stage of release 1.0 was redone.
+
+1. Change
+=========
+
+Release 1.0 took 5 core cycles from the dispatcher's output register to
+``u_engine0``'s intrinsic SRAM write, against at most 4. The patch takes
+``u_lane0`` from three stages to two. The specification's section 10 gives
+the hops of release 1.0's lane from its placed registers: the placer had put
+each direction's stages together at the far end of its long hop, so the
+middle stage joins two short hops (at most 714 and 607 um) and the long hops
+(2,387 and 2,306 um, +5.30 and +3.53 ns at slow) stay the longest. The
+middle stage goes, no kept register moves, and the kept registers keep the
+names that the patched RTL's synthesis gives them.
+
+The ECO is two rounds on the routed database, each as the release's timing
+rounds (``eco.tcl``) on the parasitics that the stage before extracted. In
+the first round (``eco_lane.tcl``) the setup sizing is replaced by the edit
+and by the move of ``dec_clk``'s port buffer; hold is repaired, the new
+cells are legalized with every other cell locked, and the touched nets are
+routed again. The second round is a timing round that sizes only failing
+paths. The final stage and the GDS follow as in the release.
+
+2. Rounds
+=========
+
+The first round's own lines give the edit:
+
+.. code-block:: text
+
+   eco_lane.tcl: dec_clk at 3.434 ns, 0.280 after its 81 port registers' mean (3.154)
+   eco_lane.tcl: dec_clk from clknet_5_0_0_net17473 (driver clkbuf_5_0_0_net17473, 1846 um): 0.044 ns after the mean
+   eco_lane.tcl: dec_clk from clknet_3_0_0_net17473 (driver clkbuf_3_0_0_net17473, 2337 um): -0.177 ns after the mean
+   eco_lane.tcl: dec_clk's buffer output17489 hangs on clknet_5_0_0_net17473, 0.044 ns after the mean as estimated
+   eco_lane.tcl: 150 registers, 2 clock gates and 53 clock buffers of the middle stage
+   eco_lane.tcl: 148 functional loads joined to the data nets, 250 scan loads to the scan nets
+   eco_lane.tcl: 27 cells left with no load removed
+   eco_lane.tcl: 232 cells removed, listed in build/ldpc_pool_eco1/eco_removed.txt
+   [INFO RSZ-0032] Inserted 14 hold buffers.
+   eco.tcl: 194 cells new, resized or moved, 232 removed, 1387 nets to route again
+   [INFO GRT-0015] Inserted 3 diodes.
+
+The scan-load count counts a scan input again each time it moves along a
+run of removed registers (150 distinct scan loads). The 27 cells swept were
+the five feeds of the removed gates, 16 tie cells of the word registers'
+resets and six scan-enable fanout buffers. A first try of the round moved a
+scan input past three delay cells where a removed register's scan and data
+inputs were on one net, and swept them; the script was corrected before the
+round that was kept (design review, E2).
+
+The table gives each round's figures. The slack is the round's own, on the
+parasitics of the stage before with the changed nets estimated.
+
+===================  ============  ============  ============  ============  ============
+Round                Setup before  Hold before   Hold buffers  Nets routed   Setup, hold
+                                                               again         after
+===================  ============  ============  ============  ============  ============
+``eco`` (edit)       +0.07 ns      +0.05 ns      14            1,387         +0.07, +0.05
+``eco2`` (timing)    +0.07 ns      +0.02 ns      4             903           +0.07, +0.05
+===================  ============  ============  ============  ============  ============
+
+The second round found no setup violation and sized nothing. Detailed
+routing cleared every violation in both rounds (2,129 in the first
+iteration of the first round), and one antenna round in each left no
+violation. The final stage's own report reads -0.21 ns into the decoded
+port's registers from ``dec_ready``, because that stage reads the SDC before
+the parasitics and the port budgets' reference register is then chosen on
+arrivals without wires (3.64 ns of latency on the input delay). The
+sign-off command reads +0.067 ns on the same path group.
+
+Scan chain 8 holds 5,543 registers after the ECO (5,693 before), in release
+1.0's order less the removed ones, as a trace of the first round's database
+and the scan shift simulation of the final netlist both show.
+
+3. Sign-off
+===========
+
+``signoff run signoff/ldpc_pool-eco1.toml -j 8 --record`` passed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 166 s
+           note: placement: frozen.except allows 232 changes
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  slack        60 of 60 items passed, 156 s
+   PASS  clocks       21 of 21 items passed, 411 s
+   PASS  mutants      2 of 2 items passed, 1024 s
+   PASS  drc          3 of 3 items passed, 2080 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ldpc_pool-eco1: 31 passed; not applicable: rebuilt, faults, record
+
+Equivalence proved all 5,634 registers' next states, clocks and resets, 76
+outputs and 638 macro inputs equal to the patched RTL's synthesis, in
+functional mode. The RTL check proved 5,763 of 5,764 registers against the
+patched RTL, the last (``u_intake.kept_q[130]``) resting on 64 random runs
+of 20,000 cycles as in release 1.0. The frozen check was also run once with
+one removed buffer left out of the exceptions, and failed on it.
+
+4. Before and after
+===================
+
+The table compares release 1.0's final top (seventh pass's sign-off run and
+own checks) with the ECO's. Figures are the sign-off command's at the worst
+mode and corner, unless the row names an own check.
+
+===================================  ===================  ===================
+Figure                               Release 1.0          ECO 1 (release 1.1)
+===================================  ===================  ===================
+Cells removed                        --                   232
+Cells added                          --                   18 (hold buffers, diodes)
+Cells resized or moved               --                   0
+Nets routed again                    --                   1,083
+Registers                            5,784                5,634
+Cell area                            733,355 um2          722,030 um2
+Setup, hold                          +0.068, +0.049 ns    +0.067, +0.050 ns
+Flat setup, hold (own check)         +0.0677, +0.0446 ns  +0.0670, +0.0446 ns
+Port skew                            0.403 ns             0.413 ns
+Clock slew (typical)                 108 ps               109 ps
+Insertion (own check)                4.308 ns             4.309 ns
+IR drop                              0.185%               0.185%
+Power                                301.7 mW             301.5 mW
+Dispatch to ``u_engine0``: input     4, 5, 4              3, 4, 3
+register, intrinsic SRAM, result
+``dec_clk`` after its port           0.267 ns             0.261 ns
+registers' mean (slow)
+``llr_clk`` after its port           0.091 ns             0.064 ns
+registers' mean (slow)
+Scan chain 8                         5,693 registers      5,543 registers
+Mutants, all and control             27 of 30, 18 of 20   27 of 30, 19 of 20
+===================================  ===================  ===================
+
+The control mutants' 19 of 20 comes from a different draw on the patched
+copy (one mutant now falls in a place that the bench catches), not from a
+better bench. The four survivors are release 1.0's.
+
+5. ``dec_clk``
+==============
+
+The first round hung ``dec_clk``'s port buffer one level higher, on
+``clknet_5_0_0_net17473``, which its estimate put 0.044 ns after the port
+registers' mean. The forwarded-clock check reads 0.261 ns after the ECO,
+against 0.267 ns in release 1.0, so the move gained 6 ps. The estimate
+scaled the wire delay of the old 1.3 mm branch by length, with the port
+buffer's delay kept. On the ECO's extraction the new 1.75 mm branch, routed
+mostly on Metal4, takes 0.244 ns and gives the port buffer an input slew of
+0.48 ns at slow, which makes the buffer take 0.266 ns against 0.182 ns. The
+branch also loads the higher net, so the leaves below it see the clock later
+(0.140 ns at the input of the leaf that held the buffer before, which now
+drives its registers 0.183 ns later than in release 1.0). The sign-off clocks
+check, the flat timing and the insertion check pass with this tree. A
+session on the ECO's top that moved the buffer beside the higher net's
+driver read, on placement estimates, no clear gain either. A real gain
+needs a branch of its own for the port buffer, built at the clock tree
+stage. ``dec_clk`` now has 39 ps of margin against 300 ps.
+
+6. Own checks
+=============
+
+The project's own checks ran on the ECO's layout and passed, each also
+failing on its bad input: flat timing in every mode at both corners
+(+0.0670 / +0.0446 ns), insertion (4.309 ns, inside ``u_engine0``), the
+partition check (fill 51.8%, channels, notch and PLL keep-out), clock slew
+(not measured, since no SDC limits it), forwarded clocks (table above),
+scan shift through every chain (chain 8 of 5,543 registers and chain 9 of
+79 at the top, and the engines' eight), the four-state simulation, the
+engine abstract, the lock and reset proofs and the notch check of the
+hand-off views, which ``make handoff`` now builds from the ECO's database.
+The worst flat hold across ``u_engine0``'s edge is +0.076 ns at fast in
+every mode, into ``in_data[22]`` from the kept last stage, where the
+engine's view reads 0.050 ns more.
+
+7. Not done
+===========
+
+``make signoff`` from a clean checkout of one commit was not run on the
+ECO; it rebuilds release 1.0 first, which took 3 h 46 min on its own. The
+release run of the ECO's configuration is given in the run table. The lane
+bench never dispatches to an engine in the cycle its credit returns, so
+that case rests on the Murphi pipeline model.

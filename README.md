@@ -17,13 +17,33 @@ the top's sign-off run of the fifth pass: 211,781). The engine outline is
 therefore 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
 3,990 x 5,435 um (run record of the fifth pass).
 
-![The block after routing: three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_routed.png)
+![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
 `doc/`.
 
 ## Status
+
+**Release 1.1** is release 1.0 with functional ECO 1, which takes `u_lane0`
+from three register stages to two so that dispatch reaches `u_engine0`'s
+intrinsic store in 4 core cycles (specification, section 10; run record of
+ECO 1). The RTL change is the patch `eco/ldpc_pool-eco1.patch`, which
+`make` applies to a copy of the frozen RTL, and the layout is a two-round
+ECO on release 1.0's final top: the middle stage's 150 registers, its two
+word clock gates and the 80 cells that served only them are removed, their
+nets joined, the scan chains closed around them, `dec_clk`'s port buffer
+hung one level higher, and 18 hold buffers and diodes added. No other cell
+moved, and the engine and its views are release 1.0's. The ECO's
+configuration `ldpc_pool-eco1` is signed off: `SIGNOFF PASS ldpc_pool-eco1`,
+31 checks in the full run, frozen (ports, pins, pin order, outline,
+placement) and equivalence with the patched RTL's synthesis included
+(+0.067 / +0.050 ns, port skew 0.413 ns, DRC 0, IR 0.185%, 301.5 mW). The
+lane latency bench counts 3, 4 and 3 cycles for `u_engine0` (input
+register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
+5. The project's own checks pass on the ECO's layout, and `make handoff`
+builds the hand-off views from it. `make signoff` has not yet been run from
+a clean checkout with the ECO in it.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -61,10 +81,11 @@ the notch check of the hand-off views and the lock and reset proofs. Clock
 slew is not measured by the own check, since no SDC limits it; the sign-off
 clocks check reads 108 ps at typical against 150 ps.
 
-Not met, and listed in `signoff/pending` with its cause: dispatch to
-`u_engine0`'s intrinsic store takes 4 cycles to the engine's input register
-and 5 to the intrinsic SRAM's write, against at most 4 (the lane latency
-bench, on the RTL frozen at 21ca55f). The release runs leave out the kit's
+Not met in release 1.0, and listed in `signoff/pending` for its
+configuration alone: dispatch to `u_engine0`'s intrinsic store takes 4
+cycles to the engine's input register and 5 to the intrinsic SRAM's write,
+against at most 4 (the lane latency bench, on the RTL frozen at 21ca55f).
+Release 1.1 meets it. The release runs leave out the kit's
 extra DRC rules at this size, as the command does at every release of over
 10,000 cells; the full runs ran them and passed. The top's hand-off Liberty
 views carry no arcs for the LLR and decoded ports, which are clocked from
@@ -93,7 +114,9 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 in bypass (`make check-lock-bypass`, which also runs on a bad copy of
 `clkrst.sv` that must fail) and the reset synchronizer release proof behind
 the flat sessions' reset exception (`make check-reset-release`), the sign-off command's lock, design, bench,
-mutants and coverage checks on both levels, takes the engine through global placement
+mutants and coverage checks on both levels, the lock, design and bench checks
+of ECO 1's configuration on the patched copy with the lane latency bench
+(which must pass there and fail on the frozen RTL), takes the engine through global placement
 with the flow gate and the floorplan check (which must also fail on a bad
 input), places the engine, synthesizes the top and runs `signoff --early` on
 both levels. The routed flow, the full sign-off runs and the project's own
@@ -117,8 +140,11 @@ the seventh pass. Other targets:
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
 | `make pool-final` | Top through the shift-mode hold stage, routing, four timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`) and the final stage |
-| `make signoff` | Both levels to GDS, the sign-off command on each (the top built beside the engine's run), then the project's own checks (`make signoff-own`) |
-| `make` | Vectors and the top's hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make eco1-rtl`, `make eco1-synth` | ECO 1's patched copy of the RTL in `build/eco1/rtl`, and its synthesis |
+| `make eco1-final` | ECO 1 on release 1.0's final top: the edit round (`eco_lane.tcl`), a timing round, the final stage and the GDS, in `build/ldpc_pool_eco1` |
+| `make eco1-latency`, `make eco1-latency-frozen` | The lane latency bench on the patched copy (must pass) and on the frozen RTL (must fail) |
+| `make signoff` | Both levels and ECO 1 to GDS, the sign-off command on the engine, the top and `ldpc_pool-eco1`, then the project's own checks on the ECO's layout (`make signoff-own`) |
+| `make` | Vectors and the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
 ## Targets and measured figures
 
@@ -133,22 +159,25 @@ views or the engines' own runs (E) and the PLL's estimated views (P).
 | Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
 | Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
 | Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 26,941 (29,473 after synthesis) | top sign-off run, seventh pass | -- |
+| Top logic cells (size check) | 45,000 (30,000 planned) | 26,797 (29,326 after synthesis) | ECO 1 sign-off run | -- |
 | Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass | S |
-| Setup and hold, top, every mode and corner | 0 ns | +0.068 / +0.049 ns | top sign-off run, seventh pass | S, E, P |
-| Flat timing across both levels | met | setup +0.0677 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing`, seventh pass | S, P |
-| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.308 ns (inside `u_engine0`) | `make check-insertion`, seventh pass | S, P |
-| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions`, seventh pass (the fifth pass's engine) | -- |
+| Setup and hold, top, every mode and corner | 0 ns | +0.067 / +0.050 ns (release 1.0: +0.068 / +0.049 ns) | ECO 1 sign-off run (top sign-off run, seventh pass) | S, E, P |
+| Flat timing across both levels | met | setup +0.0670 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing` on the ECO 1 layout | S, P |
+| Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.309 ns (inside `u_engine0`) | `make check-insertion` on the ECO 1 layout | S, P |
+| Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 (release 1.0: 4, 5, 4) | lane latency bench, `make eco1-latency` (`make eco1-latency-frozen`) | -- |
+| Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions` on the ECO 1 layout (the fifth pass's engine) | -- |
 | Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (seventh pass) | -- |
-| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.148% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), top sign-off run and `make check-ir` (seventh pass) | S, E, P |
-| Port skew, top, func | 0.5 ns | 0.403 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | top sign-off run, seventh pass | P |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.091 ns; `dec_clk` 0.267 ns after its port registers' mean, 0.145 ns after the budgets' mean; port registers within 0.170 ns | `make check-forwarded-clocks`, seventh pass | P |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 18 of 20 | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
-| Power, workload | -- | engine 63.3 mW; top 301.7 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), top sign-off run (seventh pass) | S, E, P |
-| DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
-| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | engine sign-off run (fifth pass), top sign-off run (seventh pass) | -- |
+| Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.147% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), ECO 1 sign-off run and `make check-ir` on it | S, E, P |
+| Port skew, top, func | 0.5 ns | 0.413 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | ECO 1 sign-off run | P |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.064 ns; `dec_clk` 0.261 ns after its port registers' mean (release 1.0: 0.091 and 0.267 ns), 0.150 ns after the budgets' mean; port registers within 0.165 ns | `make check-forwarded-clocks` on the ECO 1 layout | P |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 19 of 20 (release 1.0: 18 of 20) | engine sign-off run (fifth pass), ECO 1 sign-off run | -- |
+| Power, workload | -- | engine 63.3 mW; top 301.5 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), ECO 1 sign-off run | S, E, P |
+| DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), ECO 1 sign-off run | -- |
+| Line / branch coverage | 90% / 90% | engine 100% / 99.4%; top 100% / 99.7% | engine sign-off run (fifth pass), ECO 1 sign-off run | -- |
 
-The engine's figures come from the fifth pass's runs (flow, constraints and
+The top's figures marked ECO 1 come from the ECO's sign-off run of
+`ldpc_pool-eco1` and the own checks on its layout (flow of this release's
+commit, run record of ECO 1). The engine's figures come from the fifth pass's runs (flow, constraints and
 testbench of commit 1fd7f24, which the flow of release 1.0 rebuilds bit for
 bit); the top's and the own checks' from the seventh pass's runs, whose flow
 is that of commit 008d96e (the hand-off views' script and the forwarded-clock
