@@ -240,23 +240,26 @@ on the PLL's estimated timing view.
 Clock        Corner           At the pin    Budgets' mean   Own registers'   Port registers over
                                             (skew)          mean (skew)
 ===========  ===============  ============  ==============  ===============  =====================
-``llr_clk``  slow_1p08V_125C  3.158 ns      3.142 (+0.016)  3.094 (+0.064)   0 of 209
-``llr_clk``  fast_1p32V_m40C  1.728 ns      1.707 (+0.021)  1.679 (+0.049)   0 of 209
-``dec_clk``  slow_1p08V_125C  3.292 ns      3.142 (+0.150)  3.031 (+0.261)   0 of 81
-``dec_clk``  fast_1p32V_m40C  1.870 ns      1.707 (+0.162)  1.636 (+0.233)   0 of 81
+``llr_clk``  slow_1p08V_125C  3.158 ns      3.141 (+0.017)  3.091 (+0.067)   0 of 209
+``llr_clk``  fast_1p32V_m40C  1.728 ns      1.707 (+0.021)  1.678 (+0.050)   0 of 209
+``dec_clk``  slow_1p08V_125C  3.131 ns      3.141 (-0.010)  3.030 (+0.101)   0 of 81
+``dec_clk``  fast_1p32V_m40C  1.749 ns      1.707 (+0.042)  1.636 (+0.113)   0 of 81
 ===========  ===============  ============  ==============  ===============  =====================
 
 Both clocks reach their pins within 300 ps of both means in every mode, and
 every port register lies within 0.165 ns of either mean. The check fails on
-its planted bad input (a heavy load on both pins). Each clock's last stage is its port buffer beside the pin, a
-``sg13g2_buf_16`` since the fourth ECO round, which sized it from the
-``sg13g2_buf_1`` that port buffering left there (0.27 ns at slow into the
-pin's 25 fF). ``dec_clk`` has the least margin (39 ps at slow). Its port
-buffer at the south edge hung on a tree leaf 1.3 mm north of it in release
-1.0 (0.267 ns), and ECO 1 hung it one level higher, on the net above that
-leaf; the 1.75 mm branch slows the buffer's input, so the move gained 6 ps
-(ECO run record, section 5). The sign-off clocks check passes (port skew
-0.413 ns against 500 ps, 0 of 292 port registers over).
+its planted bad input (a heavy load on both pins). Each clock's last stage
+is a ``sg13g2_buf_16`` port buffer, sized in release 1.0's fourth ECO round
+from the ``sg13g2_buf_1`` that port buffering left beside the pin (0.27 ns
+at slow into the pin's 25 fF). ``llr_clk``'s buffer sits beside its pin.
+In release 1.0 ``dec_clk``'s buffer sat beside its pin at the south edge
+and hung on a tree leaf 1.3 mm north of it (0.267 ns after its port
+registers' mean at slow). In release 1.1 a new buffer sits beside the
+driver of the tree net above that leaf, takes its input there and drives
+the 1.75 mm to the pin (slew 0.32 ns at the pin at slow), so the edge
+arrives 0.101 ns after that mean (ECO run record, section 5).
+The sign-off clocks check passes (port skew 0.411 ns against 500 ps, 0 of
+292 port registers over).
 
 6.3 Insertion delay and sink groups
 -----------------------------------
@@ -278,14 +281,14 @@ source latency).
 ==================  ======  ==============================  ==============================
 Sinks               Count   Aim                             Release 1.1
 ==================  ======  ==============================  ==============================
-Top port registers  290     Within 300 ps of the mean       2.535 to 2.797 ns, mean 2.604
-Lane registers      1,050   Within 500 ps of the mean       2.546 to 3.108 ns, mean 2.725
-Engine clock pins   4       At most 2.0 ns                  1.374 to 1.839 ns
-Engine registers    39,108  At most 4.8 ns                  3.353 to 4.180 ns, mean 3.804
+Top port registers  290     Within 300 ps of the mean       2.534 to 2.793 ns, mean 2.601
+Lane registers      1,050   Within 500 ps of the mean       2.545 to 3.107 ns, mean 2.724
+Engine clock pins   4       At most 2.0 ns                  1.372 to 1.838 ns
+Engine registers    39,108  At most 4.8 ns                  3.352 to 4.179 ns, mean 3.797
 ==================  ======  ==============================  ==============================
 
 The worst insertion is 4.309 ns, at ``u_engine0/u_mstore``: 0.483 ns in the
-multiplexers, 1.426 ns on the trunk and 2.400 ns inside the engine. The
+multiplexers, 1.425 ns on the trunk and 2.400 ns inside the engine. The
 insertion check read 44,655 register and SRAM clock pins.
 
 6.4 Skew across the engine boundaries
@@ -319,7 +322,7 @@ the engine's sign-off run of the fifth pass) and the lane registers within
 In release 1.1 the engine registers that exchange data with a lane lag its
 registers by 0.88 ns (``u_engine1``) to 1.19 ns (``u_engine0``) on the
 means. Hold across every engine edge passes in the flat sessions, by at
-least 0.056 ns at the fast corner, and setup by at least 0.73 ns.
+least 0.059 ns at the fast corner, and setup by at least 0.73 ns.
 
 7 Port timing budgets
 =====================
@@ -405,7 +408,7 @@ Check                          Setup, hold                Run
 =============================  =========================  ======================================
 Engine sign-off                +0.599 ns, +0.045 ns       Engine sign-off run, fifth pass
 Top sign-off, release 1.0      +0.068 ns, +0.049 ns       Top sign-off run, seventh pass
-Top sign-off, release 1.1      +0.067 ns, +0.050 ns       ECO 1 sign-off run
+Top sign-off, release 1.1      +0.067 ns, +0.052 ns       ECO 1 sign-off run
 Flat timing of both levels     +0.067 ns, +0.045 ns       Flat timing check, ECO 1 layout
 =============================  =========================  ======================================
 

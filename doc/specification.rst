@@ -1,3 +1,10 @@
+Forwarded clock: ``dec_clk``'s port buffer takes its input from the clock
+tree net above its present leaf, which an estimate in the first round
+chooses as the one that brings the pin nearest the mean clock arrival of its
+port registers, and a third round replaces the buffer by a new one beside
+that net's driver. The net then keeps a short branch, and the buffer drives
+the 1.75 mm to the pin. ``llr_clk`` stays.
+
 .. ==============================================================================
 .. specification.rst : LDPC decoder pool datasheet
 .. ==============================================================================
@@ -578,7 +585,10 @@ final extraction of the sixth pass). Each forwarded clock leaves the tree
 through a ``sg13g2_buf_16`` beside its pin, sized in the last timing ECO
 round: ``dec_clk`` reaches its pin 0.145 ns after the mean and 0.267 ns
 after the mean of its own port registers, ``llr_clk`` 0.027 and 0.091 ns
-after them, at the slow corner (integration notes, section 6.2).
+after them, at the slow corner. In release 1.1 ``dec_clk``'s port buffer
+sits beside a tap one level higher on its tree and the pin sees the edge
+0.010 ns before the mean and 0.101 ns after that of its own port registers
+(section 10, and integration notes, section 6.2).
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has four register stages, three in the lane
@@ -843,10 +853,12 @@ targets and the figures of the ECO's sign-off run (ECO run record).
 =====================  ================================  =========
 Figure                 Target                            ECO 1
 =====================  ================================  =========
-Cells removed          The middle stage and what served  232
-                       it alone
+Cells removed          The middle stage and what served  233
+                       it alone, ``dec_clk``'s old port
+                       buffer
 Cells resized          None                              0
 Cells moved            None                              0
-Cells added            Hold buffers and diodes           18
+Cells added            Hold buffers, diodes, the new     19
+                       port buffer
 Nets routed again      Those the ECO touched             1,083
 =====================  ================================  =========

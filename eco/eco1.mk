@@ -79,7 +79,8 @@ eco1-latency-frozen:
 # Each round reads release 1.0's final top or the round before it, in the
 # ECO's own build folder, and saves its database. Round eco removes the
 # middle stage and repairs hold on release 1.0's extracted parasitics
-# (eco_lane.tcl); round eco2 is a timing round on the first round's.
+# (eco_lane.tcl); round eco2 is a timing round on the first round's, and
+# round eco3 moves dec_clk's port buffer beside its tap (eco_dec_clk.tcl).
 ECO1_TCL := $(FLOW_ROOT)/flow/tcl
 ECO1_ORFS = $(ORFS) WORK_HOME=$(ECO1)/orfs DESIGN_CONFIG=$(POOL_FLOW)/$(1)
 
@@ -100,10 +101,13 @@ $(eval $(call eco1_stage,eco_parasitics,$(POOL)/final.odb,$(ECO1_TCL)/eco_parasi
 $(eval $(call eco1_stage,eco,$(POOL)/final.odb,$(POOL_FLOW)/eco_lane.tcl,eco_lane.mk,$(ECO1_TCL)/eco.tcl $(POOL_FLOW)/fastroute.tcl $(ECO1_SETTINGS)))
 $(eval $(call eco1_stage,eco_parasitics2,$(ECO1)/eco.odb,$(ECO1_TCL)/eco_parasitics.tcl,eco_lane2.mk,$(POOL_FLOW)/eco_lane.mk $(ECO1_SETTINGS)))
 $(eval $(call eco1_stage,eco2,$(ECO1)/eco.odb,$(ECO1_TCL)/eco.tcl,eco_lane2.mk,$(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco_lane.mk $(ECO1_SETTINGS)))
-$(eval $(call eco1_stage,final,$(ECO1)/eco2.odb,$(ECO1_TCL)/final.tcl,backend.mk))
+$(eval $(call eco1_stage,eco_parasitics3,$(ECO1)/eco2.odb,$(ECO1_TCL)/eco_parasitics.tcl,eco_lane3.mk,$(POOL_FLOW)/eco_lane.mk $(POOL_FLOW)/eco_lane2.mk $(ECO1_SETTINGS)))
+$(eval $(call eco1_stage,eco3,$(ECO1)/eco2.odb,$(POOL_FLOW)/eco_dec_clk.tcl,eco_lane3.mk,$(ECO1_TCL)/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco_lane.mk $(POOL_FLOW)/eco_lane2.mk $(ECO1_SETTINGS)))
+$(eval $(call eco1_stage,final,$(ECO1)/eco3.odb,$(ECO1_TCL)/final.tcl,backend.mk))
 
 $(ECO1)/eco.odb: $(ECO1)/eco_parasitics.odb
 $(ECO1)/eco2.odb: $(ECO1)/eco_parasitics2.odb
+$(ECO1)/eco3.odb: $(ECO1)/eco_parasitics3.odb
 
 # The GDS as the release's, from the DEF that the final stage puts in the
 # ECO's own results folder
@@ -114,6 +118,6 @@ $(ECO1)/final.gds: $(ECO1)/final.odb $(ENGINE_VIEWS)/ldpc_engine.gds
 	cp $(ECO1)/orfs/results/ihp-sg13g2/ldpc_pool/base/6_final.gds $@
 
 eco1-edit:  $(ECO1)/eco.odb
-eco1-route: $(ECO1)/eco2.odb
+eco1-route: $(ECO1)/eco3.odb
 eco1-final: $(ECO1)/final.gds $(ECO1)/synth.v
 eco1: eco1-final

@@ -14,6 +14,7 @@ GROUPS = [
     ("middle-stage word clock gates", r"^u_lane0/_0\d\d_$"),
     ("feeds of the removed gates", r"^clkgate_feed_"),
     ("tie cells and fanout buffers left with no load", r"^u_lane0/(_\d+__split\d+|fanout\d+)$"),
+    ("dec_clk's port buffer, replaced beside its tap", r"^output\d+$"),
 ]
 
 
@@ -23,10 +24,12 @@ def printed(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("removed", help="the first round's list of removed cells")
+    parser.add_argument("removed", nargs="+", help="the rounds' lists of removed cells")
     args = parser.parse_args()
 
-    names = [line.strip() for line in Path(args.removed).read_text().splitlines() if line.strip()]
+    names = []
+    for removed in args.removed:
+        names += [line.strip() for line in Path(removed).read_text().splitlines() if line.strip()]
     grouped = {title: [] for title, _ in GROUPS}
     for name in names:
         for title, pattern in GROUPS:
@@ -36,8 +39,8 @@ def main():
         else:
             sys.exit(f"frozen_except.py: {name} fits no group")
 
-    print("# Written by eco/frozen_except.py from the first round's list of removed")
-    print(f"# cells ({len(names)})")
+    print("# Written by eco/frozen_except.py from the rounds' lists of removed cells")
+    print(f"# ({len(names)})")
     print("except = [")
     for title, members in grouped.items():
         print(f"    # {title} ({len(members)})")

@@ -24,13 +24,16 @@ middle stage joins two short hops (at most 714 and 607 um) and the long hops
 middle stage goes, no kept register moves, and the kept registers keep the
 names that the patched RTL's synthesis gives them.
 
-The ECO is two rounds on the routed database, each as the release's timing
-rounds (``eco.tcl``) on the parasitics that the stage before extracted. In
-the first round (``eco_lane.tcl``) the setup sizing is replaced by the edit
-and by the move of ``dec_clk``'s port buffer; hold is repaired, the new
-cells are legalized with every other cell locked, and the touched nets are
-routed again. The second round is a timing round that sizes only failing
-paths. The final stage and the GDS follow as in the release.
+The ECO is three rounds on the routed database, each as the release's
+timing rounds (``eco.tcl``) on the parasitics that the stage before
+extracted. In the first round (``eco_lane.tcl``) the setup sizing is
+replaced by the edit and by a move of ``dec_clk``'s port buffer up its
+clock tree; hold is repaired, the new cells are legalized with every other
+cell locked, and the touched nets are routed again. The second round is a
+timing round that sizes only failing paths. The third round
+(``eco_dec_clk.tcl``) replaces ``dec_clk``'s port buffer by one beside its
+new tap, after the first round's move had gained 6 ps (section 5). The
+final stage and the GDS follow as in the release.
 
 2. Rounds
 =========
@@ -68,12 +71,13 @@ Round                Setup before  Hold before   Hold buffers  Nets routed   Set
 ===================  ============  ============  ============  ============  ============
 ``eco`` (edit)       +0.07 ns      +0.05 ns      14            1,387         +0.07, +0.05
 ``eco2`` (timing)    +0.07 ns      +0.02 ns      4             903           +0.07, +0.05
+``eco3`` (dec_clk)   +0.07 ns      +0.05 ns      0             886           +0.07, +0.05
 ===================  ============  ============  ============  ============  ============
 
 The second round found no setup violation and sized nothing. Detailed
-routing cleared every violation in both rounds (2,129 in the first
-iteration of the first round), and one antenna round in each left no
-violation. The final stage's own report reads -0.21 ns into the decoded
+routing cleared every violation in each round (2,129 in the first iteration
+of the first round), and antenna repair put in three diodes in the first
+round and one in the second. The final stage's own report reads -0.21 ns into the decoded
 port's registers from ``dec_ready``, because that stage reads the SDC before
 the parasitics and the port budgets' reference register is then chosen on
 arrivals without wires (3.64 ns of latency on the input delay). The
@@ -86,27 +90,32 @@ and the scan shift simulation of the final netlist both show.
 3. Sign-off
 ===========
 
-``signoff run signoff/ldpc_pool-eco1.toml -j 8 --record`` passed:
+``signoff run signoff/ldpc_pool-eco1.toml -j 8 --record`` passed on the
+layout of all three rounds:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed, 166 s
-           note: placement: frozen.except allows 232 changes
-   PASS  equiv        6 of 6 items passed, 107 s
-   PASS  slack        60 of 60 items passed, 156 s
-   PASS  clocks       21 of 21 items passed, 411 s
-   PASS  mutants      2 of 2 items passed, 1024 s
-   PASS  drc          3 of 3 items passed, 2080 s
-   PASS  levels       1 of 1 items passed, 0 s
-   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   PASS  equiv        6 of 6 items passed, 116 s
+   PASS  electrical   28 of 28 items passed, 148 s
+   PASS  slack        60 of 60 items passed, 149 s
+   PASS  frozen       6 of 6 items passed, 181 s
+           note: placement: frozen.except allows 233 changes
+   PASS  clocks       21 of 21 items passed, 303 s
+   PASS  mutants      2 of 2 items passed, 1094 s
+   PASS  drc          3 of 3 items passed, 2277 s
    SIGNOFF PASS ldpc_pool-eco1: 31 passed; not applicable: rebuilt, faults, record
+
+A full run on the layout of the first two rounds had passed as well (31
+checks, +0.067 / +0.050 ns, 232 cells removed); its figures were replaced in
+``runs/signoff.csv`` by this run's.
 
 Equivalence proved all 5,634 registers' next states, clocks and resets, 76
 outputs and 638 macro inputs equal to the patched RTL's synthesis, in
 functional mode. The RTL check proved 5,763 of 5,764 registers against the
 patched RTL, the last (``u_intake.kept_q[130]``) resting on 64 random runs
 of 20,000 cycles as in release 1.0. The frozen check was also run once with
-one removed buffer left out of the exceptions, and failed on it.
+one removed buffer left out of the exceptions, on the first round's
+database, and failed on it.
 
 4. Before and after
 ===================
@@ -118,24 +127,25 @@ mode and corner, unless the row names an own check.
 ===================================  ===================  ===================
 Figure                               Release 1.0          ECO 1 (release 1.1)
 ===================================  ===================  ===================
-Cells removed                        --                   232
-Cells added                          --                   18 (hold buffers, diodes)
+Cells removed                        --                   233
+Cells added                          --                   19 (hold buffers, diodes,
+                                                          port buffer)
 Cells resized or moved               --                   0
 Nets routed again                    --                   1,083
 Registers                            5,784                5,634
 Cell area                            733,355 um2          722,030 um2
-Setup, hold                          +0.068, +0.049 ns    +0.067, +0.050 ns
-Flat setup, hold (own check)         +0.0677, +0.0446 ns  +0.0670, +0.0446 ns
-Port skew                            0.403 ns             0.413 ns
+Setup, hold                          +0.068, +0.049 ns    +0.067, +0.052 ns
+Flat setup, hold (own check)         +0.0677, +0.0446 ns  +0.0672, +0.0446 ns
+Port skew                            0.403 ns             0.411 ns
 Clock slew (typical)                 108 ps               109 ps
 Insertion (own check)                4.308 ns             4.309 ns
 IR drop                              0.185%               0.185%
 Power                                301.7 mW             301.5 mW
 Dispatch to ``u_engine0``: input     4, 5, 4              3, 4, 3
 register, intrinsic SRAM, result
-``dec_clk`` after its port           0.267 ns             0.261 ns
+``dec_clk`` after its port           0.267 ns             0.101 ns
 registers' mean (slow)
-``llr_clk`` after its port           0.091 ns             0.064 ns
+``llr_clk`` after its port           0.091 ns             0.067 ns
 registers' mean (slow)
 Scan chain 8                         5,693 registers      5,543 registers
 Mutants, all and control             27 of 30, 18 of 20   27 of 30, 19 of 20
@@ -150,27 +160,45 @@ better bench. The four survivors are release 1.0's.
 
 The first round hung ``dec_clk``'s port buffer one level higher, on
 ``clknet_5_0_0_net17473``, which its estimate put 0.044 ns after the port
-registers' mean. The forwarded-clock check reads 0.261 ns after the ECO,
+registers' mean. The forwarded-clock check read 0.261 ns on that layout,
 against 0.267 ns in release 1.0, so the move gained 6 ps. The estimate
-scaled the wire delay of the old 1.3 mm branch by length, with the port
-buffer's delay kept. On the ECO's extraction the new 1.75 mm branch, routed
-mostly on Metal4, takes 0.244 ns and gives the port buffer an input slew of
-0.48 ns at slow, which makes the buffer take 0.266 ns against 0.182 ns. The
-branch also loads the higher net, so the leaves below it see the clock later
-(0.140 ns at the input of the leaf that held the buffer before, which now
-drives its registers 0.183 ns later than in release 1.0). The sign-off clocks
-check, the flat timing and the insertion check pass with this tree. A
-session on the ECO's top that moved the buffer beside the higher net's
-driver read, on placement estimates, no clear gain either. A real gain
-needs a branch of its own for the port buffer, built at the clock tree
-stage. ``dec_clk`` now has 39 ps of margin against 300 ps.
+scaled the wire delay of the old 1.3 mm branch by length and kept the port
+buffer's delay. On the extraction the new 1.75 mm branch, routed mostly on
+Metal4, took 0.244 ns and gave the buffer an input slew of 0.48 ns at slow,
+which made the buffer take 0.266 ns against 0.182 ns. The branch also loaded
+the higher net, so the leaf that held the buffer before saw the clock 0.140
+ns later at its input and drove its registers 0.183 ns later than in
+release 1.0.
+
+The third round therefore put a new ``sg13g2_buf_16`` beside the driver of
+``clknet_5_0_0_net17473`` and removed the old buffer, so that the net keeps
+a short branch and the buffer drives the long wire to the pin. A session on
+the final database reads, late at slow, the tap at 2.914 ns, the buffer's
+input at 2.932 ns (slew 0.124 ns) and its output at 3.104 ns, the pin at
+3.262 ns (slew 0.323 ns) and the old leaf's output at 3.207 ns, 0.023 ns
+after release 1.0's. The table gives the forwarded-clock check's figures
+(func, midway between early and late, against the mean of the clock's own
+port registers and against the budgets' mean).
+
+===========  ===============  ==========  ==============  ===============
+Clock        Corner           Release     ECO 1, own      ECO 1,
+                              1.0, own    registers       budgets
+===========  ===============  ==========  ==============  ===============
+``dec_clk``  slow_1p08V_125C  +0.267 ns   +0.101 ns       -0.010 ns
+``dec_clk``  fast_1p32V_m40C  +0.178 ns   +0.113 ns       +0.042 ns
+``llr_clk``  slow_1p08V_125C  +0.091 ns   +0.067 ns       +0.017 ns
+``llr_clk``  fast_1p32V_m40C  +0.063 ns   +0.050 ns       +0.021 ns
+===========  ===============  ==========  ==============  ===============
+
+``dec_clk`` now has 199 ps of margin against 300 ps. ``llr_clk`` was not
+changed; its figures moved with the rest of the tree.
 
 6. Own checks
 =============
 
 The project's own checks ran on the ECO's layout and passed, each also
 failing on its bad input: flat timing in every mode at both corners
-(+0.0670 / +0.0446 ns), insertion (4.309 ns, inside ``u_engine0``), the
+(+0.0672 / +0.0446 ns), insertion (4.309 ns, inside ``u_engine0``), the
 partition check (fill 51.8%, channels, notch and PLL keep-out), clock slew
 (not measured, since no SDC limits it), forwarded clocks (table above),
 scan shift through every chain (chain 8 of 5,543 registers and chain 9 of
@@ -179,7 +207,8 @@ engine abstract, the lock and reset proofs and the notch check of the
 hand-off views, which ``make handoff`` now builds from the ECO's database.
 The worst flat hold across ``u_engine0``'s edge is +0.076 ns at fast in
 every mode, into ``in_data[22]`` from the kept last stage, where the
-engine's view reads 0.050 ns more.
+engine's view reads 0.050 ns more. Across every engine edge it is +0.059 ns
+(``u_engine1``'s scan input), and setup +0.726 ns.
 
 7. Not done
 ===========

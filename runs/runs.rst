@@ -62,7 +62,10 @@ top       clean        sign-off run          +0.07      0.00        +0.049    0 
 top       ECO 1 try    edit round            +0.07      0.00        +0.05     0          --    not kept      ECO 1 record
 top       ECO 1        edit round            +0.07      0.00        +0.05     0          --    see record    ECO 1 record
 top       ECO 1        timing round          +0.07      0.00        +0.05     0          --    see record    ECO 1 record
-top       ECO 1        sign-off run          +0.07      0.00        +0.050    0          0     722,030       ECO 1 record
+top       ECO 1, two   sign-off run          +0.07      0.00        +0.050    0          0     722,030       ECO 1 record
+          rounds
+top       ECO 1        dec_clk round         +0.07      0.00        +0.05     0          --    see record    ECO 1 record
+top       ECO 1        sign-off run          +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

@@ -39,11 +39,11 @@ ldpc_pool-eco1,core_area_um2,2.15595e+07
 ldpc_pool-eco1,die_area_um2,2.16856e+07
 ldpc_pool-eco1,excepted_endpoints,832
 ldpc_pool-eco1,exceptions,21
-ldpc_pool-eco1,hold_slack_ns,0.049534
+ldpc_pool-eco1,hold_slack_ns,0.052098
 ldpc_pool-eco1,max_delays_ns,98.333
 ldpc_pool-eco1,period_ns,40
-ldpc_pool-eco1,power_mw,301.474
-ldpc_pool-eco1,setup_slack_ns,0.06701
+ldpc_pool-eco1,power_mw,301.487
+ldpc_pool-eco1,setup_slack_ns,0.067202
 ldpc_pool-eco1,synth_cells,29326
 ldpc_pool-eco1,timed_endpoints,36117
-ldpc_pool-eco1,wire_length_um,3.0077e+06
+ldpc_pool-eco1,wire_length_um,3.00836e+06

@@ -22,15 +22,16 @@ gds   = "build/ldpc_pool_eco1/final.gds"
 # ------------------------------------------------------------------------------
 
 # Ports, pins, their order, the outline and every start cell's place are
-# kept. The exceptions are the cells that the first round removes: the middle
-# lane stage's registers, its two word clock gates with the clock cells below
-# them and their feeds, and the tie cells and fanout buffers that only they
-# loaded. The rounds' hold buffers are new cells, and no start cell moves.
+# kept. The exceptions are the cells that the rounds remove: the middle lane
+# stage's registers, its two word clock gates with the clock cells below them
+# and their feeds, the tie cells and fanout buffers that only they loaded,
+# and dec_clk's port buffer, which a new one beside its tap replaces. The
+# rounds' hold buffers are new cells, and no start cell moves.
 [frozen]
 start  = "build/ldpc_pool/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-# Written by eco/frozen_except.py from the first round's list of removed
-# cells (232)
+# Written by eco/frozen_except.py from the rounds' lists of removed cells
+# (233)
 except = [
     # middle-stage registers (150)
     "u_lane0.backward_credit[2]$_DFF_PN0_",
@@ -269,5 +270,7 @@ except = [
     "u_lane0.fanout4327",
     "u_lane0.fanout4328",
     "u_lane0.fanout4330",
+    # dec_clk's port buffer, replaced beside its tap (1)
+    "output17489",
 ]
-reason = "ECO 1 removes u_lane0's middle stage and the cells that served it alone (specification, section 10.3)"
+reason = "ECO 1 removes u_lane0's middle stage and the cells that served it alone, and moves dec_clk's port buffer beside its tap (specification, section 10.3)"

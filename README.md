@@ -30,19 +30,22 @@ from three register stages to two so that dispatch reaches `u_engine0`'s
 intrinsic store in 4 core cycles (specification, section 10; run record of
 ECO 1). The RTL change is the patch `eco/ldpc_pool-eco1.patch`, which
 `make` applies to a copy of the frozen RTL, and the layout is a two-round
-ECO on release 1.0's final top: the middle stage's 150 registers, its two
-word clock gates and the 80 cells that served only them are removed, their
-nets joined, the scan chains closed around them, `dec_clk`'s port buffer
-hung one level higher, and 18 hold buffers and diodes added. No other cell
+ECO on release 1.0's final top in three rounds: the middle stage's 150
+registers, its two word clock gates and the 80 cells that served only them
+are removed, their nets joined and the scan chains closed around them,
+`dec_clk`'s port buffer is replaced by one beside a tap one level higher on
+its clock tree, and 18 hold buffers and diodes are added. No other cell
 moved, and the engine and its views are release 1.0's. The ECO's
 configuration `ldpc_pool-eco1` is signed off: `SIGNOFF PASS ldpc_pool-eco1`,
 31 checks in the full run, frozen (ports, pins, pin order, outline,
 placement) and equivalence with the patched RTL's synthesis included
-(+0.067 / +0.050 ns, port skew 0.413 ns, DRC 0, IR 0.185%, 301.5 mW). The
+(+0.067 / +0.052 ns, port skew 0.411 ns, DRC 0, IR 0.185%, 301.5 mW). The
 lane latency bench counts 3, 4 and 3 cycles for `u_engine0` (input
 register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
-5. The project's own checks pass on the ECO's layout, and `make handoff`
-builds the hand-off views from it. `make signoff` has not yet been run from
+5. `dec_clk` now reaches its pin 0.101 ns after its port registers' mean
+at slow (0.267 ns in release 1.0, against 300 ps). The project's own checks
+pass on the ECO's layout, and `make handoff` builds the hand-off views from
+it. `make signoff` has not yet been run from
 a clean checkout with the ECO in it.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
@@ -161,15 +164,15 @@ views or the engines' own runs (E) and the PLL's estimated views (P).
 | Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
 | Top logic cells (size check) | 45,000 (30,000 planned) | 26,797 (29,326 after synthesis) | ECO 1 sign-off run | -- |
 | Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass | S |
-| Setup and hold, top, every mode and corner | 0 ns | +0.067 / +0.050 ns (release 1.0: +0.068 / +0.049 ns) | ECO 1 sign-off run (top sign-off run, seventh pass) | S, E, P |
-| Flat timing across both levels | met | setup +0.0670 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing` on the ECO 1 layout | S, P |
+| Setup and hold, top, every mode and corner | 0 ns | +0.067 / +0.052 ns (release 1.0: +0.068 / +0.049 ns) | ECO 1 sign-off run (top sign-off run, seventh pass) | S, E, P |
+| Flat timing across both levels | met | setup +0.0672 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing` on the ECO 1 layout | S, P |
 | Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.309 ns (inside `u_engine0`) | `make check-insertion` on the ECO 1 layout | S, P |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 (release 1.0: 4, 5, 4) | lane latency bench, `make eco1-latency` (`make eco1-latency-frozen`) | -- |
 | Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions` on the ECO 1 layout (the fifth pass's engine) | -- |
 | Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (seventh pass) | -- |
 | Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.147% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), ECO 1 sign-off run and `make check-ir` on it | S, E, P |
-| Port skew, top, func | 0.5 ns | 0.413 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | ECO 1 sign-off run | P |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.064 ns; `dec_clk` 0.261 ns after its port registers' mean (release 1.0: 0.091 and 0.267 ns), 0.150 ns after the budgets' mean; port registers within 0.165 ns | `make check-forwarded-clocks` on the ECO 1 layout | P |
+| Port skew, top, func | 0.5 ns | 0.411 ns (0 of 292 port registers over; worst `u_lane0/eng_in_data[5]`) | ECO 1 sign-off run | P |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` 0.067 ns; `dec_clk` 0.101 ns after its port registers' mean (release 1.0: 0.091 and 0.267 ns), 0.010 ns before the budgets' mean; port registers within 0.165 ns | `make check-forwarded-clocks` on the ECO 1 layout | P |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | engine 29 of 30 / 19 of 20; top 27 of 30 / 19 of 20 (release 1.0: 18 of 20) | engine sign-off run (fifth pass), ECO 1 sign-off run | -- |
 | Power, workload | -- | engine 63.3 mW; top 301.5 mW (the four engines' runs and the PLL's 4.8 mW included) | engine sign-off run (fifth pass), ECO 1 sign-off run | S, E, P |
 | DRC, engine / top | 0 | 0 / 0 | engine sign-off run (fifth pass), ECO 1 sign-off run | -- |
