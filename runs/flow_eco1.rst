@@ -107,7 +107,18 @@ layout of all three rounds:
 
 A full run on the layout of the first two rounds had passed as well (31
 checks, +0.067 / +0.050 ns, 232 cells removed); its figures were replaced in
-``runs/signoff.csv`` by this run's.
+``runs/signoff.csv`` by this run's. The release run on the final layout
+(``signoff run signoff/ldpc_pool-eco1.toml --release``) passed too, its
+record check included:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 959 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ldpc_pool-eco1: 32 passed; not applicable: rebuilt, faults
+
+The kit's extra DRC rules ran in the full run and passed.
 
 Equivalence proved all 5,634 registers' next states, clocks and resets, 76
 outputs and 638 macro inputs equal to the patched RTL's synthesis, in
@@ -214,7 +225,6 @@ engine's view reads 0.050 ns more. Across every engine edge it is +0.059 ns
 ===========
 
 ``make signoff`` from a clean checkout of one commit was not run on the
-ECO; it rebuilds release 1.0 first, which took 3 h 46 min on its own. The
-release run of the ECO's configuration is given in the run table. The lane
+ECO; it rebuilds release 1.0 first, which took 3 h 46 min on its own. The lane
 bench never dispatches to an engine in the cycle its credit returns, so
 that case rests on the Murphi pipeline model.

@@ -66,6 +66,7 @@ top       ECO 1, two   sign-off run          +0.07      0.00        +0.050    0 
           rounds
 top       ECO 1        dec_clk round         +0.07      0.00        +0.05     0          --    see record    ECO 1 record
 top       ECO 1        sign-off run          +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
+top       ECO 1        release run           +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

@@ -37,8 +37,9 @@ are removed, their nets joined and the scan chains closed around them,
 its clock tree, and 18 hold buffers and diodes are added. No other cell
 moved, and the engine and its views are release 1.0's. The ECO's
 configuration `ldpc_pool-eco1` is signed off: `SIGNOFF PASS ldpc_pool-eco1`,
-31 checks in the full run, frozen (ports, pins, pin order, outline,
-placement) and equivalence with the patched RTL's synthesis included
+31 checks in the full run and 32 in the release run (`signoff run
+--release`, record check included), frozen (ports, pins, pin order,
+outline, placement) and equivalence with the patched RTL's synthesis included
 (+0.067 / +0.052 ns, port skew 0.411 ns, DRC 0, IR 0.185%, 301.5 mW). The
 lane latency bench counts 3, 4 and 3 cycles for `u_engine0` (input
 register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
