@@ -160,12 +160,14 @@ design and bench checks of ``ldpc_pool-eco1`` with ``-j 3`` (output folder
 ``eco1-latency-frozen``. It took 92 s in the working tree with empty lane
 latency build folders and 90 s in a copy of the project outside the
 repository with no build folder, where the lock check had nothing to
-compare and was N/A. The whole of ``make ci`` was not run.
+compare and was N/A. A clean clone of commit 6c3d4ba passed ``.ci/run``
+with an empty HOME in 18 min 16 s, beside the ECO's release sign-off run
+and own checks on the same machine.
 
 4. Not run
 ==========
 
-The layout checks, gate-level simulation and the full sign-off run of
-``ldpc_pool-eco1`` were not run, so the checks of the ECO's netlist,
-layout and levels are still open. The faulty copies of section 1.3 were
-run by hand and are not part of CI.
+The faulty copies of section 1.3 were run by hand and are not part of CI.
+The layout checks, the gate-level simulation and the full and release
+sign-off runs of ``ldpc_pool-eco1`` ran later, on the ECO's layout, and are
+given in the run record of ECO 1.

@@ -130,8 +130,9 @@ four-state netlist simulations in `tests/gates`, the engine abstract check)
 are outside CI, the lock and reset proofs aside,
 because they take hours. Each of the own checks also runs on a bad input
 that must fail. CI runs the top's and the engine's function checks beside
-the engine flow; the latest clean-clone run is given in the run record of
-the seventh pass. Other targets:
+the engine flow, and ECO 1's after the engine's; a clean clone of commit
+6c3d4ba passed it with an empty HOME in 18 min 16 s (testbench record of
+ECO 1). Other targets:
 
 | Target | What it does |
 |---|---|
