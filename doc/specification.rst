@@ -1,10 +1,3 @@
-Forwarded clock: ``dec_clk``'s port buffer takes its input from the clock
-tree net above its present leaf, which an estimate in the first round
-chooses as the one that brings the pin nearest the mean clock arrival of its
-port registers, and a third round replaces the buffer by a new one beside
-that net's driver. The net then keeps a short branch, and the buffer drives
-the 1.75 mm to the pin. ``llr_clk`` stays.
-
 .. ==============================================================================
 .. specification.rst : LDPC decoder pool datasheet
 .. ==============================================================================
@@ -817,11 +810,14 @@ the skew across its edge and the forwarded clocks are therefore measured
 again on the ECO's layout.
 
 Forwarded clock: ``dec_clk``'s port buffer takes its input from the clock
-tree net, on its present leaf's path from the root, that brings the pin
-nearest the mean clock arrival of its port registers; ``llr_clk`` stays.
+tree net above its present leaf, which an estimate in the first round
+chooses as the one that brings the pin nearest the mean clock arrival of its
+port registers, and a third round replaces the buffer by a new one beside
+that net's driver. The net then keeps a short branch, and the buffer drives
+the 1.75 mm to the pin. ``llr_clk`` stays.
 
 Every other cell keeps its place and is locked while the ECO's new cells
-(hold buffers) are legalized. The touched nets are routed again
+(hold buffers, diodes and the new port buffer) are legalized. The touched nets are routed again
 incrementally; timing and hold are repaired on extracted parasitics as in
 the release's ECO rounds, then fill, the final stage and the GDS.
 
@@ -847,7 +843,7 @@ table of section 8.
 
 The ECO's configuration holds ports, pins, their order, the outline and
 every start cell's place to release 1.0's final top, except the cells that
-the first round removes, which it lists by name. The table gives the
+the rounds remove, which it lists by name. The table gives the
 targets and the figures of the ECO's sign-off run (ECO run record).
 
 =====================  ================================  =========
