@@ -221,7 +221,18 @@ every mode, into ``in_data[22]`` from the kept last stage, where the
 engine's view reads 0.050 ns more. Across every engine edge it is +0.059 ns
 (``u_engine1``'s scan input), and setup +0.726 ns.
 
-7. Not done
+7. Repeatability
+================
+
+The ECO was built a second time from the committed scripts, into a scratch
+build folder that took release 1.0's top and engine as they were (``make
+eco1-final FLOW_BUILD=...``, with release 1.0's final database held as
+built). The first round removed the same 232 cells, and the final netlist,
+the DEF and the ECO's synthesis came out byte-equal to the working build's.
+The parasitics differ only in their date lines, and ``strmcmp`` found the two
+GDS files equal.
+
+8. Not done
 ===========
 
 ``make signoff`` from a clean checkout of one commit was not run on the
