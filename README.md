@@ -25,12 +25,13 @@ registers, the integration notes and the design review findings are in
 
 ## Status
 
-**Release 1.1** is release 1.0 with functional ECO 1, which takes `u_lane0`
+**Release 1.1** is made from commit 6c3d4ba (later commits change only
+documents and records). It is release 1.0 with functional ECO 1, which takes `u_lane0`
 from three register stages to two so that dispatch reaches `u_engine0`'s
 intrinsic store in 4 core cycles (specification, section 10; run record of
 ECO 1). The RTL change is the patch `eco/ldpc_pool-eco1.patch`, which
-`make` applies to a copy of the frozen RTL, and the layout is a two-round
-ECO on release 1.0's final top in three rounds: the middle stage's 150
+`make` applies to a copy of the frozen RTL, and the layout is an ECO in
+three rounds on release 1.0's final top: the middle stage's 150
 registers, its two word clock gates and the 80 cells that served only them
 are removed, their nets joined and the scan chains closed around them,
 `dec_clk`'s port buffer is replaced by one beside a tap one level higher on
@@ -46,8 +47,9 @@ register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
 5. `dec_clk` now reaches its pin 0.101 ns after its port registers' mean
 at slow (0.267 ns in release 1.0, against 300 ps). The project's own checks
 pass on the ECO's layout, and `make handoff` builds the hand-off views from
-it. `make signoff` has not yet been run from
-a clean checkout with the ECO in it.
+it. A second build of the ECO from the committed scripts gave the same
+netlist, DEF and GDS. `make signoff` has not yet been run from a clean
+checkout with the ECO in it.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
