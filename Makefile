@@ -78,13 +78,17 @@ ci-function-engine:
 	    --out build/signoff/ci_engine_coverage
 
 # ECO 1's function checks on the patched copy. The lane latency bench must
-# pass on that copy and fail on the frozen RTL.
+# pass on that copy and fail on the frozen RTL. The credit return bench must
+# pass on both, and fail when its case is held off.
 ci-function-eco1:
 	$(MAKE) eco1-rtl
 	$(SIGNOFF) run signoff/ldpc_pool-eco1.toml --only lock,design,bench -j 3 \
 	    --out build/signoff/ci_eco1_function
 	$(MAKE) eco1-latency
 	$(MAKE) eco1-latency-frozen
+	$(MAKE) eco1-credit
+	$(MAKE) eco1-credit-frozen
+	$(MAKE) eco1-credit-late
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine

@@ -73,6 +73,26 @@ eco1-latency-frozen:
 	test "$$(tail -n 1 $(ECO1_RTL)/latency_frozen/run.log)" = "BENCH FAIL"
 
 # ------------------------------------------------------------------------------
+# Credit return
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-credit eco1-credit-frozen eco1-credit-late
+
+eco1-credit: eco1-rtl
+	cd $(FLOW_ROOT) && RTL=$(ECO1_RTL)/rtl BUILD=$(ECO1_RTL)/credit tests/unit/top/credit.sh
+
+eco1-credit-frozen:
+	cd $(FLOW_ROOT) && RTL=rtl BUILD=$(ECO1_RTL)/credit_frozen tests/unit/top/credit.sh
+
+# With +late no first beat falls in a credit-return cycle, so the bench must
+# fail on its count of those cases.
+eco1-credit-late: eco1-rtl
+	cd $(FLOW_ROOT) && if RTL=$(ECO1_RTL)/rtl BUILD=$(ECO1_RTL)/credit_late tests/unit/top/credit.sh +late; then \
+	    echo "eco1-credit-late: the bench passed without the case"; exit 1; fi
+	grep "^ERROR cycle [0-9]*: engine 0: no codeword started in the cycle its credit returned" $(ECO1_RTL)/credit_late/run.log
+	test "$$(tail -n 1 $(ECO1_RTL)/credit_late/run.log)" = "BENCH FAIL"
+
+# ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
 

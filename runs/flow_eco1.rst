@@ -237,5 +237,6 @@ GDS files equal.
 
 ``make signoff`` from a clean checkout of one commit was not run on the
 ECO; it rebuilds release 1.0 first, which took 3 h 46 min on its own. The lane
-bench never dispatches to an engine in the cycle its credit returns, so
-that case rests on the Murphi pipeline model.
+bench never dispatches to an engine in the cycle its credit returns; the
+credit return bench, written afterwards, does so twice on every engine on
+both RTLs (testbench record of ECO 1, section 4).

@@ -164,7 +164,66 @@ compare and was N/A. A clean clone of commit 6c3d4ba passed ``.ci/run``
 with an empty HOME in 18 min 16 s, beside the ECO's release sign-off run
 and own checks on the same machine.
 
-4. Not run
+4. Credit return bench
+======================
+
+The lane latency bench never started a codeword in the cycle that its
+engine's credit came back to the dispatcher (none in its twelve runs on
+either RTL), so that case rested on the Murphi pipeline model, which holds
+lanes of one and two stages only. The credit return bench
+(``tests/unit/top/credit_tb.sv``, run by ``tests/unit/top/credit.sh``) makes
+it on purpose. It takes the dispatcher's ``in_credit`` input (the last
+backward register of each lane) as the credit return, and the cycle in which
+a codeword's first beat is accepted as its dispatch, since the engine is
+chosen and its credit spent at that beat (specification, section 9.1).
+Engines ahead of the target in the choice order are filled with codewords of
+five to eight iterations, so that they hold no credit, and the target's next
+codeword is raised in exactly the cycle its credit arrives. A second phase
+offers every codeword at once to measure the earliest dispatch with every
+credit out.
+
+The bench checks every decoded word, iteration count and pass flag against
+the vectors, the dispatcher's credit counters against its own model in every
+cycle, the engine choice and tag of every stream, ``llr_ready`` in every
+cycle, that no stream reaches an engine without a spent credit or into a
+third buffer, that every credit pulse reaches the dispatcher, and that every
+credit and tag is home at the end. It fails when any engine has no
+same-cycle case. The runs are listed in the table (Verilator build on two
+threads, build and run together).
+
+=====================  ===================  =====================  ==============  ========================  ======
+Target                 RTL                  Lane stages, 0 to 3    Same cycle      Codewords, cycles         Result
+=====================  ===================  =====================  ==============  ========================  ======
+``eco1-credit``        patched copy         2, 2, 2, 1             2, 2, 2, 2      46, 54,028                PASS
+``eco1-credit-frozen`` frozen RTL           3, 2, 2, 1             2, 2, 2, 2      46, 54,036                PASS
+``eco1-credit-late``   patched copy,        2, 2, 2, 1             0, 0, 0, 0      63, 72,934                FAIL,
+                       ``+late``                                                                             expected
+=====================  ===================  =====================  ==============  ========================  ======
+
+On both RTLs the same-cycle codewords of ``u_engine0`` decoded correctly,
+and the dispatcher's credit count after that cycle equalled the model's
+(one credit spent, one returned). Every target engine still held one credit
+in those cycles, so the runs do not show which of the two readings of the
+choice the design takes where they would pick different engines. With every credit
+out, the first beat was accepted one cycle after the credit's return on
+every engine, which is the earliest, because ``llr_ready`` comes from a
+register. A credit takes as many cycles from the engine's pulse to the
+dispatcher as its lane has stages. The three targets took 1 min 55 s in
+all. With ``+late`` no first beat is raised in a credit-return cycle, and
+``eco1-credit-late`` passes only if the bench then fails on the count of
+``u_engine0``. A copy of the bench that dropped one credit of ``u_engine0``
+at the dispatcher, run once outside the repository on the frozen RTL, failed
+on the counter, engine choice, engine-side and ``llr_ready`` checks.
+
+The bench places its first beats by reading the dispatcher's credit input
+just after the clock edge, which no real source can do; the design sees an
+ordinary ``llr_valid``. Its traffic is fixed, with two cases an engine, and
+it assumes that the choice reads the credit counts from before the cycle,
+which the interface leaves free. It holds no aborted stream, no reset in
+mid-run, no ``dec_ready`` stall and no bypass mode. ``make ci`` runs all
+three targets in ``ci-function-eco1``.
+
+5. Not run
 ==========
 
 The faulty copies of section 1.3 were run by hand and are not part of CI.

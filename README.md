@@ -122,7 +122,8 @@ in bypass (`make check-lock-bypass`, which also runs on a bad copy of
 the flat sessions' reset exception (`make check-reset-release`), the sign-off command's lock, design, bench,
 mutants and coverage checks on both levels, the lock, design and bench checks
 of ECO 1's configuration on the patched copy with the lane latency bench
-(which must pass there and fail on the frozen RTL), takes the engine through global placement
+(which must pass there and fail on the frozen RTL) and the credit return
+bench (which must pass on both and fail with its case held off), takes the engine through global placement
 with the flow gate and the floorplan check (which must also fail on a bad
 input), places the engine, synthesizes the top and runs `signoff --early` on
 both levels. The routed flow, the full sign-off runs and the project's own
@@ -150,6 +151,7 @@ ECO 1). Other targets:
 | `make eco1-rtl`, `make eco1-synth` | ECO 1's patched copy of the RTL in `build/eco1/rtl`, and its synthesis |
 | `make eco1-final` | ECO 1 on release 1.0's final top: the edit round (`eco_lane.tcl`), a timing round, the final stage and the GDS, in `build/ldpc_pool_eco1` |
 | `make eco1-latency`, `make eco1-latency-frozen` | The lane latency bench on the patched copy (must pass) and on the frozen RTL (must fail) |
+| `make eco1-credit`, `make eco1-credit-frozen`, `make eco1-credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns, on the patched copy and on the frozen RTL (both must pass) and with the case held off (must fail) |
 | `make signoff` | Both levels and ECO 1 to GDS, the sign-off command on the engine, the top and `ldpc_pool-eco1`, then the project's own checks on the ECO's layout (`make signoff-own`) |
 | `make` | Vectors and the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
