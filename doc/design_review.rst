@@ -132,7 +132,8 @@ model depths. The cases below held. The round trips do not depend on the
 depth, because each engine's requests and bursts pass through the same lane
 stages. A credit that arrives in the cycle its engine is chosen is counted
 but not spent, since the choice reads the credit count from before that
-cycle. A core reset clears every lane valid, credit, grant and request
+cycle. The credit return bench starts codewords in that cycle on every
+engine of both RTLs (testbench record of ECO 1, section 4). A core reset clears every lane valid, credit, grant and request
 register at once, and the unreset word registers are read only with a
 valid. The kept registers' names equal those of the patched RTL's synthesis,
 and the lane latency bench counts 3, 4 and 3 cycles for ``u_engine0`` on the
