@@ -25,8 +25,9 @@ registers, the integration notes and the design review findings are in
 
 ## Status
 
-**Release 1.1** is made from commit 6c3d4ba (later commits change only
-documents and records). It is release 1.0 with functional ECO 1, which takes `u_lane0`
+**Release 1.1** is made from commit 6c3d4ba (later commits change
+documents and records, and add the credit return bench and its CI targets,
+which `make signoff` does not run). It is release 1.0 with functional ECO 1, which takes `u_lane0`
 from three register stages to two so that dispatch reaches `u_engine0`'s
 intrinsic store in 4 core cycles (specification, section 10; run record of
 ECO 1). The RTL change is the patch `eco/ldpc_pool-eco1.patch`, which
