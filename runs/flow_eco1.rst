@@ -232,11 +232,62 @@ the DEF and the ECO's synthesis came out byte-equal to the working build's.
 The parasitics differ only in their date lines, and ``strmcmp`` found the two
 GDS files equal.
 
-8. Not done
+8. Clean-checkout build
+=======================
+
+``make signoff`` ran in a clean clone of commit 117730d (the flow of
+6c3d4ba, the release's commit; the later commits change only records), with
+an empty build folder, and was not advanced while it ran. It rebuilt release
+1.0's engine and top, laid the ECO's three rounds on that top, ran the
+sign-off command on the engine, on ``ldpc_pool`` and on ``ldpc_pool-eco1``,
+then the own checks on the ECO's layout, and ended with exit status 0 after
+257 minutes. The times of its steps are listed below.
+
+=============================================  ===========
+Step                                           Done at
+=============================================  ===========
+Start                                          09:55
+Engine views (synthesis to views)              10:33
+Engine sign-off run                            11:09
+Top routed                                     11:32
+Top final stage and GDS                        12:08
+ECO's rounds, final stage and GDS              12:38
+Hand-off views, top sign-off run               12:45
+ECO's sign-off run                             13:26
+Own checks, end of ``make signoff``            14:12
+=============================================  ===========
+
+::
+
+   SIGNOFF PASS ldpc_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ldpc_pool: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ldpc_pool-eco1: 32 passed; not applicable: rebuilt, faults
+
+Each run's record check passed against ``runs/signoff.csv``, so its figures
+equal the working build's (``ldpc_pool-eco1``: +0.067202 / +0.052098 ns,
+301.49 mW, 29,326 cells after synthesis). The engine's netlist, DEF, LEF and
+three Liberty views, release 1.0's final netlist and DEF, the ECO's first two
+round databases and its final netlist and DEF came out byte-equal to the
+working build's; both syntheses differ only in the source paths of their
+attributes, the ECO's parasitics only in their dates, and ``strmcmp`` found
+release 1.0's and the ECO's GDS equal to the working build's. Of the hand-off
+views, the LEF, netlist, SDCs and slow and fast Liberty views are byte-equal
+and the GDS equal by ``strmcmp``; the typical Liberty view differs in one
+row of the ``dec_clk`` self-arc (0.46 ps), and the parasitics and the
+generated README in their dates and checkout.
+
+The own checks passed on the clean build's ECO layout, each also failing on
+its planted bad input: flat timing (+0.0672 / +0.0446 ns), insertion
+(4.309 ns), partitions, IR shares, clock slew (not measured, no SDC limit),
+forwarded clocks (``llr_clk`` 0.067 ns, ``dec_clk`` 0.101 ns), scan shift
+through every chain, the four-state simulation, the engine abstract, the
+lock and reset proofs and the notch check of the hand-off views. A clean
+clone of b9d8783 passed ``.ci/run`` with an empty HOME in 16 min 31 s beside
+it.
+
+9. Not done
 ===========
 
-``make signoff`` from a clean checkout of one commit was not run on the
-ECO; it rebuilds release 1.0 first, which took 3 h 46 min on its own. The lane
-bench never dispatches to an engine in the cycle its credit returns; the
-credit return bench, written afterwards, does so twice on every engine on
-both RTLs (testbench record of ECO 1, section 4).
+The lane bench never dispatches to an engine in the cycle its credit
+returns; the credit return bench, written afterwards, does so twice on every
+engine on both RTLs (testbench record of ECO 1, section 4).

@@ -67,6 +67,12 @@ top       ECO 1, two   sign-off run          +0.07      0.00        +0.050    0 
 top       ECO 1        dec_clk round         +0.07      0.00        +0.05     0          --    see record    ECO 1 record
 top       ECO 1        sign-off run          +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
 top       ECO 1        release run           +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
+engine    ECO 1 clean  sign-off run          +0.60      0.00        +0.045    0          0     1,186,676     ECO 1 record
+          checkout
+top       ECO 1 clean  sign-off run          +0.07      0.00        +0.049    0          0     733,355       ECO 1 record
+          checkout
+top       ECO 1 clean  sign-off run,         +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
+          checkout     ECO configuration
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The second engine RTL run stopped in global placement at 105% utilization on

@@ -49,8 +49,12 @@ register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
 at slow (0.267 ns in release 1.0, against 300 ps). The project's own checks
 pass on the ECO's layout, and `make handoff` builds the hand-off views from
 it. A second build of the ECO from the committed scripts gave the same
-netlist, DEF and GDS. `make signoff` has not yet been run from a clean
-checkout with the ECO in it.
+netlist, DEF and GDS. `make signoff` in a clean clone of commit 117730d
+(release 1.1's flow; not advanced while it ran) rebuilt release 1.0 and the
+ECO and gave `SIGNOFF PASS` for `ldpc_engine`, `ldpc_pool` and
+`ldpc_pool-eco1`, with every own check passing on the ECO's layout, and
+ended with exit status 0 in 4 h 17 min. Its layouts, netlists and figures
+equal the working build's (run record of ECO 1, section 8).
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -135,8 +139,8 @@ are outside CI, the lock and reset proofs aside,
 because they take hours. Each of the own checks also runs on a bad input
 that must fail. CI runs the top's and the engine's function checks beside
 the engine flow, and ECO 1's after the engine's; a clean clone of commit
-6c3d4ba passed it with an empty HOME in 18 min 16 s (testbench record of
-ECO 1). Other targets:
+b9d8783 passed it with an empty HOME in 16 min 31 s, beside the
+clean-checkout `make signoff` (testbench record of ECO 1). Other targets:
 
 | Target | What it does |
 |---|---|
