@@ -158,10 +158,11 @@ the same three threads. The target makes the patched copy, runs the lock,
 design and bench checks of ``ldpc_pool-eco1`` with ``-j 3`` (output folder
 ``build/signoff/ci_eco1_function``), then ``eco1-latency`` and
 ``eco1-latency-frozen``, and the credit return bench's ``eco1-credit``,
-``eco1-credit-frozen`` and ``eco1-credit-late`` (section 4). It took 92 s in the working tree with empty lane
+``eco1-credit-frozen`` and ``eco1-credit-late`` (section 4). Before the
+credit targets were added it took 92 s in the working tree with empty lane
 latency build folders and 90 s in a copy of the project outside the
 repository with no build folder, where the lock check had nothing to
-compare and was N/A. A clean clone of commit 6c3d4ba passed ``.ci/run``
+compare and was N/A; the three credit targets add 1 min 55 s. A clean clone of commit 6c3d4ba passed ``.ci/run``
 with an empty HOME in 18 min 16 s, beside the ECO's release sign-off run
 and own checks on the same machine. With the credit return bench's three
 targets added, a clean clone of b9d8783 passed in 16 min 31 s, beside the
