@@ -174,8 +174,9 @@ E5     medium    The ECO configuration's frozen exceptions named 70   The except
                  the frozen check would fail on the rest.             changed cells.
 =====  ========  ===================================================  ===================================================  ==================================================
 
-Two points were left as they are. The lane bench never starts a codeword on
-an engine in the cycle that engine's credit arrives (a probe counted none in
-all twelve runs, on both RTLs), so that case rests on the Murphi pipeline
-model alone. The reorder buffer's comment on lanes of equal depth is true per
+The lane bench never starts a codeword on an engine in the cycle that
+engine's credit arrives (a probe counted none in all twelve runs, on both
+RTLs). That case rested on the Murphi pipeline model until the credit
+return bench was written for it (testbench record of ECO 1, section 4).
+One point was left as it is. The reorder buffer's comment on lanes of equal depth is true per
 engine only, and the frozen RTL keeps it.
