@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# fer.py : frame error rate, truncated against exact lists
+# fer.py : frame error rate at two truncation lengths and exact
 # ==============================================================================
 
 import argparse
@@ -88,16 +88,23 @@ def exact_decode(channel_llrs, cap=m.MAX_ITERATIONS):
 # One codeword through both decoders
 # ------------------------------------------------------------------------------
 
+# The design's truncation length, the planned one, and exact lists
+DECODERS = ("NM %d" % m.MESSAGE_PAIRS, "NM 16", "exact lists")
+
+
 def run_codeword(key):
-    ebn0, seed = key
+    ebn0, seed, candidates = key
     rng = channel.new_rng("fer", ebn0, seed)
     codeword = encoder.encode([rng.randrange(64) for _ in range(m.K_SYMBOLS)])
     llrs = channel.transmit(codeword, ebn0, rng)
-    decisions, iterations, passed = m.decode([m.intake(symbol) for symbol in llrs])
-    truncated = (iterations, passed, decisions == codeword)
+    intrinsics = [m.intake(symbol) for symbol in llrs]
+    outcomes = []
+    for nm in (m.MESSAGE_PAIRS, 16):
+        decisions, iterations, passed = m.decode(intrinsics, nm=nm, candidates=candidates)
+        outcomes.append((iterations, passed, decisions == codeword))
     decisions, iterations, passed = exact_decode(llrs)
-    exact = (iterations, passed, decisions == codeword)
-    return ebn0, truncated, exact
+    outcomes.append((iterations, passed, decisions == codeword))
+    return ebn0, outcomes
 
 
 def interval(errors, count):
@@ -118,17 +125,19 @@ def main():
     parser.add_argument("--budget", type=float, default=BUDGET_SECONDS,
                         help="stop starting codewords after this many seconds")
     parser.add_argument("--jobs", type=int, default=JOBS)
+    parser.add_argument("--candidates", type=int, default=m.INTRINSIC_PAIRS,
+                        help="intrinsic pairs that the truncated decoders take, 16 in the design")
     args = parser.parse_args()
     points = [float(value) for value in args.ebn0.split(",")]
 
     # Interleave the points so that a budget stop leaves every point a seed prefix
-    keys = [(ebn0, seed) for seed in range(args.codewords) for ebn0 in points]
+    keys = [(ebn0, seed, args.candidates) for seed in range(args.codewords) for ebn0 in points]
     results = {ebn0: [] for ebn0 in points}
     start = time.time()
     stopped = False
     with multiprocessing.Pool(min(args.jobs, JOBS)) as workers:
-        for ebn0, truncated, exact in workers.imap(run_codeword, keys, chunksize=2):
-            results[ebn0].append((truncated, exact))
+        for ebn0, outcomes in workers.imap(run_codeword, keys, chunksize=2):
+            results[ebn0].append(outcomes)
             if time.time() - start > args.budget:
                 stopped = True
                 workers.terminate()
@@ -136,10 +145,10 @@ def main():
     elapsed = time.time() - start
 
     # Table
-    print("%-6s %9s   %-36s   %-36s" % ("", "", "truncated lists", "exact lists"))
-    print("%-6s %9s   %7s %15s %6s %6s   %7s %15s %6s %6s"
-          % ("Eb/N0", "codewords", "FER", "95% interval", "iter", "undet",
-             "FER", "95% interval", "iter", "undet"))
+    print("intrinsic candidates %d" % args.candidates)
+    print("%-6s %9s" % ("", "") + "".join("   %-36s" % name for name in DECODERS))
+    print("%-6s %9s" % ("Eb/N0", "codewords")
+          + "   %7s %15s %6s %6s" % ("FER", "95% interval", "iter", "undet") * len(DECODERS))
     status = 0
     for ebn0 in points:
         rows = results[ebn0]
@@ -149,13 +158,13 @@ def main():
             status = 1
             continue
         cells = []
-        for which in range(2):
+        for which in range(len(DECODERS)):
             errors = sum(1 for row in rows if not (row[which][1] and row[which][2]))
             undetected = sum(1 for row in rows if row[which][1] and not row[which][2])
             low, high = interval(errors, count)
             mean = sum(row[which][0] for row in rows) / count
             cells.append("%7.4f %7.4f-%.4f %6.2f %6d" % (errors / count, low, high, mean, undetected))
-        print("%-6.1f %9d   %s   %s" % (ebn0, count, cells[0], cells[1]))
+        print("%-6.1f %9d   %s" % (ebn0, count, "   ".join(cells)))
     print("elapsed %.0f s with %d processes%s"
           % (elapsed, min(args.jobs, JOBS), ", stopped by the time budget" if stopped else ""))
     if status:

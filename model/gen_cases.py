@@ -17,6 +17,7 @@ import ldpc_model as m
 
 COUNT_DIGITS = 8
 NM = m.MESSAGE_PAIRS
+LIST_BITS = m.PAIR_BITS * NM    # one list of a unit vector
 JOBS = 4
 
 
@@ -187,27 +188,28 @@ def trace_records(candidates):
 
 def ecn_entry(first, second):
     expected = m.ecn(first, second)
-    return (pack(expected) << 352) | (pack(second) << 176) | pack(first)
+    return (pack(expected) << (2 * LIST_BITS)) | (pack(second) << LIST_BITS) | pack(first)
 
 
 def vnu_entry(intrinsic, message):
     expected = m.vnu(intrinsic, message)
     first_pass = 1 if message is None else 0
     message_bits = 0 if message is None else pack(message)
-    return ((first_pass << 528) | (pack(expected) << 352)
-            | (message_bits << 176) | m.pack_list(intrinsic))
+    return ((first_pass << (2 * LIST_BITS + m.SYMBOL_BITS))
+            | (pack(expected) << (LIST_BITS + m.SYMBOL_BITS))
+            | (message_bits << m.SYMBOL_BITS) | m.pack_list(intrinsic))
 
 
 def decide_entry(v2c, c2v):
     decision = m.decide(v2c, c2v)
-    return (decision << 352) | (pack(c2v) << 176) | pack(v2c)
+    return (decision << (2 * LIST_BITS)) | (pack(c2v) << LIST_BITS) | pack(v2c)
 
 
 def check_entry(inputs):
     outputs, _, _ = m.cnu(inputs)
     value = 0
     for position, pairs in enumerate(list(inputs) + list(outputs)):
-        value |= pack(pairs) << (176 * position)
+        value |= pack(pairs) << (LIST_BITS * position)
     return value
 
 
@@ -365,7 +367,7 @@ def write_units(out, records):
         calls += [(u0, u1), (u2, u3), (u1, backward), (u0, backward),
                   (forward, u3), (forward, u2)]
     entries = [ecn_entry(a, b) for a, b in sample(rng, calls, 480)]
-    write_hex(os.path.join(folder, "ecn.hex"), 132, unique(entries + ecn_directed(rng)))
+    write_hex(os.path.join(folder, "ecn.hex"), 3 * LIST_BITS // 4, unique(entries + ecn_directed(rng)))
 
     # vnu
     calls = []
@@ -374,18 +376,18 @@ def write_units(out, records):
         for variable, other in zip(record["variables"], others):
             (first if other is None else calls).append((intrinsics[variable], other))
     entries = [vnu_entry(i, c) for i, c in sample(rng, first, 60) + sample(rng, calls, 420)]
-    write_hex(os.path.join(folder, "vnu.hex"), 133, unique(entries + vnu_directed(rng)))
+    write_hex(os.path.join(folder, "vnu.hex"), (2 * LIST_BITS + m.SYMBOL_BITS) // 4 + 1, unique(entries + vnu_directed(rng)))
 
     # decide
     calls = []
     for _, _, record in records:
         calls += list(zip(record["inputs"], record["outputs"]))
     entries = [decide_entry(v, c) for v, c in sample(rng, calls, 450)]
-    write_hex(os.path.join(folder, "decide.hex"), 90, unique(entries + decide_directed(rng)))
+    write_hex(os.path.join(folder, "decide.hex"), 2 * LIST_BITS // 4 + 2, unique(entries + decide_directed(rng)))
 
     # check
     entries = [check_entry(record["inputs"]) for _, _, record in sample(rng, records, 400)]
-    write_hex(os.path.join(folder, "check.hex"), 352, unique(entries + check_directed(rng)))
+    write_hex(os.path.join(folder, "check.hex"), 8 * LIST_BITS // 4, unique(entries + check_directed(rng)))
 
 
 # ------------------------------------------------------------------------------
@@ -463,14 +465,14 @@ CAPSRC_TARGETS = (1, 2, 5, 8, 11, None, None, None)
 CAPSRC_CAPS = (0, 1, 8, 20, 25)
 POOL_EBN0 = (1.5, 2.0, 2.5, 3.0, 3.5, 4.5)
 POOL_SEEDS = 120
-# Directed set as (Eb/N0, LLR gain, clip, seed). The seeds are picked so that an
-# intake saturating at 29, or a decision that skips pairs of LLR 15, changes the
-# result of every codeword.
+# Directed set as (Eb/N0, LLR gain, clip, seed). model/find_directed.py picked
+# the seeds so that an intake saturating at 29, or a decision that skips
+# pairs of LLR 15, changes the result of every codeword.
 DIRECTED_KEYS = (
-    (1.5, 2.0, 30, 16),
-    (1.5, 4.0, 30, 20),
-    (2.0, 3.0, 30, 25),
-    (1.5, 4.0, 255, 29),
+    (1.5, 2.0, 30, 8),
+    (1.5, 4.0, 30, 8),
+    (2.0, 3.0, 30, 11),
+    (1.5, 4.0, 255, 8),
 )
 TRACE_KEYS = [("trace", 2.5, seed) for seed in range(3)] + [("trace", 3.5, 0)]
 

@@ -19,7 +19,7 @@ LAYERS = 2
 ROW_WEIGHT = 4
 N_CHECKS = LAYERS * LIFT
 INTRINSIC_PAIRS = 16
-MESSAGE_PAIRS = 16          # NM, the truncation length
+MESSAGE_PAIRS = 12          # NM, the truncation length
 LLR_MAX = 31
 INVALID = (0, LLR_MAX)
 MAX_ITERATIONS = 20
@@ -194,14 +194,15 @@ def intake(channel):
 # Variable-node update
 # ------------------------------------------------------------------------------
 
-def vnu(intrinsic, message, nm=MESSAGE_PAIRS):
+def vnu(intrinsic, message, nm=MESSAGE_PAIRS, candidates=INTRINSIC_PAIRS):
     """Variable-to-check list from the intrinsic and the other edge's message.
 
     message is None on the first pass of layer 0, where every symbol counts 0.
-    Candidates are the intrinsic's 16 symbols; ties keep intrinsic order.
+    Candidates are the first pairs of the intrinsic list, all 16 in the
+    design; ties keep intrinsic order.
     """
     sums = []
-    for position, (symbol, llr) in enumerate(intrinsic):
+    for position, (symbol, llr) in enumerate(intrinsic[:candidates]):
         other = 0 if message is None else lookup(message, symbol)
         sums.append((llr + other, position, symbol))
     sums.sort()
@@ -301,7 +302,8 @@ def effective_cap(cap):
     return min(max(cap, 1), MAX_ITERATIONS)
 
 
-def decode(intrinsics, cap=MAX_ITERATIONS, nm=MESSAGE_PAIRS, trace=None):
+def decode(intrinsics, cap=MAX_ITERATIONS, nm=MESSAGE_PAIRS, trace=None,
+           candidates=INTRINSIC_PAIRS):
     """Layered decoding of one codeword.
 
     intrinsics: 88 lists of 16 pairs.  Returns (decisions, iterations, passed).
@@ -316,7 +318,7 @@ def decode(intrinsics, cap=MAX_ITERATIONS, nm=MESSAGE_PAIRS, trace=None):
             v2c = []
             for block, variable in enumerate(variables):
                 other = messages.get((variable, 1 - layer))
-                v2c.append(vnu(intrinsics[variable], other, nm))
+                v2c.append(vnu(intrinsics[variable], other, nm, candidates))
             inputs = [multiply(v2c[block], coefficient(layer, index, block))
                       for block in range(ROW_WEIGHT)]
             outputs, forward, backward = cnu(inputs, nm)

@@ -15,7 +15,9 @@ import encoder
 import ldpc_model as m
 
 CASES = os.path.join(HERE, "..", "tests", "cases")
-LIST_MASK = (1 << 176) - 1
+LIST_BITS = m.PAIR_BITS * m.MESSAGE_PAIRS
+LIST_MASK = (1 << LIST_BITS) - 1
+INTRINSIC_MASK = (1 << m.SYMBOL_BITS) - 1
 failures = []
 
 
@@ -36,9 +38,9 @@ def read_hex(path):
     return values[1:]
 
 
-def unpack_list(value):
+def unpack_list(value, pairs=m.MESSAGE_PAIRS):
     return [((value >> (11 * p + 5)) & 0x3F, (value >> (11 * p)) & 0x1F)
-            for p in range(m.MESSAGE_PAIRS)]
+            for p in range(pairs)]
 
 
 def unpack_beats(beats):
@@ -56,7 +58,8 @@ def unpack_intrinsics(words):
     stream = 0
     for position, word in enumerate(words):
         stream |= word << (64 * position)
-    return [unpack_list((stream >> (176 * v)) & LIST_MASK) for v in range(m.N_SYMBOLS)]
+    return [unpack_list((stream >> (m.SYMBOL_BITS * v)) & INTRINSIC_MASK, m.INTRINSIC_PAIRS)
+            for v in range(m.N_SYMBOLS)]
 
 
 def result_fields(entry):
@@ -75,7 +78,7 @@ def expected_results(decisions, iterations, passed):
 rng = random.Random("selftest")
 for _ in range(50):
     pairs = m.canonical([(rng.randrange(64), rng.randrange(32)) for _ in range(16)], 16)
-    check(unpack_list(m.pack_list(pairs)) == pairs, "pack_list round trip")
+    check(unpack_list(m.pack_list(pairs), 16) == pairs, "pack_list round trip")
 
 codeword = encoder.encode([rng.randrange(64) for _ in range(m.K_SYMBOLS)])
 llrs = channel.transmit(codeword, 3.0, rng)
@@ -118,23 +121,24 @@ for index in range(len(beats) // 352):
 # ------------------------------------------------------------------------------
 
 for entry in read_hex(os.path.join(CASES, "units", "ecn.hex")):
-    first, second, expected = [unpack_list((entry >> (176 * k)) & LIST_MASK) for k in range(3)]
+    first, second, expected = [unpack_list((entry >> (LIST_BITS * k)) & LIST_MASK) for k in range(3)]
     check(m.ecn(first, second) == expected, "ecn entry %x" % entry)
 
 for entry in read_hex(os.path.join(CASES, "units", "vnu.hex")):
-    intrinsic, message, expected = [unpack_list((entry >> (176 * k)) & LIST_MASK)
-                                    for k in range(3)]
-    first_pass = entry >> 528
+    intrinsic = unpack_list(entry & INTRINSIC_MASK, m.INTRINSIC_PAIRS)
+    message, expected = [unpack_list((entry >> (m.SYMBOL_BITS + LIST_BITS * k)) & LIST_MASK)
+                         for k in range(2)]
+    first_pass = entry >> (m.SYMBOL_BITS + 2 * LIST_BITS)
     check(first_pass in (0, 1), "vnu first_pass digit")
     result = m.vnu(intrinsic, None if first_pass else message)
     check(result == expected, "vnu entry %x" % entry)
 
 for entry in read_hex(os.path.join(CASES, "units", "decide.hex")):
-    v2c, c2v = [unpack_list((entry >> (176 * k)) & LIST_MASK) for k in range(2)]
-    check(m.decide(v2c, c2v) == entry >> 352, "decide entry %x" % entry)
+    v2c, c2v = [unpack_list((entry >> (LIST_BITS * k)) & LIST_MASK) for k in range(2)]
+    check(m.decide(v2c, c2v) == entry >> (2 * LIST_BITS), "decide entry %x" % entry)
 
 for entry in read_hex(os.path.join(CASES, "units", "check.hex")):
-    lists = [unpack_list((entry >> (176 * k)) & LIST_MASK) for k in range(8)]
+    lists = [unpack_list((entry >> (LIST_BITS * k)) & LIST_MASK) for k in range(8)]
     outputs, _, _ = m.cnu(lists[:4])
     check(outputs == lists[4:], "check entry %x" % entry)
 

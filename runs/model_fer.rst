@@ -1,86 +1,99 @@
 .. ==============================================================================
-.. model_fer.rst : frame error rate of truncated and exact lists
+.. model_fer.rst : frame error rate at NM = 12, 16 and exact lists
 .. ==============================================================================
 
 =============================================
 Run record: frame error rate of the model
 =============================================
 
-1 Run
-=====
+1 Runs
+======
 
-The study decodes the same codewords with two decoders. The first is the
-reference model, which is the truncated design (16-pair intrinsic lists, 5-bit
-LLRs, ``NM`` = 16 and ``NM`` + 2 candidates per elementary check node). The
-second uses the same layered schedule and stop rule with full 64-entry
-messages, an exact min-sum check node and no saturation below the 8-bit
-channel LLRs. Both take the channel LLRs of ``model/channel.py`` (BPSK on each
-symbol bit, AWGN, rate 1/2, scale 2.0) with the cap at 20. A frame is in error
-when the 88 decisions differ from the codeword sent, whether or not the
-syndrome holds.
+The study decodes the same codewords with three decoders. Two are the
+reference model, the design at ``NM`` = 12 and the plan at ``NM`` = 16, both
+with 16-pair intrinsic lists, 5-bit LLRs and ``NM`` + 2 candidates per
+elementary check node. The third uses the same layered schedule and stop
+rule with full 64-entry messages, an exact min-sum check node and no
+saturation below the 8-bit channel LLRs. All take the channel LLRs of
+``model/channel.py`` (BPSK on each symbol bit, AWGN, rate 1/2, scale 2.0)
+with the cap at 20. A frame is in error when the 88 decisions differ from
+the codeword sent, whether or not the syndrome holds.
 
-The run used four processes and took 237 s.
+The second run limits the variable-node update of both truncated decoders
+to the first 12 intrinsic pairs, the fetch that a check slot of 14 cycles
+would allow without reuse of shared words (specification, section 1). Both
+runs used four processes.
 
 .. code-block:: text
 
-   python3 model/fer.py
+   python3 model/fer.py                    183 s
+   python3 model/fer.py --candidates 12    269 s
+
+Both runs were made on the per-edge coefficient table of the specification,
+section 2.2. The earlier record of this study was made before that table
+replaced coefficients constant over each circulant, and its figures do not
+apply to the code.
 
 2 Result
 ========
 
-Every point used 2,000 codewords, the same seeds for both decoders. The
-table gives the frame error rate with its 95% Wilson interval, the mean
-iteration count (a failing codeword counts 20) and the number of frames in
-error whose syndrome held.
+Every point used 2,000 codewords, the same seeds for every decoder. The
+table gives the frame error rate with its 95% Wilson interval and the mean
+iteration count (a failing codeword counts 20). No frame in error passed the
+syndrome in either run.
 
-======  =============================  =====  ==========  =============================  =====  ==========
-Eb/N0   Truncated FER (95%)            Iter   Undetected  Exact FER (95%)                Iter   Undetected
-======  =============================  =====  ==========  =============================  =====  ==========
-3.0 dB  0.3110 (0.2911 to 0.3316)      9.06   194         0.0440 (0.0359 to 0.0539)      2.94   77
-4.0 dB  0.0915 (0.0796 to 0.1049)      3.95   48          0.0060 (0.0034 to 0.0105)      1.87   9
-5.0 dB  0.0165 (0.0118 to 0.0231)      1.86   4           0.0010 (0.0003 to 0.0036)      1.27   2
-======  =============================  =====  ==========  =============================  =====  ==========
+======  ===========  =============================  =====  =============================  =====
+Eb/N0   Candidates   ``NM`` = 12 FER (95%)          Iter   ``NM`` = 16 FER (95%)          Iter
+======  ===========  =============================  =====  =============================  =====
+3.0 dB  16           0.2625 (0.2437 to 0.2822)      7.12   0.2625 (0.2437 to 0.2822)      7.12
+4.0 dB  16           0.0860 (0.0745 to 0.0991)      3.33   0.0860 (0.0745 to 0.0991)      3.33
+5.0 dB  16           0.0145 (0.0101 to 0.0207)      1.48   0.0145 (0.0101 to 0.0207)      1.45
+3.0 dB  12           0.5130 (0.4911 to 0.5349)      11.44  0.5130 (0.4911 to 0.5349)      11.43
+4.0 dB  12           0.2090 (0.1917 to 0.2274)      5.55   0.2090 (0.1917 to 0.2274)      5.54
+5.0 dB  12           0.0480 (0.0395 to 0.0583)      2.10   0.0480 (0.0395 to 0.0583)      2.07
+======  ===========  =============================  =====  =============================  =====
 
-The report lines were:
+Exact lists decoded every frame of both runs (0 of 2,000 at each point,
+interval 0 to 0.0019), in 1.92, 1.31 and 1.04 iterations on average.
+
+The report lines of the first run were:
 
 .. code-block:: text
 
-                      truncated lists                        exact lists
-   Eb/N0  codewords       FER    95% interval   iter  undet       FER    95% interval   iter  undet
-   3.0         2000    0.3110  0.2911-0.3316   9.06    194    0.0440  0.0359-0.0539   2.94     77
-   4.0         2000    0.0915  0.0796-0.1049   3.95     48    0.0060  0.0034-0.0105   1.87      9
-   5.0         2000    0.0165  0.0118-0.0231   1.86      4    0.0010  0.0003-0.0036   1.27      2
-   elapsed 237 s with 4 processes
+   intrinsic candidates 16
+                      NM 12                                  NM 16                                  exact lists
+   Eb/N0  codewords       FER    95% interval   iter  undet       FER    95% interval   iter  undet       FER    95% interval   iter  undet
+   3.0         2000    0.2625  0.2437-0.2822   7.12      0    0.2625  0.2437-0.2822   7.12      0    0.0000  0.0000-0.0019   1.92      0
+   4.0         2000    0.0860  0.0745-0.0991   3.33      0    0.0860  0.0745-0.0991   3.33      0    0.0000  0.0000-0.0019   1.31      0
+   5.0         2000    0.0145  0.0101-0.0207   1.48      0    0.0145  0.0101-0.0207   1.45      0    0.0000  0.0000-0.0019   1.04      0
+   elapsed 183 s with 4 processes
 
 3 Findings
 ==========
 
-The truncated design loses about 1.5 dB against exact lists. Its frame error
-rate of 0.0165 at 5.0 dB is reached by exact lists at about 3.5 dB, found by
-log-linear interpolation between their 3.0 and 4.0 dB points. It also needs
-1.5 to 3 times the iterations of exact lists at each point. The run does not split
-this loss between the intake truncation, the 5-bit saturation and the
-candidate limit of the elementary check node.
+With all 16 intrinsic pairs as candidates, ``NM`` = 12 fails on exactly the
+frames that fail at 16, and needs at most 0.03 more iterations on average.
+The cost of the shorter messages is therefore not seen on 2,000 frames per
+point. The frames that fail are lost to the intake, not to the messages:
+where the sent symbol is not among a variable's 16 intrinsic candidates, no
+list ever holds it.
 
-Most frame errors of exact lists, and a third of those of the truncated
-design at 3.0 dB, pass the syndrome with a wrong codeword. The code has
-codewords of weight 6. ``model/check_code.py`` finds 242 cycles of length 12
-in the graph, and 110 of them satisfy their own parity equations. One of the
-undetected errors seen (symbols 19, 47, 49, 51, 76 and 78 changed) is such a
-codeword. Because every variable has two edges, a cycle of length 12 is the
-shortest structure that can carry a codeword, and its coefficients decide
-whether it does.
+Taking only the first 12 intrinsic pairs doubles the frame error rate at
+3.0 dB and more than triples it at 5.0 dB, at either truncation length, and
+raises the mean iteration count by 40% to 70%, which would also cost
+throughput. The design therefore keeps all 16 candidates.
+
+The truncated design loses more than 2 dB against exact lists: exact lists
+decode every frame at 3.0 dB, where the truncated design fails on a quarter.
 
 4 Limits of confidence
 ======================
 
 Note the following limits:
 
-- At 5.0 dB the exact decoder saw 2 errors in 2,000 frames, so its rate is
-  known only to lie between 0.0003 and 0.0036.
-- The exact decoder is min-sum, not belief propagation, and so is not a bound
-  on the code.
-- The channel is ideal BPSK over AWGN with no timing, phase or quantizer
-  effects ahead of the 8-bit channel LLRs.
-- The mean iteration counts depend on the cap, because every failing
-  codeword counts 20.
+- Exact lists saw no error at any point, so their rate is only bounded,
+  below 0.0019 at 95%.
+- Equal frame error rates at 12 and 16 on these frames bound the difference
+  only to the intervals above. A run of more frames was not made.
+- The channel is the model's, with one LLR scale (2.0). The demodulator's
+  own scaling was not studied.
