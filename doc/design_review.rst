@@ -180,3 +180,47 @@ RTLs). That case rested on the Murphi pipeline model until the credit
 return bench was written for it (testbench record of ECO 1, section 4).
 One point was left as it is. The reorder buffer's comment on lanes of equal depth is true per
 engine only, and the frozen RTL keeps it.
+
+4 Review of release 2.0
+=======================
+
+Release 2.0 sets ``NM`` to 12 (specification, sections 1 to 6). Its engine
+plan was reviewed against the requirements and the specification alone,
+before the layout: the intrinsic reads of seven checks word by word (the
+first check of each layer and three wraps from position 21 to 0), the word
+counts of all 44 checks, the lead-in and the buffer swap at a codeword
+boundary, the hazard distance and the message ports, early stop and caps of
+0, 1 and 20 during the reads of the next iteration, a core reset in a read
+window and in a stream, an aborted stream, the words per slot on every SRAM
+port, the cycle and throughput figures, and the two-a-cycle insertion of the
+variable-node update, which the reviewer compared with the model's stable
+sort on 200,000 random lists with heavy ties. These held. The floorplan of
+release 2.0 was not part of this review.
+
+The table lists each fault that the review showed, with its fix and the test
+or run that covers it.
+
+=====  ========  ===================================================  ===================================================  ==================================================
+ID     Severity  Failing case                                         Fix                                                  Covering test or run
+=====  ========  ===================================================  ===================================================  ==================================================
+N1     medium    The workload run's 617 cycles per iteration and      Section 6.2 says how the bench counts both figures   The bench run of the top's sign-off configuration
+                 1,100 per codeword fit no iteration count of the     (at the decoded port, from a codeword's latency and  (``FIGURE cycles_per_iteration``,
+                 schedule's ``616 I + 61``.                           from the releases of codewords 5 to 24) and that     ``cycles_per_codeword``)
+                                                                      they include the reorder buffer's waits.
+N2     medium    "About two and a half times" the planned cells is    Section 1 gives 2.3 and says that the requirements   The size check of the trial synthesis at 12
+                 2.34 at 12, and the requirements count placed        count placed cells.
+                 cells, not logic cells.
+N3     low       After the stop test, the reads of the dropped check  Section 6.3 says that no read or write is issued      The RTL's assertion that an intrinsic buffer is
+                 (0, 4) could run on in the released buffer while a   after the cycle of the stop test. The buffer is      never read and written in one cycle, checked in
+                 new stream writes it, about 8 cycles after the       released one cycle later at the earliest.            every bench run
+                 release in ``u_engine3``.
+N4     low       Rule 6 and the codeword sequence disagree on what    Both say that the result waits in the engine until   The engine bench's late-grant run (each grant 1,500
+                 waits when decoding stops with the result buffer     the result buffer is free, and that the move, the    cycles after its request, so that the second
+                 occupied.                                            buffer release and the credit follow in the first    codeword, of two iterations, stops while the first
+                                                                      such cycle.                                          result waits), decoded words against the model
+N5     low       The unit table sums to about 3,000 cells more than   Section 1 says that the unit table holds buffers     The size check of the trial synthesis at 12
+                 the level table.                                     and ties.
+N6     low       The core reset table does not name the lane stages.  The table names the lanes' valid, grant, credit      ``test=core_reset`` and ``test=resets``
+                                                                      and request stages, which the core reset clears.
+N7     low       The workload's mean iteration count is not given.    Section 6.2 gives 8.167.                             ``tests/cases/workload_info.txt``
+=====  ========  ===================================================  ===================================================  ==================================================

@@ -29,68 +29,72 @@ Figure                                    Value
 ========================================  ==============================
 Core clock                                120 MHz (8.333 ns)
 Code                                      88 GF(64) symbols, rate 1/2
-Message truncation ``NM``                 16 pairs
-Cycles per check                          ``NM`` + 2 = 18
-Cycles per iteration                      44 x 18 = 792
+Message truncation ``NM``                 12 pairs
+Cycles per check                          ``NM`` + 2 = 14
+Cycles per iteration                      44 x 14 = 616
 Iteration cap                             20
-Codeword interval at 8 iterations         1,650 cycles at most
-Decoded throughput at 8 iterations        about 19 Mb/s
+Codeword interval at 8 iterations         1,247 cycles (1,650 at most)
+Decoded throughput at 8 iterations        about 25 Mb/s
 ========================================  ==============================
 
-The block holds about two and a half times the cells that the requirements
-planned. An engine holds about 46,000 logic cells against the 17,000
-estimated, and the top's own logic about 27,000 against 15,000, so the four
-engines and the top hold about 212,000 logic cells against the 83,000 of the
-requirements. The table gives the counts of the fourth flow pass. Logic cells
-are the size check's figure, the synthesized netlist with buffers and ties
-aside, and placed cells are those of the routed layout, fill, decap and taps
-aside.
+The block holds about 2.3 times the cells that the requirements planned. At
+``NM`` = 12 an engine holds about 42,000 logic cells against the
+17,000 estimated, and the top's own logic about 27,000 against 15,000, so
+the four engines and the top hold about 194,000 logic cells against the
+83,000 of the requirements. The plan is corrected to these figures. Logic
+cells are the size check's figure, the synthesized netlist with buffers and
+ties aside, while the requirements count placed cells, which also hold the
+clock trees and the repair and hold buffers of the layout. The table gives the counts of the trial synthesis at ``NM`` = 12
+and those of release 1.1 at 16 (run record of the trial synthesis at
+``NM`` = 12).
 
-=========================  =======  ===========  ===========  =======  ===================
-Level                      Planned  Logic cells  Synthesized  Placed   Run
-=========================  =======  ===========  ===========  =======  ===================
-``ldpc_engine``, each      17,000   46,210       49,344       61,071   Engine sign-off run
-``ldpc_pool``, own logic   15,000   26,941       29,473       38,553   Top sign-off run
-Four engines and the top   83,000   211,781      226,849      282,837  Top sign-off run
-=========================  =======  ===========  ===========  =======  ===================
+=========================  =======  =====================  =====================
+Level                      Planned  Logic cells, NM = 12   Logic cells, NM = 16
+=========================  =======  =====================  =====================
+``ldpc_engine``, each      17,000   41,841                 46,210
+``ldpc_pool``, own logic   15,000   26,941                 26,941
+Four engines and the top   83,000   194,305                211,781
+=========================  =======  =====================  =====================
 
-Both runs are those of the run record of the fourth flow pass (sections 1
-and 4), on the outline of that pass. The routed layout adds the clock trees,
-the hold buffers and the repair buffers to the synthesized netlist.
+Most of the engine's cells hold its check pipeline. About 44 lists are in
+flight in its five stages (the fetched intrinsic and message lists, the
+variable-node sort lists, three copies of the check-node inputs, the forward
+and backward lists and the outputs), and every bit has its load or hold
+logic. At ``NM`` = 12 a list has 132 bits instead of 176, but the intrinsic
+lists keep 176, the variable-node update sums two candidates a cycle and the
+intrinsic store keeps each block's shared word. At the top, four fifths of
+the cells are the intake sorter, which sorts each beat's 16 LLRs and merges
+the sorted runs in pipeline stages to meet 8.333 ns. The table gives the
+synthesized cells of each engine unit at 12 and at 16, buffers and ties
+included and SRAM macros left out, so its totals exceed the logic cells
+above by about 3,000.
 
-Most of the engine's cells hold its check pipeline. About 44 lists of 176
-bits are in flight in its five stages (the fetched intrinsic and message
-lists, the variable-node sort lists, three copies of the check-node inputs,
-the forward and backward lists and the outputs), and every bit has its load
-or hold logic (run record of the trial synthesis, section 2). At the top,
-four fifths of the cells are the intake sorter, which sorts each beat's 16
-LLRs and merges the sorted runs in pipeline stages to meet 8.333 ns. The
-trial synthesis put the sorter at about 17,000 cells, before merge levels 8
-and 4 were given stages of their own. The table gives the synthesized cells
-of each unit of the frozen RTL (fourth flow pass), SRAM macros left out.
+=====================================  =======  =======
+Engine unit                            NM = 12  NM = 16
+=====================================  =======  =======
+Check-node unit (``cnu``, six ECNs)    14,629   19,660
+Variable-node update (four ``vnu``)    15,086   12,399
+Decision (four ``decision``)           4,590    6,373
+Message store (``mstore``)             1,781    3,527
+Syndrome test (``syndrome``)           3,135    2,869
+Control (``engine_ctrl``)              2,370    2,124
+Intrinsic store (``istore``)           2,726    1,934
+Port registers and reset               454      458
+Total                                  44,771   49,344
+=====================================  =======  =======
 
-=====================================  =======  ===================================  =======
-Engine unit                            Cells    Top unit                             Cells
-=====================================  =======  ===================================  =======
-Check-node unit (``cnu``, six ECNs)    19,660   Intake (``intake``)                  23,511
-Variable-node update (four ``vnu``)    12,399   Dispatcher (``dispatch``)            1,789
-Decision (four ``decision``)           6,373    Lane pipelines (four ``lane_pipe``)  1,647
-Message store (``mstore``)             3,527    Decoded port (``dec_port``)          1,139
-Syndrome test (``syndrome``)           2,869    Reorder buffer (``rob``)             1,084
-Control (``engine_ctrl``)              2,124    Ring (``ring``)                      234
-Intrinsic store (``istore``)           1,934    Clocks, resets and top level         69
-Port registers and reset               458
-Total                                  49,344   Total                                29,473
-=====================================  =======  ===================================  =======
-
-The truncation length stays at 16. A check reads up to 16 intrinsic words from
-one single-port SRAM within its slot of ``NM`` + 2 cycles (section 5.1), so 14
-is the smallest value that the present fetch allows, and ``NM`` = 12 or 13
-would need a fetch spread over two slots. The engine's control schedule is
-written for 16 and would have to be rewritten for 14. No synthesis was run at
-14, so what it would save was not counted, and the frame error study of the
-model was run at 16 only (run record of the trial synthesis, sections 3 and
-4).
+The truncation length is 12, the smallest value that the requirements
+accept, because it sets the size of every list register in the check
+pipeline. The variable-node update still takes all 16 intrinsic pairs as
+candidates (section 4.2). At 12 the model fails on the same frames of the
+frame error study as at 16, while taking only the first 12 intrinsic pairs
+would raise the frame error rate at 5.0 dB from 0.0145 to 0.048 (run record
+of the model's frame error rate). A check slot of 14
+cycles is too short to read a check's intrinsic lists word by word and to
+sum 16 candidates one a cycle, so the intrinsic reads reuse the word that
+consecutive checks share and start two cycles before the slot (section
+5.1), and the variable-node update takes two candidates a cycle (section
+6.2).
 
 2 Code
 ======
@@ -175,7 +179,7 @@ rank and the hazard distance below.
 -----------------------------------
 
 Each iteration processes layer 0 checks 0 to 21 and then layer 1 checks 0 to
-21, one check per slot of 18 cycles, and the next iteration follows without a
+21, one check per slot of 14 cycles, and the next iteration follows without a
 gap. A check reads the message on the other edge of each of its variables,
 which a check of the other layer wrote. With these shifts the nearest later
 reader of any message is 8 slots after its writer, across the layer boundary
@@ -192,11 +196,10 @@ with its first LLR equal to 0. An LLR of 31 marks an invalid pair, which is
 always stored as symbol 0, LLR 31. Sums are saturated at 31, so a saturated
 candidate is invalid.
 
-An intrinsic list has 16 pairs and holds 16 distinct symbols. Only the
-intrinsic list keeps real symbols on pairs with LLR 31. A message has ``NM``
-pairs, and a stored message is always 16 pairs (176 bits, 11 half-words),
-padded with invalid pairs when ``NM`` is below 16. Pair ``p`` of a list lies
-at bits ``11 p + 10`` to ``11 p``.
+An intrinsic list has 16 pairs (176 bits) and holds 16 distinct symbols.
+Only the intrinsic list keeps real symbols on pairs with LLR 31. A message
+and every list of the check pipeline have ``NM`` pairs (132 bits). Pair ``p``
+of a list lies at bits ``11 p + 10`` to ``11 p``.
 
 A lookup of symbol ``s`` in a message returns the LLR of the valid pair that
 holds ``s``. A symbol that no valid pair holds takes the LLR of the message's
@@ -326,25 +329,56 @@ Message store          ``RM_IHPSG13_2P_512x32_c2_bm_bist``  8      484 of 512
 A codeword's 88 intrinsic lists form a 15,488-bit stream with variable ``v`` at
 bits ``176 v + 175`` to ``176 v``. Word ``w`` (0 to 241) of the stream is bits
 ``64 w + 63`` to ``64 w`` and is stored at address ``w`` of one buffer. Each
-engine has two buffers, one SRAM each. A variable spans three or four words,
-so a check reads at most 16 words.
+engine has two buffers, one SRAM each.
+
+Variable ``v`` starts ``16 (11 v mod 4)`` bits into word ``11 v / 4``
+(rounded down), so it spans three words when ``v mod 4`` is 0 or 3 and four
+when it is 1 or 2. Consecutive checks of a layer take consecutive variables
+of each column block, except where a block's position wraps from 21 to 0. A
+variable that does not start on a word boundary shares its first word with
+the variable before it. Each block's assembly keeps the last four words read
+for it, so such a shared word is not read again. A check therefore reads at
+most 14 words and on average 11.2 (494 in an iteration), against 16 and 14
+without the reuse. The word count of each check is fixed by its layer and
+index.
+
+==============================  ==============================================
+Check                           Words read
+==============================  ==============================================
+First check of each layer       All three or four words of each variable
+Later checks                    A variable's words less one where it follows
+                                the block's previous variable and does not
+                                start on a word boundary
+==============================  ==============================================
+
+The reads of a check run in block order within a window of 14 cycles, from
+phase 12 of the slot before its fetch slot to phase 11 of that slot, and
+end in the window's last cycle (section 6.2). A word leaves the SRAM's
+output register two cycles after its read. The lists of blocks 0 to 2 are
+captured when their last words arrive, and block 3's last word arrives in
+phase 13, so its list is taken from the assembly when the variable-node
+update takes all four at the slot edge. The first check of a codeword has
+no slot before it, so decoding starts with a lead-in of the two cycles in
+which no stage is valid.
 
 5.2 Message store
 -----------------
 
 SRAM A holds the messages of column blocks 0 and 1 (variables 0 to 43), and
 SRAM B those of blocks 2 and 3 (variables 44 to 87). Variable ``v`` has local
-index ``u = v mod 44`` and owns words ``11 u`` to ``11 u + 10``. Those 352
-bits hold the layer 0 message at bits 175 to 0 and the layer 1 message at
-bits 351 to 176, where bit ``b`` is bit ``b mod 32`` of word ``11 u + b / 32``.
-Word 5 of a variable is shared by its two messages, and the bit mask writes
-one half. Port A reads and port B writes. Because a word is shared only within
-one variable, and the hazard rule keeps a variable's reader and writer 8 slots
-apart, the two ports never address the same word in one cycle. The RTL asserts
-this.
+index ``u = v mod 44`` and owns words ``11 u`` to ``11 u + 10``. The layer 0
+message lies in words ``11 u`` to ``11 u + 4`` and the layer 1 message in
+words ``11 u + 5`` to ``11 u + 9``, pair ``p`` at bits ``11 p + 10`` to
+``11 p`` of the five words read as one 160-bit value, bit ``b`` in word ``b /
+32``. Bits 132 to 159 are written as 0 and never read, and word ``11 u + 10``
+is not used. No word holds parts of two messages, so every write is a whole
+word. Port A reads and port B writes. Because every word belongs to one
+message, and the hazard rule keeps a message's reader and writer 8 slots
+apart, the two ports never address the same word in one cycle. The RTL
+asserts this.
 
-Per check, each SRAM reads two messages (12 words) and writes two (12 masked
-words) within the 18-cycle slot.
+Per check, each SRAM reads two messages (10 words, phases 2 to 11) and writes
+two (10 words, phases 1 to 10) within the 14-cycle slot.
 
 5.3 Reorder buffer
 ------------------
@@ -375,7 +409,56 @@ Syndrome test          ``syndrome``     88 hard decisions, 44 parity equations, 
 Control                ``engine_ctrl``  Check order, iteration count, buffers, credits, result burst
 =====================  ===============  ==========================================================
 
-6.2 Codeword sequence
+6.2 Slot schedule
+-----------------
+
+A check passes through five stages, one slot each, so five checks are in
+flight. The phase of a slot counts its cycles from 0 to 13, and the units
+take their inputs at the slot edge, the end of phase 13. The table gives
+what each stage does in which phases.
+
+=====  ===================================  =================================================
+Stage  Unit                                 Phases
+=====  ===================================  =================================================
+0      Intrinsic reads                      12 and 13 of the slot before, then 0 to 11, up to
+                                            14 words in block order, the last in 11 (section
+                                            5.1)
+0      Message reads                        2 to 11, five words of each of two messages per
+                                            SRAM, the first held in phase 8
+1      Variable-node update                 Sums and lookups of pairs ``2 k`` and ``2 k + 1``
+                                            in phase ``k`` (0 to 7), insertion one phase later
+2      Forward and backward ECNs            0 to 13, the ``NM`` + 2 steps
+3      Output ECNs                          0 to 13
+4      Decision                             0 to 11, one pair of ``U[j]`` a phase
+4      Message writes                       1 to 10, five words of each of two messages per
+                                            SRAM
+4      Syndrome write                       12
+=====  ===================================  =================================================
+
+The variable-node update inserts two sums a cycle into its sorted list of
+``NM`` entries, the one of the lower pair first on equal sums, so that the
+result equals the model's stable sort of all 16 sums. Every check writes its
+messages in the fourth slot after its read slot, within the 7 slots that the
+hazard rule of section 2.3 allows, and the RTL asserts that no check reads a
+message that a check in flight will write.
+
+Decoding of a codeword starts with the two-cycle lead-in, runs
+``44 I`` slots for ``I`` iterations and ends when the last check of the
+last iteration leaves stage 4, four slots later. The stop test is made in
+phase 0 of the next slot, and the checks of the next iteration already in
+flight are dropped. The control unit then takes one cycle to finish and one
+to start the next codeword, so a codeword of ``I`` iterations holds its
+engine for ``616 I + 61`` cycles. At 8 iterations that is 4,989 cycles, one
+codeword every 1,247 cycles over four engines. The workload run of the
+testbench sends 24 codewords of 8.167 iterations on average and measures
+1,100 cycles per codeword, from the release of its fifth codeword to that
+of its last, and 617 cycles per iteration, from the latencies of a
+one-iteration codeword and its first workload codeword (bench run of the
+top's sign-off configuration on the RTL of ``NM`` = 12). Both are counted at
+the decoded port, so the reorder buffer's waits enter them, and neither
+equals the schedule's figure.
+
+6.3 Codeword sequence
 ---------------------
 
 1. The dispatcher streams 242 words into the free buffer, the last with
@@ -383,10 +466,13 @@ Control                ``engine_ctrl``  Check order, iteration count, buffers, c
    engine returns that buffer's credit.
 2. Full buffers are decoded in the order they were loaded. ``cfg_iter_cap`` and
    the tag are taken when decoding starts.
-3. When decoding stops, the 44 decisions, the iteration count and the pass flag
-   move to the result buffer, and the intrinsic buffer's credit is returned.
-   The next codeword may start decoding at once. If the result buffer is still
-   occupied, decoding of the next codeword waits for it.
+3. The stop test ends decoding. No intrinsic or message read and no write of
+   the checks in flight is issued after its cycle, and those checks are
+   dropped. The 44 decisions, the iteration count and the pass flag stay in
+   the engine until the result buffer is free. In the first cycle after the
+   stop test in which it is free, they move to it and the intrinsic buffer is
+   released, and the buffer's credit is returned (section 9.1, rule 5). The
+   next codeword starts decoding in the cycle after the release.
 4. The engine requests the reorder buffer and sends its result burst when
    granted.
 
@@ -451,7 +537,8 @@ Each reset, its minimum low time and its effect are given below.
 ==============  ======================  ====================================================
 Reset           Minimum low time        Effect
 ==============  ======================  ====================================================
-``core_rst_n``  4 core clock cycles     Clears the intake, dispatcher, engines, reorder
+``core_rst_n``  4 core clock cycles     Clears the intake, dispatcher, the lanes' valid,
+                                        grant, credit and request stages, engines, reorder
                                         buffer, decoded port FIFO and the core side of the
                                         cap crossing. Keeps the ring registers and the PLL
 ``ring_rst_n``  4 ``ring_clk`` cycles   Restores the ring registers and the ring side of
@@ -478,6 +565,10 @@ covers those two cycles and the release synchronizer.
 
 8 Floorplan and clocking
 ========================
+
+The floorplan and clock figures of this section are those of release 1.1.
+Release 2.0 keeps its engine at the same outline until the outline is
+derived again from the placed engine at ``NM`` = 12.
 
 The outline is an L in a bounding box of 3,990 x 5,435 um (21,685,650 um2).
 The demodulator owns the northeast quarter (1,995 x 2,717.5 um), which is a
@@ -578,31 +669,30 @@ final extraction of the sixth pass). Each forwarded clock leaves the tree
 through a ``sg13g2_buf_16`` beside its pin, sized in the last timing ECO
 round: ``dec_clk`` reaches its pin 0.145 ns after the mean and 0.267 ns
 after the mean of its own port registers, ``llr_clk`` 0.027 and 0.091 ns
-after them, at the slow corner. In release 1.1 ``dec_clk``'s port buffer
-sits beside a tap one level higher on its tree and the pin sees the edge
-0.010 ns before the mean and 0.101 ns after that of its own port registers
-(section 10, and integration notes, section 6.2).
+after them, at the slow corner. In release 1.1, after its functional ECO,
+``dec_clk``'s port buffer sits beside a tap one level higher on its tree and
+the pin sees the edge 0.010 ns before the mean and 0.101 ns after that of
+its own port registers (integration notes, section 6.2).
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
-(``u_engine0``, about 3 mm away) has four register stages, three in the lane
-and the engine's input register, and a result reaches the reorder buffer in
-four. The lane stages are 3, 2, 2 and 1 for ``u_engine0`` to ``u_engine3``.
-The lane latency bench (testbench record of the fifth pass, section 4)
-counts core clock edges on the RTL, as the table gives.
+(``u_engine0``, about 3 mm away) has three register stages, two in the lane
+and the engine's input register, and the intrinsic SRAM writes the word one
+edge after that register. The lane stages are 2, 2, 2 and 1 for
+``u_engine0`` to ``u_engine3``, the depths of release 1.1, in which a
+functional ECO took ``u_lane0`` from three stages to two. The lane latency
+bench (``make latency``) counts core clock edges on the RTL, as the table
+gives, and fails on a copy with three stages in ``u_lane0``
+(``make latency-fault``).
 
 ==============  ====================  ====================  ====================
 Engine          Dispatch to input     Dispatch to           Result to reorder
                 register              intrinsic SRAM        buffer SRAM
 ==============  ====================  ====================  ====================
-``u_engine0``   4                     5                     4
+``u_engine0``   3                     4                     3
 ``u_engine1``   3                     4                     3
 ``u_engine2``   3                     4                     3
 ``u_engine3``   2                     3                     2
 ==============  ====================  ====================  ====================
-
-Counted to the engine's input register, dispatch to ``u_engine0`` takes the
-4 cycles that the requirements allow. The intrinsic SRAM writes the word one
-edge after that register, so counted to the SRAM itself it takes 5.
 
 9 Dispatch protocol
 ===================
@@ -631,8 +721,9 @@ the RTL was written.
    a cycle. A release in a cycle in which another is pulsed is pulsed in a
    following cycle, within the 8 cycles that the interface document allows.
    At most two releases are ever due.
-6. Decoding stops only into a free result buffer. The intrinsic buffer is
-   released in the cycle that decoding stops.
+6. A decoded result moves only into a free result buffer. The intrinsic
+   buffer is released in the cycle that the result moves, which is the cycle
+   after the stop test or later.
 7. The reorder buffer grants at most one engine from the grant until the
    last word of that burst has been written. ``out_req`` runs through the
    same lane stages as the burst, so a request that has fallen is never seen
@@ -673,7 +764,7 @@ Deadlock      A decoded codeword can be delivered from every reachable state
 The pipeline model is smaller than the design in the ways listed below,
 so that it finishes in less than five minutes. ``make model`` also runs two
 copies of it with equal lanes to both engines, of one stage and of two, the
-depth of ``u_engine0`` to ``u_engine2`` after ECO 1 (section 10); the copy
+depth of ``u_engine0`` to ``u_engine2``; the copy
 with two stages takes about 8 minutes and has a limit of 15.
 
 =====================================  ====================  ============
@@ -683,7 +774,7 @@ Engines, buffers per engine, tags      4, 2, 12              2, 2, 3
 Beats per codeword                     352                   2
 Words per result burst                 5                     2
 Decoded port FIFO                      6 words               3 words
-Lane stages to ``u_engine0``           2 (3 in release 1.0)  2
+Lane stages to ``u_engine0``           2                     2
 Lane stages to the nearest engine      1                     1
 Release reads in flight                up to 4               2
 Burst start after ``out_grant``        1 to 3 cycles         1 cycle
@@ -714,147 +805,3 @@ C2    An aborted stream reaches an engine in the     ``test=frame_errors``: end 
       pulse is lost, so the engine is left with one  that both credits return and that the engine
       usable buffer.                                 takes two codewords again
 ====  =============================================  ==============================================
-
-10 ECO 1: two lane stages to ``u_engine0`` (release 1.1)
-========================================================
-
-10.1 Change
------------
-
-Release 1.0 dispatches to ``u_engine0``'s intrinsic store in 5 core cycles
-(section 8), against at most 4 in the requirements. ECO 1 takes ``u_lane0``
-from three register stages to two, as a functional ECO on release 1.0's
-routed top. The engine, its layout and its views stay those of release 1.0.
-The RTL change is the patch ``eco/ldpc_pool-eco1.patch`` (``STAGES`` 3 to 2
-on ``u_lane0``), which the build applies to a copy of the RTL tree; the
-frozen RTL is not touched. The ECO's sign-off configuration is
-``ldpc_pool-eco1``, a variant of the top.
-
-Other changes were weighed against it. The engine's input register and its
-intrinsic SRAM write cannot be merged without changing the engine, whose
-hardened layout stays. Taking a stage from the dispatcher's output register
-would change every lane and the dispatcher's credit timing. A lane stage is
-the smallest change: one lane, two clock gates, no new logic, and the
-protocol rules of section 9 hold for any lane depth that is the same for a
-lane's requests and its bursts (rule 7).
-
-10.2 Which stage goes
----------------------
-
-In release 1.0 the placer put each lane's stage registers where their long
-hop ends: the forward stages beside ``u_engine0``'s input pins, the backward
-stages beside the reorder buffer. Each lane therefore has one long hop and
-two short ones. The table gives each hop of ``u_lane0`` on release 1.0's
-final top, at the slow corner with the top's extracted parasitics (sign-off's
-capacitance factor), read by a session on the final database: the longest
-Manhattan distance from a driving register's centre to a receiving
-register's centre, and the worst setup slack of the hop's paths.
-
-========================================================  =====  ============  ===========
-Hop (stage registers as synthesis names them)             Paths  Longest (um)  Worst slack
-========================================================  =====  ============  ===========
-Dispatcher to stage 1 (``forward_word[70..139]``)         72     2,387         +5.30 ns
-Stage 1 to stage 2 (``forward_word[140..209]``)           72     429           +6.80 ns
-Stage 2 to stage 3 (``eng_in_*``)                         72     285           +6.68 ns
-Engine outputs to stage 1 (``backward_word[75..149]``)    78     2,306         +3.53 ns
-Stage 1 to stage 2 (``backward_word[150..224]``)          78     372           +6.37 ns
-Stage 2 to stage 3 (``hub_out_*``)                        78     235           +6.76 ns
-========================================================  =====  ============  ===========
-
-The middle stage (``g_stage[1]``) goes. Its removal joins two short hops
-into one of at most 714 um forward and 607 um backward (the sums above),
-which at the slow corner is well under a nanosecond of wire and buffers
-against more than 6 ns of slack; the long hops stay as they are, and so
-remain the longest. No kept register has to move, so the ECO places
-nothing: the derived hops want the kept registers where they already are.
-Removing the middle stage also keeps the names of the kept registers those
-that synthesis of the patched RTL gives (the first stage's
-``forward_word[70..139]`` and ``backward_word[75..149]``, the last stage's
-``eng_in_*``, ``eng_out_grant``, ``hub_in_credit`` and ``hub_out_*``), so
-that equivalence compares like with like. Taking the first or the last
-stage instead would give the same hops but rename 150 registers.
-
-10.3 What the ECO changes in the layout
----------------------------------------
-
-Removed: the middle stage's 150 registers (``u_lane0/forward_word[140..209]``,
-``forward_valid[2]``, ``forward_grant[2]``, ``backward_word[150..224]``,
-``backward_valid[2]``, ``backward_credit[2]``, ``backward_req[2]``), the two
-clock gates that enable its word registers (their enables are
-``forward_valid[1]`` and ``backward_valid[1]``), the clock buffers below
-those gates, and any buffer left with no load.
-
-Joined: each removed register's output net is joined to its data input's
-net, so that the loads of the middle stage (the last stage's data inputs and
-the last stage's clock gates' enables) are driven by the first stage through
-the buffers that were already on both hops. The last stage's word gates then
-take ``forward_valid[1]`` and ``backward_valid[1]`` as their enables, as in
-the patched RTL.
-
-Scan: each removed register's place in its scan chain is closed by joining
-its scan output's scan loads (the next register's scan input, or a
-``scan_out`` port) to the net on its scan input. Where one repeater feeds
-both a last-stage data input and the next scan input (seven registers in
-release 1.0, each through one delay cell), the repeater stays with the logic
-and the scan input moves to the net on the removed register's scan input,
-unless that net is also its data input's. All 150 registers lie on chain 8,
-which becomes 5,543 registers long in release 1.0's order less the removed
-ones, and every new scan hop is repaired for hold with the scan controls
-free.
-
-Clock: the two removed gates take their subtrees with them (53 clock cells).
-The feed of the forward gate hangs on the net that drives ``u_engine0``'s
-clock pin, and that of the backward gate on one half of the top's main tree,
-so both nets lose a load and are routed again. The engine's clock latency,
-the skew across its edge and the forwarded clocks are therefore measured
-again on the ECO's layout.
-
-Forwarded clock: ``dec_clk``'s port buffer takes its input from the clock
-tree net above its present leaf, which an estimate in the first round
-chooses as the one that brings the pin nearest the mean clock arrival of its
-port registers, and a third round replaces the buffer by a new one beside
-that net's driver. The net then keeps a short branch, and the buffer drives
-the 1.75 mm to the pin. ``llr_clk`` stays.
-
-Every other cell keeps its place and is locked while the ECO's new cells
-(hold buffers, diodes and the new port buffer) are legalized. The touched nets are routed again
-incrementally; timing and hold are repaired on extracted parasitics as in
-the release's ECO rounds, then fill, the final stage and the GDS.
-
-10.4 Latency after the ECO
---------------------------
-
-==============  ====================  ====================  ====================
-Engine          Dispatch to input     Dispatch to           Result to reorder
-                register              intrinsic SRAM        buffer SRAM
-==============  ====================  ====================  ====================
-``u_engine0``   3                     4                     3
-``u_engine1``   3                     4                     3
-``u_engine2``   3                     4                     3
-``u_engine3``   2                     3                     2
-==============  ====================  ====================  ====================
-
-These are the targets of the ECO's configuration, counted by the lane
-latency bench on the patched RTL; release 1.0's configuration keeps the
-table of section 8.
-
-10.5 Frozen figures
--------------------
-
-The ECO's configuration holds ports, pins, their order, the outline and
-every start cell's place to release 1.0's final top, except the cells that
-the rounds remove, which it lists by name. The table gives the
-targets and the figures of the ECO's sign-off run (ECO run record).
-
-=====================  ================================  =========
-Figure                 Target                            ECO 1
-=====================  ================================  =========
-Cells removed          The middle stage and what served  233
-                       it alone, ``dec_clk``'s old port
-                       buffer
-Cells resized          None                              0
-Cells moved            None                              0
-Cells added            Hold buffers, diodes, the new     19
-                       port buffer
-Nets routed again      Those the ECO touched             1,083
-=====================  ================================  =========
