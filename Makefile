@@ -9,7 +9,7 @@ export TMPDIR ?= /tmp
 
 .PHONY: all cases check-code fer model selftest ci ci-function ci-function-pool ci-function-engine ci-flow \
         ci-early ci-early-engine ci-early-pool engine-gate clean \
-        signoff signoff-engine signoff-pool signoff-eco1 signoff-eco1-build signoff-own
+        signoff signoff-engine signoff-pool signoff-own
 
 all: cases handoff
 
@@ -37,32 +37,32 @@ model:
 # ------------------------------------------------------------------------------
 
 -include flow/flow.mk
--include eco/eco1.mk
 include scripts/checks/checks.mk
 include tests/gates/gates.mk
+include tests/unit/top/top.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 # The two levels' function checks and the engine flow run side by side, on
-# 6, 3 and 8 threads: the top's mutants (about 18 minutes on 4 threads in a
-# clean clone) and the engine's global placement (13 minutes) were each
-# most of a 26-minute run when the levels ran one after the other. ECO 1's
-# checks follow the engine's on the same 3 threads, which are otherwise idle
-# while the top's mutants finish. The sign-off command runs its own make, so
-# it gets no make flags from this one.
-.PHONY: ci-function-engine-eco1 ci-function-eco1
+# 6, 3 and 8 threads: the top's mutants and the engine's global placement
+# were each most of a 26-minute run when the levels ran one after the other.
+# The top's lane latency and credit return benches follow the engine's
+# checks on the same 3 threads, which are otherwise idle while the top's
+# mutants finish. The sign-off command runs its own make, so it gets no make
+# flags from this one.
+.PHONY: ci-function-engine-benches ci-function-benches
 
 ci:
 	$(MAKE) check-lock-bypass check-reset-release
-	$(MAKE) -j3 ci-function-pool ci-function-engine-eco1 ci-flow
+	$(MAKE) -j3 ci-function-pool ci-function-engine-benches ci-flow
 
 ci-function: ci-function-pool ci-function-engine
 
-ci-function-engine-eco1:
+ci-function-engine-benches:
 	$(MAKE) ci-function-engine
-	$(MAKE) ci-function-eco1
+	$(MAKE) ci-function-benches
 
 # Bench and mutants, then line and branch coverage of every bench run
 ci-function-pool:
@@ -77,18 +77,14 @@ ci-function-engine:
 	$(SIGNOFF) run signoff/ldpc_engine.toml --only coverage -j 3 \
 	    --out build/signoff/ci_engine_coverage
 
-# ECO 1's function checks on the patched copy. The lane latency bench must
-# pass on that copy and fail on the frozen RTL. The credit return bench must
-# pass on both, and fail when its case is held off.
-ci-function-eco1:
-	$(MAKE) eco1-rtl
-	$(SIGNOFF) run signoff/ldpc_pool-eco1.toml --only lock,design,bench -j 3 \
-	    --out build/signoff/ci_eco1_function
-	$(MAKE) eco1-latency
-	$(MAKE) eco1-latency-frozen
-	$(MAKE) eco1-credit
-	$(MAKE) eco1-credit-frozen
-	$(MAKE) eco1-credit-late
+# The lane latency bench must pass on the RTL and fail with u_lane0 at three
+# stages. The credit return bench must pass, and fail when its case is held
+# off.
+ci-function-benches:
+	$(MAKE) latency
+	$(MAKE) latency-fault
+	$(MAKE) credit
+	$(MAKE) credit-late
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine
@@ -131,17 +127,14 @@ ci-early-pool:
 # sign-off run once the engine's views exist (the top's floorplan stage
 # stamps them, so they must be there before that make starts), and signed
 # off after the engine, because the top's levels check reads the engine's
-# run. Functional ECO 1 (release 1.1) is laid on release 1.0's final top
-# beside the top's sign-off run, and signed off after it. The project's own
-# checks judge the ECO's layout. A level that fails still lets the next one
-# run, and the target fails at the end.
+# run. The hand-off views are made beside the top's sign-off run. A level
+# that fails still lets the next one run, and the target fails at the end.
 signoff:
-	$(MAKE) -k -j 2 engine-final engine-views pool-synth eco1-synth; built=$$?; \
+	$(MAKE) -k -j 2 engine-final engine-views pool-synth; built=$$?; \
 	$(MAKE) -k -j 2 signoff-engine pool-final; engine=$$?; \
-	$(MAKE) -k -j 2 signoff-pool signoff-eco1-build; pool=$$?; \
-	$(MAKE) signoff-eco1; eco=$$?; \
+	$(MAKE) -k -j 2 signoff-pool handoff; pool=$$?; \
 	$(MAKE) -k signoff-own; own=$$?; \
-	test $$built -eq 0 -a $$engine -eq 0 -a $$pool -eq 0 -a $$eco -eq 0 -a $$own -eq 0
+	test $$built -eq 0 -a $$engine -eq 0 -a $$pool -eq 0 -a $$own -eq 0
 
 # The project's own checks of what the sign-off command does not judge, each
 # also run on a bad input that must fail
@@ -154,11 +147,6 @@ signoff-engine: engine-final engine-views
 
 signoff-pool: pool-final
 	$(SIGNOFF) run signoff/ldpc_pool.toml -j $(JOBS)
-
-signoff-eco1-build: eco1-final handoff
-
-signoff-eco1: eco1-final handoff
-	$(SIGNOFF) run signoff/ldpc_pool-eco1.toml -j $(JOBS)
 
 clean:
 	rm -rf build/*

@@ -2,8 +2,7 @@
 # handoff.mk : hand-off views of the routed top for chip integration
 # ==============================================================================
 
-# The hand-off is release 1.1's: the top after functional ECO 1
-HANDOFF_TOP     ?= $(FLOW_BUILD)/ldpc_pool_eco1
+HANDOFF_TOP     ?= $(FLOW_BUILD)/ldpc_pool
 HANDOFF         := $(FLOW_BUILD)/handoff
 HANDOFF_RUN     := $(FLOW_BUILD)/handoff_run
 HANDOFF_SCRIPTS := $(FLOW_ROOT)/scripts/handoff

@@ -22,16 +22,16 @@ module engine_ctrl
     output logic                istore_read_enable,
     output logic                istore_read_buffer,
     output logic [7:0]          istore_read_address,
-    output logic [2:0]          istore_capture,
-    output logic [1:0]          istore_offset,
+    output logic [1:0]          istore_read_block,
+    output logic                istore_read_last,
+    output logic [1:0]          istore_read_offset,
+    output logic                istore_read_shared,
 
     output logic                mstore_read_enable,
     output logic [1:0][8:0]     mstore_read_address,
-    output logic                mstore_read_layer,
     output logic                mstore_capture_first,
     output logic                mstore_write_enable,
     output logic [1:0][8:0]     mstore_write_address,
-    output logic                mstore_write_layer,
     output logic                mstore_write_second,
     output logic [2:0]          mstore_write_word,
 
@@ -181,20 +181,18 @@ module engine_ctrl
             stage_iteration <= '0;
         end else begin
             case (state)
+                // The first check's intrinsic reads start three cycles
+                // before its slot, in a lead-in with no stage valid
                 IDLE: begin
                     if (start) begin
                         state       <= DECODE;
-                        phase       <= 5'd0;
+                        phase       <= 5'(LEAD_PHASE);
                         cap         <= effective_cap;
                         decode_tag  <= buffer_tag[read_buffer];
-                        stage_valid[0]     <= 1'b1;
-                        stage_layer[0]     <= 1'b0;
-                        stage_index[0]     <= 5'd0;
-                        stage_iteration[0] <= 5'd1;
                         upcoming_layer     <= 1'b0;
-                        upcoming_index     <= 5'd1;
+                        upcoming_index     <= 5'd0;
                         upcoming_iteration <= 5'd1;
-                        stage_valid[4:1]   <= 4'd0;
+                        stage_valid        <= 5'd0;
                         iteration_end <= 1'b0;
                     end
                 end
@@ -246,22 +244,43 @@ module engine_ctrl
     // Variable offsets
     // ==========================================================================
 
-    // Offsets of the checks in fetch and in write-back. Within a layer the
-    // position of every block steps by one modulo 22 from check to check.
+    // Offsets of the checks in intrinsic reads (the lead check), in stage 0
+    // and in write-back. Within a layer the position of every block steps by
+    // one modulo 22 from check to check. The lead check is the upcoming one
+    // from the lead phase to the slot edge, then the check in stage 0.
+    logic            lead_load;
+    logic            lead_layer;
+    logic [4:0]      lead_index;
+    logic [3:0][7:0] lead_offset;
     logic [3:0][7:0] fetch_offset;
     logic [3:0][7:0] write_offset;
 
+    assign lead_load = start || (run && phase == 5'(LEAD_PHASE - 1));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            lead_layer   <= 1'b0;
+            lead_index   <= 5'd0;
+            lead_offset  <= '0;
             fetch_offset <= '0;
             write_offset <= '0;
         end else begin
+            if (start) begin
+                lead_layer <= 1'b0;
+                lead_index <= 5'd0;
+            end else if (lead_load) begin
+                lead_layer <= upcoming_layer;
+                lead_index <= upcoming_index;
+            end
             for (int j = 0; j < 4; j++) begin
                 if (start) begin
-                    fetch_offset[j] <= offset_first(1'b0, j);
-                end else if (advance) begin
-                    fetch_offset[j] <= (upcoming_index == 5'd0) ? offset_first(upcoming_layer, j)
-                                                                : offset_step(fetch_offset[j]);
+                    lead_offset[j] <= offset_first(1'b0, j);
+                end else if (lead_load) begin
+                    lead_offset[j] <= (upcoming_index == 5'd0) ? offset_first(upcoming_layer, j)
+                                                               : offset_step(lead_offset[j]);
+                end
+                if (advance) begin
+                    fetch_offset[j] <= lead_offset[j];
                     write_offset[j] <= (stage_index[3] == 5'd0) ? offset_first(stage_layer[3], j)
                                                                 : offset_step(write_offset[j]);
                 end
@@ -286,7 +305,9 @@ module engine_ctrl
     always_ff @(posedge clk) begin
         if (judge && run) begin
             for (int j = 0; j < 4; j++) begin
-                assert (fetch_offset[j] == 8'(11 * position_of(stage_layer[0], stage_index[0], j)));
+                assert (lead_offset[j] == 8'(11 * position_of(lead_layer, lead_index, j)));
+                assert (!stage_valid[0] ||
+                        fetch_offset[j] == 8'(11 * position_of(stage_layer[0], stage_index[0], j)));
                 assert (!stage_valid[4] ||
                         write_offset[j] == 8'(11 * position_of(stage_layer[4], stage_index[4], j)));
             end
@@ -294,7 +315,88 @@ module engine_ctrl
     end
 
     // ==========================================================================
-    // Fetch, stage 0
+    // Intrinsic reads, from the lead phase of the slot before stage 0
+    // ==========================================================================
+
+    // Consecutive checks of a layer take consecutive variables of a block,
+    // which share a word unless the second starts on a word boundary. The
+    // shared word is still held in the intrinsic store, so it is not read
+    // again, and a check reads at most 14 words. The reads end in the last
+    // cycle of the window, so that the last list is complete at the slot edge.
+    logic [3:0][9:0] lead_bit16;
+    logic [3:0][7:0] lead_word;
+    logic [3:0][2:0] lead_count;
+    logic [3:0]      lead_shared;
+    logic [3:0]      lead_total;
+    logic [3:0]      fetch_cycle;
+    logic            read_start;
+    logic            read_active;
+    logic            read_last;
+    logic [1:0]      read_block;
+    logic [1:0]      read_word;
+    logic            reading;
+
+    always_comb begin
+        lead_total = 4'd0;
+        for (int j = 0; j < 4; j++) begin
+            lead_bit16[j]  = 10'(lead_offset[j]) + 10'(11 * LIFT * j);
+            lead_shared[j] = (lead_index != 5'd0) && (lead_offset[j] != 8'd0) &&
+                             (lead_bit16[j][1:0] != 2'd0);
+            lead_word[j]   = lead_bit16[j][9:2] + 8'(lead_shared[j]);
+            lead_count[j]  = ((lead_bit16[j][1:0] == 2'd2 || lead_bit16[j][1:0] == 2'd3) ? 3'd4 : 3'd3) -
+                             3'(lead_shared[j]);
+            lead_total     = lead_total + 4'(lead_count[j]);
+        end
+    end
+
+    assign read_start  = !reading && (fetch_cycle == 4'(SLOT_CYCLES) - lead_total);
+    assign read_active = run && (reading || read_start);
+    assign read_last   = (3'(read_word) == lead_count[read_block] - 3'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_cycle <= 4'd0;
+            read_block  <= 2'd0;
+            read_word   <= 2'd0;
+            reading     <= 1'b0;
+        end else if (lead_load) begin
+            fetch_cycle <= 4'd0;
+            read_block  <= 2'd0;
+            read_word   <= 2'd0;
+            reading     <= 1'b0;
+        end else if (run) begin
+            fetch_cycle <= fetch_cycle + 4'd1;
+            if (read_active) begin
+                if (read_last) begin
+                    read_block <= read_block + 2'd1;
+                    read_word  <= 2'd0;
+                    reading    <= (read_block != 2'd3);
+                end else begin
+                    read_word <= read_word + 2'd1;
+                    reading   <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign istore_read_enable  = read_active;
+    assign istore_read_buffer  = read_buffer;
+    assign istore_read_address = lead_word[read_block] + 8'(read_word);
+    assign istore_read_block   = read_block;
+    assign istore_read_last    = read_last;
+    assign istore_read_offset  = lead_bit16[read_block][1:0];
+    assign istore_read_shared  = lead_shared[read_block];
+
+    // The last read of every check is block 3's last word, in the last cycle
+    // of the window
+    always_ff @(posedge clk) begin
+        if (judge && run && phase == 5'(LEAD_PHASE - 1)) begin
+            assert (read_active && read_block == 2'd3 && read_last);
+        end
+    end
+
+    // ==========================================================================
+    // Message reads, stage 0
     // ==========================================================================
 
     logic [3:0][9:0] fetch_bit16;
@@ -302,8 +404,7 @@ module engine_ctrl
     logic       fetch_messages;
     logic [4:0] read_slot;
     logic       read_second;
-    logic [3:0] read_word;
-    logic [9:0] read_bit16;
+    logic [2:0] message_word;
 
     always_comb begin
         for (int j = 0; j < 4; j++) begin
@@ -315,38 +416,17 @@ module engine_ctrl
 
     assign fetch_messages = !(stage_layer[0] == 1'b0 && stage_iteration[0] == 5'd1);
 
-    assign istore_read_enable  = run && stage_valid[0] && (phase < 5'd16);
-    assign istore_read_buffer  = read_buffer;
-    assign read_bit16          = fetch_bit16[phase[3:2]];
-    assign istore_read_address = read_bit16[9:2] + 8'(phase[1:0]);
-
-    assign istore_capture[0] = (phase == 5'd5);
-    assign istore_capture[1] = (phase == 5'd9);
-    assign istore_capture[2] = (phase == 5'd13);
-
-    always_comb begin
-        if (phase <= 5'd5) begin
-            istore_offset = fetch_bit16[0][1:0];
-        end else if (phase <= 5'd9) begin
-            istore_offset = fetch_bit16[1][1:0];
-        end else if (phase <= 5'd13) begin
-            istore_offset = fetch_bit16[2][1:0];
-        end else begin
-            istore_offset = fetch_bit16[3][1:0];
-        end
-    end
-
-    // Messages are read in phases 4 to 15, so the second one of each SRAM is
+    // Messages are read in phases 2 to 11, so the second one of each SRAM is
     // complete at the slot edge and goes to the vnu without a capture register
-    assign read_slot   = phase - 5'd4;
-    assign read_second = (read_slot >= 5'd6);
-    assign read_word   = read_second ? 4'(read_slot - 5'd6) : read_slot[3:0];
+    assign read_slot    = phase - 5'd2;
+    assign read_second  = (read_slot >= 5'(MESSAGE_WORDS));
+    assign message_word = read_second ? 3'(read_slot - 5'(MESSAGE_WORDS)) : read_slot[2:0];
 
-    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase >= 5'd4) && (phase < 5'd16);
-    assign mstore_read_address[0] = (read_second ? fetch_message[1] : fetch_message[0]) + 9'(read_word);
-    assign mstore_read_address[1] = (read_second ? fetch_message[3] : fetch_message[2]) + 9'(read_word);
-    assign mstore_read_layer      = ~stage_layer[0];
-    assign mstore_capture_first   = (phase == 5'd11);
+    assign mstore_read_enable     = run && stage_valid[0] && fetch_messages && (phase >= 5'd2) &&
+                                    (phase < 5'(2 + 2 * MESSAGE_WORDS));
+    assign mstore_read_address[0] = (read_second ? fetch_message[1] : fetch_message[0]) + 9'(message_word);
+    assign mstore_read_address[1] = (read_second ? fetch_message[3] : fetch_message[2]) + 9'(message_word);
+    assign mstore_capture_first   = (phase == 5'(MESSAGE_WORDS + 3));
 
     // ==========================================================================
     // Unit controls
@@ -363,7 +443,7 @@ module engine_ctrl
     // ==========================================================================
 
     logic [3:0][8:0] write_message;
-    logic [3:0] write_slot;
+    logic [4:0] write_slot;
     logic       write_second;
     logic [2:0] write_word;
 
@@ -374,18 +454,19 @@ module engine_ctrl
         end
     end
 
-    assign write_slot   = 4'(phase - 5'd1);
-    assign write_second = (write_slot >= 4'd6);
-    assign write_word   = write_second ? 3'(write_slot - 4'd6) : write_slot[2:0];
+    assign write_slot   = phase - 5'd1;
+    assign write_second = (write_slot >= 5'(MESSAGE_WORDS));
+    assign write_word   = write_second ? 3'(write_slot - 5'(MESSAGE_WORDS)) : write_slot[2:0];
 
-    assign mstore_write_enable     = run && stage_valid[4] && (phase >= 5'd1) && (phase <= 5'd12);
+    assign mstore_write_enable     = run && stage_valid[4] && (phase >= 5'd1) &&
+                                     (phase <= 5'(2 * MESSAGE_WORDS));
     assign mstore_write_address[0] = (write_second ? write_message[1] : write_message[0]) + 9'(write_word);
     assign mstore_write_address[1] = (write_second ? write_message[3] : write_message[2]) + 9'(write_word);
-    assign mstore_write_layer      = stage_layer[4];
     assign mstore_write_second     = write_second;
     assign mstore_write_word       = write_word;
 
-    assign decision_write       = run && stage_valid[4] && (phase == 5'd16);
+    // The decision has looked up all NM pairs by this phase
+    assign decision_write       = run && stage_valid[4] && (phase == 5'(PAIRS));
     assign decision_write_layer = stage_layer[4];
     assign decision_write_first = (stage_index[4] == 5'd0);
 

@@ -15,10 +15,12 @@ module istore
     input  logic              read_enable,
     input  logic              read_buffer,
     input  logic [7:0]        read_address,
+    input  logic [1:0]        read_block,
+    input  logic              read_last,
+    input  logic [1:0]        read_offset,
+    input  logic              read_shared,
 
-    input  logic [2:0]        capture,
-    input  logic [1:0]        offset,
-    output logic [3:0][LIST_W-1:0] intrinsic
+    output logic [3:0][INTRINSIC_W-1:0] intrinsic
 );
 
     // ==========================================================================
@@ -55,47 +57,91 @@ module istore
     end
 
     // ==========================================================================
-    // List assembly
+    // Read tags
     // ==========================================================================
 
-    logic        buffer_late;
-    logic [63:0] word;
-    logic [191:0] window;
-    logic [255:0] span;
-    logic [LIST_W-1:0] aligned;
+    // A word leaves the output register two cycles after its read
+    logic [1:0]      tag_valid;
+    logic [1:0][1:0] tag_block;
+    logic [1:0]      tag_last;
+    logic [1:0][1:0] tag_offset;
+    logic [1:0]      tag_shared;
+    logic            buffer_late;
+    logic [63:0]     word;
 
     always_ff @(posedge clk) begin
+        tag_valid   <= {tag_valid[0], read_enable};
+        tag_block   <= {tag_block[0], read_block};
+        tag_last    <= {tag_last[0], read_last};
+        tag_offset  <= {tag_offset[0], read_offset};
+        tag_shared  <= {tag_shared[0], read_shared};
         buffer_late <= read_buffer;
     end
 
     assign word = buffer_late ? read_data[1] : read_data[0];
-    assign span = {word, window};
+
+    // ==========================================================================
+    // List assembly
+    // ==========================================================================
+
+    logic [191:0]     window;
+    logic [3:0][63:16] tail;
+    logic [255:0]     span;
+    logic [INTRINSIC_W-1:0] aligned;
 
     always_ff @(posedge clk) begin
-        window <= span[255:64];
+        if (tag_valid[1]) begin
+            window <= {word, window[191:64]};
+        end
     end
 
-    // A variable starts at bit 0, 16, 32 or 48 of its first word
+    // The part of each block's last word beyond its variable starts the
+    // block's next variable. Only a variable that starts at bit 16 or later
+    // of a word shares it, so the low 16 bits are never needed.
+    for (genvar j = 0; j < 4; j++) begin : g_tail
+        always_ff @(posedge clk) begin
+            if (tag_valid[1] && tag_last[1] && tag_block[1] == 2'(j)) begin
+                tail[j] <= word[63:16];
+            end
+        end
+    end
+
+    // The newest word ends the variable. A shared first word is the tail of
+    // the block's previous variable instead of the oldest word in the window.
     always_comb begin
-        case (offset)
-            2'd0:    aligned = span[LIST_W-1:0];
-            2'd1:    aligned = span[16 +: LIST_W];
-            2'd2:    aligned = span[32 +: LIST_W];
-            default: aligned = span[48 +: LIST_W];
+        span = {word, window};
+        if (tag_shared[1]) begin
+            if (tag_offset[1] == 2'd1) begin
+                span[127:80] = tail[tag_block[1]];
+            end else begin
+                span[63:16] = tail[tag_block[1]];
+            end
+        end
+    end
+
+    // A variable starts 0, 16, 32 or 48 bits into its first word and spans
+    // 3, 3, 4 or 4 words
+    always_comb begin
+        case (tag_offset[1])
+            2'd0:    aligned = span[64 +: INTRINSIC_W];
+            2'd1:    aligned = span[80 +: INTRINSIC_W];
+            2'd2:    aligned = span[32 +: INTRINSIC_W];
+            default: aligned = span[48 +: INTRINSIC_W];
         endcase
     end
 
-    logic [2:0][LIST_W-1:0] captured;
+    logic [2:0][INTRINSIC_W-1:0] captured;
 
     for (genvar j = 0; j < 3; j++) begin : g_capture
         always_ff @(posedge clk) begin
-            if (capture[j]) begin
+            if (tag_valid[1] && tag_last[1] && tag_block[1] == 2'(j)) begin
                 captured[j] <= aligned;
             end
         end
     end
 
-    // The last variable is taken straight from the window at the slot edge
+    // Block 3's last word arrives in phase 13, so its list is taken straight
+    // from the window at the slot edge
     assign intrinsic = {aligned, captured};
 
 endmodule

@@ -89,15 +89,15 @@ module ldpc_engine
     logic                istore_read_enable;
     logic                istore_read_buffer;
     logic [7:0]          istore_read_address;
-    logic [2:0]          istore_capture;
-    logic [1:0]          istore_offset;
+    logic [1:0]          istore_read_block;
+    logic                istore_read_last;
+    logic [1:0]          istore_read_offset;
+    logic                istore_read_shared;
     logic                mstore_read_enable;
     logic [1:0][8:0]     mstore_read_address;
-    logic                mstore_read_layer;
     logic                mstore_capture_first;
     logic                mstore_write_enable;
     logic [1:0][8:0]     mstore_write_address;
-    logic                mstore_write_layer;
     logic                mstore_write_second;
     logic [2:0]          mstore_write_word;
     logic                run;
@@ -139,15 +139,15 @@ module ldpc_engine
         .istore_read_enable    (istore_read_enable),
         .istore_read_buffer    (istore_read_buffer),
         .istore_read_address   (istore_read_address),
-        .istore_capture        (istore_capture),
-        .istore_offset         (istore_offset),
+        .istore_read_block     (istore_read_block),
+        .istore_read_last      (istore_read_last),
+        .istore_read_offset    (istore_read_offset),
+        .istore_read_shared    (istore_read_shared),
         .mstore_read_enable    (mstore_read_enable),
         .mstore_read_address   (mstore_read_address),
-        .mstore_read_layer     (mstore_read_layer),
         .mstore_capture_first  (mstore_capture_first),
         .mstore_write_enable   (mstore_write_enable),
         .mstore_write_address  (mstore_write_address),
-        .mstore_write_layer    (mstore_write_layer),
         .mstore_write_second   (mstore_write_second),
         .mstore_write_word     (mstore_write_word),
         .run                   (run),
@@ -177,7 +177,7 @@ module ldpc_engine
     // Stores
     // ==========================================================================
 
-    logic [3:0][LIST_W-1:0] intrinsic;
+    logic [3:0][INTRINSIC_W-1:0] intrinsic;
     logic [3:0][LIST_W-1:0] message;
     logic [3:0][LIST_W-1:0] outgoing;
 
@@ -190,8 +190,10 @@ module ldpc_engine
         .read_enable   (istore_read_enable),
         .read_buffer   (istore_read_buffer),
         .read_address  (istore_read_address),
-        .capture       (istore_capture),
-        .offset        (istore_offset),
+        .read_block    (istore_read_block),
+        .read_last     (istore_read_last),
+        .read_offset   (istore_read_offset),
+        .read_shared   (istore_read_shared),
         .intrinsic     (intrinsic)
     );
 
@@ -199,12 +201,10 @@ module ldpc_engine
         .clk            (clk),
         .read_enable    (mstore_read_enable),
         .read_address   (mstore_read_address),
-        .read_layer     (mstore_read_layer),
         .capture_first  (mstore_capture_first),
         .message        (message),
         .write_enable   (mstore_write_enable),
         .write_address  (mstore_write_address),
-        .write_layer    (mstore_write_layer),
         .write_second   (mstore_write_second),
         .write_word     (mstore_write_word),
         .result         (outgoing)

@@ -8,15 +8,19 @@ package ldpc_pkg;
     // Sizes
     // ==========================================================================
 
-    localparam int NM           = 16;
-    localparam int PAIRS        = 16;
+    localparam int NM           = 12;
+    localparam int PAIRS        = NM;
     localparam int PAIR_W       = 11;
     localparam int LIST_W       = PAIRS * PAIR_W;
+    localparam int INTRINSIC_PAIRS = 16;
+    localparam int INTRINSIC_W     = INTRINSIC_PAIRS * PAIR_W;
     localparam int LIFT         = 22;
     localparam int N_VARS       = 88;
     localparam int K_VARS       = 44;
     localparam int N_CHECKS     = 44;
     localparam int SLOT_CYCLES  = NM + 2;
+    localparam int LEAD_PHASE   = SLOT_CYCLES - 2;
+    localparam int MESSAGE_WORDS = (LIST_W + 31) / 32;
     localparam int MAX_ITER     = 20;
 
     localparam logic [10:0] INVALID_PAIR = {6'd0, 5'd31};

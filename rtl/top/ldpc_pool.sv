@@ -242,7 +242,7 @@ module ldpc_pool (
     logic        eng0_out_pass;
 
     lane_pipe #(
-        .STAGES (3)
+        .STAGES (2)
     ) u_lane0 (
         .clk           (clk_core),
         .rst_n         (core_reset_n),

@@ -4,12 +4,11 @@
 
 CHECK_PYTHON       ?= python3
 CHECK_OUT          ?= build/checks
-# The top is release 1.1's, after functional ECO 1
-CHECK_TOP_RUN      ?= build/signoff/ldpc_pool-eco1
+CHECK_TOP_RUN      ?= build/signoff/ldpc_pool
 CHECK_ENGINE_RUN   ?= build/signoff/ldpc_engine
 CHECK_ENGINE_VIEWS ?= build/ldpc_engine/views
 CHECK_JOBS         ?= 2
-CHECK_TOP_ODB      ?= build/ldpc_pool_eco1/final.odb
+CHECK_TOP_ODB      ?= build/ldpc_pool/final.odb
 CHECK_ENGINE_ODB   ?= build/ldpc_engine/final.odb
 CHECK_IR_ODB       ?= $(CHECK_TOP_RUN)/layout/final.odb
 CHECK_SDCS         := constraints/ldpc_pool.sdc constraints/ldpc_engine.sdc

@@ -7,7 +7,7 @@ GATES_TESTS  := $(GATES_ROOT)/tests/gates
 GATES_BUILD  ?= $(GATES_ROOT)/build/gates
 GATES_PYTHON ?= python3
 GATES_ENGINE ?= $(GATES_ROOT)/build/ldpc_engine/final.v
-GATES_POOL   ?= $(GATES_ROOT)/build/ldpc_pool_eco1/final.v
+GATES_POOL   ?= $(GATES_ROOT)/build/ldpc_pool/final.v
 
 .PHONY: gates-scan gates-xprop \
         gates-scan-engine gates-scan-pool gates-scan-fault-engine gates-scan-fault-pool \

@@ -81,6 +81,7 @@ module engine_tb;
     int     seed;
     bit     aborts;
     bit     stalls;
+    bit     late_grant;
     int     errors;
     longint cycle;
 
@@ -94,6 +95,7 @@ module engine_tb;
         end
         aborts = $test$plusargs("aborts");
         stalls = $test$plusargs("stalls");
+        late_grant = $test$plusargs("late_grant");
         void'($urandom(seed));
         $readmemh("tests/cases/engine/engine_short_in.hex", stream);
         if (cap == 3) begin
@@ -227,6 +229,12 @@ module engine_tb;
             if (out_req && !granted) begin
                 if (stalls) begin
                     repeat ($urandom_range(0, 40)) @(negedge clk);
+                end
+
+                // Longer than two iterations, so that the next codeword
+                // stops while this result still waits
+                if (late_grant) begin
+                    repeat (1500) @(negedge clk);
                 end
                 out_grant   = 1'b1;
                 grant_cycle = cycle;

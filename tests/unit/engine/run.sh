@@ -56,7 +56,7 @@ for bench in "${benches[@]}"; do
     }
     runs=("")
     if [ "$bench" = engine ]; then
-        runs=("+cap=20" "+cap=3" "+cap=20 +aborts +stalls +seed=2" "+cap=3 +aborts +stalls +seed=3")
+        runs=("+cap=20" "+cap=3" "+cap=20 +aborts +stalls +seed=2" "+cap=3 +aborts +stalls +seed=3" "+cap=20 +late_grant")
     fi
     for args in "${runs[@]}"; do
         log="$build/$bench/run${args// /}.log"

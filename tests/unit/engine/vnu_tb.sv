@@ -12,11 +12,16 @@ module vnu_tb;
     logic              run;
     logic [4:0]        phase;
     logic              no_message;
-    logic [LIST_W-1:0] intrinsic_in;
+    logic [INTRINSIC_W-1:0] intrinsic_in;
     logic [LIST_W-1:0] message_in;
     logic [LIST_W-1:0] u_out;
 
-    logic [3*LIST_W+3:0] vectors [0:MAX_ENTRIES];
+    // {first pass, expected, message, intrinsic}, padded to whole hex digits
+    localparam int MESSAGE_AT  = INTRINSIC_W;
+    localparam int EXPECTED_AT = INTRINSIC_W + LIST_W;
+    localparam int FLAG_AT     = INTRINSIC_W + 2 * LIST_W;
+
+    logic [FLAG_AT+3:0] vectors [0:MAX_ENTRIES];
 
     int entries;
     int errors;
@@ -38,8 +43,8 @@ module vnu_tb;
     always #5 clk = ~clk;
 
     task automatic present(input int e);
-        intrinsic_in = vectors[e][LIST_W-1:0];
-        message_in   = vectors[e][2*LIST_W-1:LIST_W];
+        intrinsic_in = vectors[e][INTRINSIC_W-1:0];
+        message_in   = vectors[e][MESSAGE_AT +: LIST_W];
     endtask
 
     initial begin
@@ -55,7 +60,7 @@ module vnu_tb;
         @(negedge clk);
 
         for (int e = 1; e <= entries; e++) begin
-            no_message = vectors[e][3*LIST_W];
+            no_message = vectors[e][FLAG_AT];
             if (no_message) begin
                 first_passes++;
             end
@@ -66,10 +71,10 @@ module vnu_tb;
                 end
                 @(negedge clk);
             end
-            if (u_out !== vectors[e][3*LIST_W-1:2*LIST_W]) begin
+            if (u_out !== vectors[e][EXPECTED_AT +: LIST_W]) begin
                 errors++;
                 if (errors <= 5) begin
-                    $display("entry %0d: got %h expected %h", e - 1, u_out, vectors[e][3*LIST_W-1:2*LIST_W]);
+                    $display("entry %0d: got %h expected %h", e - 1, u_out, vectors[e][EXPECTED_AT +: LIST_W]);
                 end
             end
         end
