@@ -16,10 +16,13 @@ passes the decoded symbols to the frame processor in arrival order. It runs at
 120 MHz from its own PLL, which is configured over a serial register ring.
 Ports and register fields are defined in the interface document.
 
-Every measured figure comes from the fifth flow pass, laid out on the
-outline below, and names the run that gave it (run record of the fifth
-flow pass). The engine is signed off on that pass; the top is not, and its
-open items are listed in section 7.3 and in the project's pending list.
+These notes describe release 1.1, the signed-off release (made from commit
+6c3d4ba and built by ``make signoff`` at commit 117730d), laid out on the
+outline below. Every measured figure names the run that gave it. Release 2.0,
+in progress, sets the engines' truncation length to 12 and shrinks the
+engine to 1,900 x 1,572 um and the bounding box to 3,990 x 5,006 um
+(specification, sections 1 and 8); the notes will describe it once its
+layout is signed off.
 
 2 Outline and floorplan
 =======================
@@ -490,7 +493,7 @@ PLL's from its estimate.
 databases of both levels, with a generated ``README.rst`` that lists each
 file and what it was made from. The views belong to release 1.1 and come
 from the final top of functional ECO 1, which takes ``u_lane0`` from three
-register stages to two (specification, section 10) on release 1.0's layout;
+register stages to two (specification at commit 117730d, section 10) on release 1.0's layout;
 its sign-off runs are given in the ECO's run record. Ports, pins, the
 outline and every other cell's place are those of release 1.0, whose views
 came from the seventh pass's final top (section 7.3). The top's timing views are written without the SDC's driving

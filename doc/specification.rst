@@ -566,41 +566,52 @@ covers those two cycles and the release synchronizer.
 8 Floorplan and clocking
 ========================
 
-The floorplan and clock figures of this section are those of release 1.1.
-Release 2.0 keeps its engine at the same outline until the outline is
-derived again from the placed engine at ``NM`` = 12.
-
-The outline is an L in a bounding box of 3,990 x 5,435 um (21,685,650 um2).
-The demodulator owns the northeast quarter (1,995 x 2,717.5 um), which is a
+The outline is an L in a bounding box of 3,990 x 5,006 um (19,973,940 um2).
+The demodulator owns the northeast quarter (1,995 x 2,503 um), which is a
 placement and routing blockage in the flow and lies outside the hand-off LEF
-and GDS, so the L covers 16,264,237.5 um2.
+and GDS, so the L covers 14,980,455 um2.
 
-The engine outline is 1,900 x 1,715 um. The plan gave 1,600 x 1,100 um for
-17,000 cells, and that outline was abandoned when the first engine RTL filled
-105% of it. The outline is sized from the routed engine of the fourth flow
-pass, whose standard cells and SRAMs take 1,668,925 um2 and filled 55.7% of
-that pass's 1,900 x 1,600 um outline (a core of 2,993,800 um2). A fill of 52%
-needs a core of 3,209,471 um2, which gives the engine outline above and, with
-the three engines of the west column, the die height of 5,435 um (run record
-of the fourth flow pass, section 6). The core reaches to within five sites
-and one row of the die edge (3,230,626 um2), and the routed engine of the
-fifth pass fills 51.8% of it (run record of the fifth flow pass, section 1).
+The engine outline is 1,900 x 1,572 um, sized for a fill of 52% at
+``NM`` = 12. Placed and taken through its clock tree and global route on
+release 1.1's outline of 1,900 x 1,715 um, the engine at 12 holds 1,538,611
+um2 of standard cells and SRAMs after the global route's repair (run record
+of the trial synthesis at ``NM`` = 12, section 4). In release 1.1 the
+detailed route and the final stage added 27 um2 to that stage's area, so a
+fill of 52% needs a core of about 2,959,000 um2. The width of 1,900 um is
+kept, since the two 784.48 um intrinsic SRAMs of the north strip need 1,569
+um side by side, so the core keeps its width of 1,895.04 um and takes 413
+rows of 3.78 um (1,561.14 um, a core of 2,958,418 um2, 52.0% at that area).
+With one row below the core and 7.08 um above it the outline is 1,572 um
+high.
+
+The die height follows from the west column: three engines, a west band of
+230 um between ``u_engine2`` and ``u_engine1``, a plain channel of 30 um
+between ``u_engine1`` and ``u_engine0``, and 15 um at the south and north
+edges, 3 x 1,572 + 230 + 30 + 30 = 5,006 um. The width stays 3,990 um, two
+columns of one engine each with the lane between them. The notch is the
+northeast quarter of that box, so the hub between ``u_engine3`` and the
+notch is 916 um high (987.5 um in release 1.1).
 
 The regions of the top level are listed below.
 
 ==============  =====================================  ======================================
 Region          Place (x, y in um)                     Contents
 ==============  =====================================  ======================================
-``u_engine2``   15 to 1,915, 15 to 1,730               Orientation N
-West band       0 to 1,915, 1,730 to 1,960             PLL with keep-out, ring, clock root, synchronizers
-``u_engine1``   15 to 1,915, 1,960 to 3,675            Orientation N
-``u_engine0``   15 to 1,915, 3,705 to 5,420            Orientation N
-Lane            1,915 to 1,995 above 1,730,            Engine buses, pipeline registers, decoded port FIFO
+``u_engine2``   15 to 1,915, 15 to 1,587               Orientation N
+West band       0 to 1,915, 1,587 to 1,817             PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,915, 1,817 to 3,389            Orientation N
+``u_engine0``   15 to 1,915, 3,419 to 4,991            Orientation N
+Lane            1,915 to 1,995 above 1,587,            Engine buses, pipeline registers, decoded port FIFO
                 1,915 to 2,065 below it
-Hub             1,995 to 3,975, 1,730 to 2,717.5       Intake under the LLR pins, dispatcher, reorder buffer
-``u_engine3``   2,065 to 3,965, 15 to 1,730            Orientation FN
-Notch           1,995 to 3,990, 2,717.5 to 5,435       Demodulator, outside the block
+Hub             1,995 to 3,975, 1,587 to 2,503         Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   2,065 to 3,965, 15 to 1,587            Orientation FN
+Notch           1,995 to 3,990, 2,503 to 5,006         Demodulator, outside the block
 ==============  =====================================  ======================================
+
+The PLL stands at (15, 1,602) in the west band and the reorder buffer's SRAM
+at (2,150, 1,607) in the hub, 15 and 20 um above the band's and the hub's
+south edges as in release 1.1. The clock figures after this section's pin
+paragraph are those of release 1.1 until release 2.0's layout has been built.
 
 In its own frame an engine has two SRAM strips along its north edge (intrinsic
 store) and two along its south edge (message store), pins facing the logic

@@ -73,7 +73,16 @@ top       ECO 1 clean  sign-off run          +0.07      0.00        +0.049    0 
           checkout
 top       ECO 1 clean  sign-off run,         +0.07      0.00        +0.052    0          0     722,030       ECO 1 record
           checkout     ECO configuration
+engine    NM 12,       global placement      --         --          not run   not run    --    927,354       trial synthesis at NM = 12
+          old outline
+engine    NM 12,       global route          +0.02      0.00        +0.08     0          --    1,050,950     trial synthesis at NM = 12
+          old outline
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
+
+The first engine run at ``NM`` = 12 on release 1.1's outline failed the
+floorplan check at global placement (43.8% against at least 45%), as an
+outline sized for 16 must, and was taken on to global route only to measure
+the area for the new outline.
 
 The second engine RTL run stopped in global placement at 105% utilization on
 the planned outline. The trial run placed that same netlist on a 2,000 x

@@ -55,12 +55,13 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline sized from the measured area, with the core on the site (0.48 um)
-# and row (3.78 um) grid. The core reaches to within five sites and one row
-# of the die edge: with the fourth pass's margins of 10 sites and two rows,
-# its 1,668,925 um2 of cells and SRAMs would fill 52.02% of the core.
-export DIE_AREA   = 0 0 1900 1715
-export CORE_AREA  = 2.40 3.78 1897.44 1708.56
+# Outline sized from the measured area at NM = 12, with the core on the site
+# (0.48 um) and row (3.78 um) grid. The core reaches to within five sites and
+# one row of the die edge, and its 413 rows hold the 1,538,611 um2 of cells
+# and SRAMs that the engine had at global route on the outline of NM = 16 at
+# 52.0%.
+export DIE_AREA   = 0 0 1900 1572
+export CORE_AREA  = 2.40 3.78 1897.44 1564.92
 export MACRO_HALO = 10
 
 # Intrinsic store in the north strip, message store in the south strip, both

@@ -25,20 +25,19 @@ module decision
     // the winner match those of the check's domain.
 
     logic       advance;
-    logic       layer;
-    logic [4:0] index;
     logic [5:0] inverse;
 
     assign advance = run && (phase == 5'(SLOT_CYCLES - 1));
 
     logic [LIST_W-1:0] v2c;
 
+    // The coefficient is looked up once a slot, so that the table stays out
+    // of the path from the pair to the clock gate of the best sum
     always_ff @(posedge clk) begin
         if (advance) begin
             v2c     <= u_in;
             message <= o_in;
-            layer   <= layer_in;
-            index   <= index_in;
+            inverse <= coeff_inverse_of(int'(layer_in), int'(index_in), BLOCK);
         end else if (run) begin
             v2c <= {INVALID_PAIR, v2c[LIST_W-1:PAIR_W]};
         end
@@ -56,7 +55,6 @@ module decision
     logic       best_found;
 
     assign head_llr    = v2c[4:0];
-    assign inverse     = coeff_inverse_of(int'(layer), int'(index), BLOCK);
     assign head_symbol = gf_mul(v2c[10:5], inverse);
     assign head_valid  = (head_llr != 5'd31);
     assign total       = {1'b0, head_llr} + {1'b0, list_lookup(message, head_symbol, M)};

@@ -9,13 +9,16 @@ on a 64-bit port with the iteration count and a pass flag. A daisy-chained
 register ring sets the PLL dividers and the iteration cap. The PLL is the
 analog team's black box. The design holds 17 SRAMs and an L-shaped outline.
 
-The block holds about two and a half times the cells that the requirements
-planned. Each engine has about 46,000 logic cells against the 17,000
-estimated and the top about 27,000 against 15,000, so the four engines and
-the top hold about 212,000 logic cells against 83,000 (the levels check of
-the top's sign-off run of the fifth pass: 211,781). The engine outline is
-therefore 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
-3,990 x 5,435 um (run record of the fifth pass).
+The block holds more than twice the cells that the requirements planned. In
+release 1.1 (truncation length 16) each engine has about 46,000 logic cells
+against the 17,000 estimated and the top about 27,000 against 15,000, so the
+four engines and the top hold about 212,000 logic cells against 83,000 (the
+levels check of the top's sign-off run of the fifth pass: 211,781), and the
+engine outline is 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
+3,990 x 5,435 um (run record of the fifth pass). Release 2.0, in progress on
+`main`, sets the truncation length to 12: an engine synthesizes to 41,841
+logic cells, and the outline is derived again for it (specification,
+sections 1 and 8).
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
@@ -25,36 +28,51 @@ registers, the integration notes and the design review findings are in
 
 ## Status
 
-**Release 1.1** is made from commit 6c3d4ba (later commits change
-documents and records, and add the credit return bench and its CI targets,
-which `make signoff` does not run). It is release 1.0 with functional ECO 1, which takes `u_lane0`
-from three register stages to two so that dispatch reaches `u_engine0`'s
-intrinsic store in 4 core cycles (specification, section 10; run record of
-ECO 1). The RTL change is the patch `eco/ldpc_pool-eco1.patch`, which
-`make` applies to a copy of the frozen RTL, and the layout is an ECO in
-three rounds on release 1.0's final top: the middle stage's 150
-registers, its two word clock gates and the 80 cells that served only them
-are removed, their nets joined and the scan chains closed around them,
-`dec_clk`'s port buffer is replaced by one beside a tap one level higher on
-its clock tree, and 18 hold buffers and diodes are added. No other cell
-moved, and the engine and its views are release 1.0's. The ECO's
+**Release 1.1** is the signed-off release. It is made from commit 6c3d4ba,
+and commit 117730d is the last that builds it (later commits change
+documents, records and tests until release 2.0's RTL, which replaces it on
+`main`). To rebuild it:
+
+```
+git checkout 117730d && make signoff      # in an empty build folder, about 4 h 20 min
+```
+
+It is release 1.0 with functional ECO 1, which takes `u_lane0` from three
+register stages to two so that dispatch reaches `u_engine0`'s intrinsic store
+in 4 core cycles (the specification at 117730d, section 10; run record of
+ECO 1). The RTL change was a patch applied to a copy of the frozen RTL, and
+the layout an ECO in three rounds on release 1.0's final top. The ECO's
 configuration `ldpc_pool-eco1` is signed off: `SIGNOFF PASS ldpc_pool-eco1`,
 31 checks in the full run and 32 in the release run (`signoff run
 --release`, record check included), frozen (ports, pins, pin order,
 outline, placement) and equivalence with the patched RTL's synthesis included
 (+0.067 / +0.052 ns, port skew 0.411 ns, DRC 0, IR 0.185%, 301.5 mW). The
 lane latency bench counts 3, 4 and 3 cycles for `u_engine0` (input
-register, intrinsic SRAM, reorder buffer), and fails on the frozen RTL at
-5. `dec_clk` now reaches its pin 0.101 ns after its port registers' mean
-at slow (0.267 ns in release 1.0, against 300 ps). The project's own checks
-pass on the ECO's layout, and `make handoff` builds the hand-off views from
-it. A second build of the ECO from the committed scripts gave the same
-netlist, DEF and GDS. `make signoff` in a clean clone of commit 117730d
-(release 1.1's flow; not advanced while it ran) rebuilt release 1.0 and the
-ECO and gave `SIGNOFF PASS` for `ldpc_engine`, `ldpc_pool` and
-`ldpc_pool-eco1`, with every own check passing on the ECO's layout, and
-ended with exit status 0 in 4 h 17 min. Its layouts, netlists and figures
-equal the working build's (run record of ECO 1, section 8).
+register, intrinsic SRAM, reorder buffer). `dec_clk` reaches its pin 0.101 ns
+after its port registers' mean at slow (0.267 ns in release 1.0, against
+300 ps). The project's own checks pass on the ECO's layout, and `make
+handoff` at 117730d builds the hand-off views from it. `make signoff` in a
+clean clone of commit 117730d gave `SIGNOFF PASS` for `ldpc_engine`,
+`ldpc_pool` and `ldpc_pool-eco1`, with every own check passing on the ECO's
+layout, and ended with exit status 0 in 4 h 17 min. Its layouts, netlists
+and figures equal the working build's (run record of ECO 1, section 8).
+
+**Release 2.0** is not signed off. It sets the truncation length `NM` to 12
+in every engine (specification, sections 1 to 6). Closed so far, at commit
+bdcad2a and after: the model at 12 (frame error rates equal to those at 16
+on 2,000 frames a point, run record of the model's frame error rate), the
+vectors, the specification of the engine at 12 and its design review
+(section 4), the engine RTL (616 cycles per iteration; the engine unit
+benches pass), `u_lane0` at two stages in the RTL (lane latency bench 3, 4
+and 3 cycles, credit return bench passing), the trial synthesis (41,841
+logic cells per engine against 46,210; run record of the trial synthesis at
+12) and the engine outline derived for it (1,900 x 1,568 um in a bounding
+box of 3,990 x 4,994 um). Open: the layouts of both levels, their sign-off
+runs and the project's own checks on them, the hand-off views, and the
+lanes' depths derived from the new outline's hops. The top-level
+testbench's channel run expects the iteration counts of `NM` = 16 and fails
+at 12, and the sign-off command then measures neither coverage nor mutants;
+the three items are listed in `signoff/pending` with the figures.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -92,8 +110,7 @@ the notch check of the hand-off views and the lock and reset proofs. Clock
 slew is not measured by the own check, since no SDC limits it; the sign-off
 clocks check reads 108 ps at typical against 150 ps.
 
-Not met in release 1.0, and listed in `signoff/pending` for its
-configuration alone: dispatch to `u_engine0`'s intrinsic store takes 4
+Not met in release 1.0: dispatch to `u_engine0`'s intrinsic store takes 4
 cycles to the engine's input register and 5 to the intrinsic SRAM's write,
 against at most 4 (the lane latency bench, on the RTL frozen at 21ca55f).
 Release 1.1 meets it. The release runs leave out the kit's
@@ -103,9 +120,11 @@ views carry no arcs for the LLR and decoded ports, which are clocked from
 the PLL inside the block; those interfaces are timed from their budgets or
 the top's SDC (integration notes, section 9).
 
-**RTL freeze** is declared at commit 21ca55f; no RTL file changed in the
-fourth to seventh passes. Any later RTL change needs a reason from a report, the
-review table or a failing test.
+**RTL freeze** of release 1.0 was declared at commit 21ca55f; no RTL file
+changed in its fourth to seventh passes. Release 2.0's RTL changed for the
+size check's figure against the plan and the requirements' rule on the
+truncation length; its freeze is declared once its first full pass has had
+its last RTL change.
 
 ## Tools
 
@@ -124,46 +143,44 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 `make ci` runs the lock synchronizer proof behind the SDC's LOCK exception
 in bypass (`make check-lock-bypass`, which also runs on a bad copy of
 `clkrst.sv` that must fail) and the reset synchronizer release proof behind
-the flat sessions' reset exception (`make check-reset-release`), the sign-off command's lock, design, bench,
-mutants and coverage checks on both levels, the lock, design and bench checks
-of ECO 1's configuration on the patched copy with the lane latency bench
-(which must pass there and fail on the frozen RTL) and the credit return
-bench (which must pass on both and fail with its case held off), takes the engine through global placement
-with the flow gate and the floorplan check (which must also fail on a bad
-input), places the engine, synthesizes the top and runs `signoff --early` on
-both levels. The routed flow, the full sign-off runs and the project's own
-checks (`make signoff-own`: flat timing, insertion delay, partitions, IR
-share, clock slew and the lock proof in `scripts/checks`, scan shift and
-four-state netlist simulations in `tests/gates`, the engine abstract check)
-are outside CI, the lock and reset proofs aside,
-because they take hours. Each of the own checks also runs on a bad input
-that must fail. CI runs the top's and the engine's function checks beside
-the engine flow, and ECO 1's after the engine's; a clean clone of commit
-b9d8783 passed it with an empty HOME in 16 min 31 s, beside the
-clean-checkout `make signoff` (testbench record of ECO 1). Other targets:
+the flat sessions' reset exception (`make check-reset-release`), the sign-off
+command's lock, design, bench, mutants and coverage checks on both levels, the
+lane latency bench (which must pass on the RTL and fail with `u_lane0` at
+three stages) and the credit return bench (which must pass, and fail with its
+case held off), takes the engine through global placement with the flow gate
+and the floorplan check (which must also fail on a bad input), places the
+engine, synthesizes the top and runs `signoff --early` on both levels. The
+routed flow, the full sign-off runs and the project's own checks (`make
+signoff-own`: flat timing, insertion delay, partitions, IR share, clock slew
+and the lock proof in `scripts/checks`, scan shift and four-state netlist
+simulations in `tests/gates`, the engine abstract check) are outside CI, the
+lock and reset proofs aside, because they take hours. Each of the own checks
+also runs on a bad input that must fail. CI runs the top's and the engine's
+function checks beside the engine flow, and the top's benches after the
+engine's checks. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make cases` | Regenerates the test vectors in `tests/cases` from the model |
 | `make check-code` | Code structure checks: parity rank, girth, cycle codewords, hazard distance |
 | `make selftest` | Model self-test |
-| `make fer` | Frame error study against exact lists (about 4 minutes) |
+| `make fer` | Frame error study at `NM` = 12 and 16 against exact lists (about 3 minutes; `python3 model/fer.py --candidates 12` limits the intrinsic candidates) |
 | `make model` | Murphi models of the dispatch protocol (outside CI) |
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
 | `make pool-final` | Top through the shift-mode hold stage, routing, four timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`) and the final stage |
-| `make eco1-rtl`, `make eco1-synth` | ECO 1's patched copy of the RTL in `build/eco1/rtl`, and its synthesis |
-| `make eco1-final` | ECO 1 on release 1.0's final top: the edit round (`eco_lane.tcl`), a timing round, the final stage and the GDS, in `build/ldpc_pool_eco1` |
-| `make eco1-latency`, `make eco1-latency-frozen` | The lane latency bench on the patched copy (must pass) and on the frozen RTL (must fail) |
-| `make eco1-credit`, `make eco1-credit-frozen`, `make eco1-credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns, on the patched copy and on the frozen RTL (both must pass) and with the case held off (must fail) |
-| `make signoff` | Both levels and ECO 1 to GDS, the sign-off command on the engine, the top and `ldpc_pool-eco1`, then the project's own checks on the ECO's layout (`make signoff-own`) |
-| `make` | Vectors and the hand-off views of release 1.1 (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
+| `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
+| `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
+| `python3 model/find_directed.py` | Search for the directed codewords of `make cases` |
+| `make signoff` | Both levels to GDS, the sign-off command on the engine and the top, the hand-off views, then the project's own checks (`make signoff-own`) |
+| `make` | Vectors and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
 ## Targets and measured figures
 
 The table gives each target of the specification against the latest
-measured figure, with the run that produced it. Sign-off figures are the
+measured figure of release 1.1, with the run that produced it (release 2.0's
+figures so far follow the table). Sign-off figures are the
 sign-off command's own, at the worst mode and corner. The last column marks
 the figures that rest on the SRAMs' Liberty views (S), the engines' timing
 views or the engines' own runs (E) and the PLL's estimated views (P).
@@ -172,13 +189,13 @@ views or the engines' own runs (E) and the PLL's estimated views (P).
 |---|---|---|---|---|
 | Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
 | Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
-| Engine logic cells (size check) | 51,000 (34,000 planned) | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
-| Top logic cells (size check) | 45,000 (30,000 planned) | 26,797 (29,326 after synthesis) | ECO 1 sign-off run | -- |
+| Engine logic cells (size check) | 51,000; the limits' cell ceiling 34,000 (twice the estimate), the plan 17,000 | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
+| Top logic cells (size check) | 45,000; the limits' cell ceiling 30,000 (twice the estimate), the plan 15,000 | 26,797 (29,326 after synthesis) | ECO 1 sign-off run | -- |
 | Setup and hold, engine, every mode and corner | 0 ns | +0.599 / +0.045 ns | engine sign-off run, fifth pass | S |
 | Setup and hold, top, every mode and corner | 0 ns | +0.067 / +0.052 ns (release 1.0: +0.068 / +0.049 ns) | ECO 1 sign-off run (top sign-off run, seventh pass) | S, E, P |
 | Flat timing across both levels | met | setup +0.0672 ns (func, slow); hold +0.0446 ns (fast) | `make check-flat-timing` on the ECO 1 layout | S, P |
 | Insertion delay, PLL pin to any register or SRAM | 5.1 ns (4.8 ns with margin) | 4.309 ns (inside `u_engine0`) | `make check-insertion` on the ECO 1 layout | S, P |
-| Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 (release 1.0: 4, 5, 4) | lane latency bench, `make eco1-latency` (`make eco1-latency-frozen`) | -- |
+| Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 (release 1.0: 4, 5, 4) | lane latency bench on ECO 1's patched copy (at 117730d) | -- |
 | Partition utilization | 52% | 51.8% (1,674,337 um2 of cells and SRAMs over a 3,230,626 um2 core) | `make check-partitions` on the ECO 1 layout (the fifth pass's engine) | -- |
 | Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,258,500 / 21,685,650 um2 | goals check of the engine's sign-off run (fifth pass) and the top's (seventh pass) | -- |
 | Static IR drop, core / PLL supply | 1.5% a level / 2% | engine 0.116%; top 0.185% (VDD), 0.147% (VSS), PLL supply 0.017% | engine sign-off run (fifth pass), ECO 1 sign-off run and `make check-ir` on it | S, E, P |
@@ -199,6 +216,16 @@ check's bad input those of 5c968e6). The top's figures rest
 on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
+
+Release 2.0's figures so far, all on the RTL of commit bdcad2a or later:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,100 (1,247 by the schedule at exactly 8) | bench `test=workload` of the top's configuration on the RTL |
+| Cycles per iteration | 800 | 617 (616 by the schedule) | bench `test=workload`; engine unit bench 616 |
+| Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
+| Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
+| Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
 
 ## Layout of the repository
 
