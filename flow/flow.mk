@@ -221,7 +221,7 @@ $(eval $(call flow_stage,ldpc_pool,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_pla
 $(eval $(call flow_stage,ldpc_pool,anchor,gpl.odb,$(POOL_FLOW)/anchor.tcl))
 $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL) $(READ_TCL)))
 
-$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl $(POOL_FLOW)/engine_clock.tcl $(POOL_FLOW)/gate_balance.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl $(POOL_FLOW)/engine_clock.tcl $(POOL_FLOW)/gate_balance.tcl $(POOL_FLOW)/forward_tap.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,shift,cts.odb,$(POOL_FLOW)/shift_hold.tcl,$(FLOW_ROOT)/flow/tcl/load.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(POOL_FLOW)/grt.tcl,$(FLOW_ROOT)/flow/tcl/grt.tcl $(POOL_FLOW)/fastroute.tcl))

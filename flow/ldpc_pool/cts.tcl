@@ -59,6 +59,14 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Forwarded clocks, each port buffer on the tap that brings its pin nearest
+# its port registers' mean arrival
+source $::env(PROJECT_ROOT)/flow/ldpc_pool/forward_tap.tcl
+hang_forwarded_clock llr_clk {llr_valid llr_last llr_data[*]} {llr_ready}
+hang_forwarded_clock dec_clk {dec_ready} {dec_valid dec_last dec_data[*] dec_iter[*] dec_pass}
+detailed_placement
+estimate_parasitics -placement
+
 puts "cts.tcl: before repair"
 report_worst_slack -max
 report_worst_slack -min
