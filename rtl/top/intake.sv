@@ -120,7 +120,7 @@ module intake (
         logic       drop;
     } marker_t;
 
-    localparam int Stages = 14;
+    localparam int Stages = 16;
 
     marker_t      marker [0:Stages];
     logic [127:0] beat_data_q;
@@ -189,14 +189,14 @@ module intake (
     end
 
     // ------------------------------------------------------------------------------
-    // Beat pairs, stages 6 to 9
+    // Beat pairs, stages 6 to 10
     // ------------------------------------------------------------------------------
 
     // Beats 0 and 1 of a symbol are merged, then beats 2 and 3. The even beat
     // waits in kept_q for its partner.
     entries_t kept_q;
-    entries_t pair_next [1:3];
-    entries_t pair_part_q [1:3];
+    entries_t pair_next [1:4];
+    entries_t pair_part_q [1:4];
     entries_t pair_merged;
     entries_t pair_q;
     entries_t first_pair_q;
@@ -209,36 +209,40 @@ module intake (
 
     // The half cleaner has the first stage alone. Merge levels 8 and 4 in one
     // stage missed the core period by 0.36 ns at the top's third sign-off
-    // run (105 endpoints), as in the symbol merge, so each has a stage;
-    // levels 2 and 1 share the last.
+    // run (105 endpoints), as in the symbol merge, so each has a stage.
+    // Levels 2 and 1 shared the last one until release 1.1, whose worst path
+    // they were (+0.067 ns); on release 2.0's first top they missed by
+    // 0.39 ns at global route, so they have a stage each too.
     always_comb begin
         pair_next[1] = half_clean(kept_q, beat_sorted_q);
         pair_next[2] = merge_level(pair_part_q[1], 8);
         pair_next[3] = merge_level(pair_part_q[2], 4);
-        pair_merged  = merge_level(merge_level(pair_part_q[3], 2), 1);
+        pair_next[4] = merge_level(pair_part_q[3], 2);
+        pair_merged  = merge_level(pair_part_q[4], 1);
     end
 
     always_ff @(posedge clk) begin
-        for (int stage = 1; stage <= 3; stage++) begin
+        for (int stage = 1; stage <= 4; stage++) begin
             pair_part_q[stage] <= pair_next[stage];
         end
         pair_q <= pair_merged;
-        if (marker[8].valid & (marker[8].position == 2'd1)) begin
+        if (marker[9].valid & (marker[9].position == 2'd1)) begin
             first_pair_q <= pair_merged;
         end
     end
 
     // ------------------------------------------------------------------------------
-    // Symbol merge and normalisation, stages 10 to 14
+    // Symbol merge and normalisation, stages 11 to 16
     // ------------------------------------------------------------------------------
 
     // The half cleaner has a stage of its own, as in the beat pairs. With the
     // first merge level behind it, the two 14-bit compares in series missed
     // the core period by 0.72 ns at the top's clock tree. Merge levels 8 and
     // 4 together then missed it by 0.40 ns at the top's first sign-off run
-    // (32 endpoints, placed across the hub), so each has a stage of its own.
-    entries_t     symbol_next [1:4];
-    entries_t     symbol_part_q [1:4];
+    // (32 endpoints, placed across the hub), so each has a stage of its own,
+    // and levels 2 and 1 as well, as in the beat pairs.
+    entries_t     symbol_next [1:5];
+    entries_t     symbol_part_q [1:5];
     entries_t     symbol_sorted;
     logic [175:0] list_next;
     logic [175:0] list_q;
@@ -248,18 +252,19 @@ module intake (
         symbol_next[1] = half_clean(first_pair_q, pair_q);
         symbol_next[2] = merge_level(symbol_part_q[1], 8);
         symbol_next[3] = merge_level(symbol_part_q[2], 4);
-        symbol_next[4] = merge_level(merge_level(symbol_part_q[3], 2), 1);
+        symbol_next[4] = merge_level(symbol_part_q[3], 2);
+        symbol_next[5] = merge_level(symbol_part_q[4], 1);
     end
 
     always_ff @(posedge clk) begin
-        for (int stage = 1; stage <= 4; stage++) begin
+        for (int stage = 1; stage <= 5; stage++) begin
             symbol_part_q[stage] <= symbol_next[stage];
         end
     end
 
     // The smallest LLR is subtracted and the rest saturate at 31
     always_comb begin
-        symbol_sorted = symbol_part_q[4];
+        symbol_sorted = symbol_part_q[5];
         for (int pair = 0; pair < 16; pair++) begin
             difference = {1'b0, symbol_sorted[pair][13:6]} - {1'b0, symbol_sorted[0][13:6]};
             list_next[11*pair +: 11] = {symbol_sorted[pair][5:0],
