@@ -77,6 +77,16 @@ engine    NM 12,       global placement      --         --          not run   no
           old outline
 engine    NM 12,       global route          +0.02      0.00        +0.08     0          --    1,050,950     trial synthesis at NM = 12
           old outline
+engine    r2 first     global route          +0.08      0.00        +0.08     0          --    1,053,033     release 2.0 first pass record
+          pass
+engine    r2 first     final stage           +0.57      0.00        +0.04     0          --    1,053,044     release 2.0 first pass record
+          pass
+engine    density      global placement      +0.31      --          not run   not run    --    not kept      release 2.0 first pass record
+          0.52
+engine    density      final stage           +0.52      0.00        -0.02     0          --    1,064,536     release 2.0 first pass record
+          0.48
+top       r2 first     global route          -0.39      -21.45      +0.08     0          --    see record    release 2.0 first pass record
+          top
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the
