@@ -240,6 +240,13 @@ PLL reset            ``clk_ring``     core reset       Asynchronous assertion of
 Dividers             ``clk_ring``     PLL              Quasi-static, change only in PLL reset
 ===================  ===============  ===============  =================================================
 
+``BUSY`` falls one to two ``ring_clk`` cycles after its engine's
+``stat_busy``, and a frame returns the status of its last ``ring_clk`` edge
+with ``ring_cs_n`` high. ``stat_busy`` falls once the engine's result burst
+has been sent, about 12 core cycles (100 ns) before the last word of that
+result leaves ``dec_data``. A frame that starts within about one
+``ring_clk`` cycle of that word can therefore still show the engine busy.
+
 The core requests the cap by toggling its request. The ring side answers by
 loading a holding register with ``ITER_CAP`` and toggling its acknowledge,
 and the core takes the holding register when it sees the acknowledge. The
