@@ -26,8 +26,12 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.08
 
-# The flow SDC already repairs every pin to 0.5 ns (0.595 at the SRAMs).
-export GRT_SLEW_MARGIN = 0
+# The flow SDC repairs every pin to 0.5 ns (0.595 at the SRAMs), but on
+# release 2.0's first engine sign-off read 0.700 ns at an intrinsic SRAM's
+# write data pin (u_istore/g_buffer[1], A_DIN[14]) that global-route
+# parasitics had left under its limit, so the limits are taken 15% lower, as
+# at the top.
+export GRT_SLEW_MARGIN = 15
 
 export ANTENNA_DIODE = sg13g2_antennanp
 export FILLER_CELLS  = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
