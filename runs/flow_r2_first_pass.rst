@@ -31,6 +31,36 @@ final                       +0.57 / +0.04        1,540,705
 The final engine fills 52.08% of its 2,958,418 um2 core. Detailed route,
 the final stage and the views took 21 min 10 s.
 
+The engine's sign-off run on this layout (``make signoff-engine``, 8 jobs,
+30 min 54 s) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ldpc_engine (not signed off): 24 passed; failed: bench, gatesim, electrical, record; open: coverage, mutants; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_cycles_per_codeword=1100 bench_cycles_per_iteration=617 bench_cycles=34390 synth_cells=44958 die_area_um2=2.9868e+06 core_area_um2=2.9584e+06 cell_area_um2=1.053e+06 wire_length_um=3.2428e+06 power_mw=66.154 period_ns=8.333 setup_slack_ns=0.57127 hold_slack_ns=0.046916
+
+Slack in every mode and corner, DRC, LVS, antenna, routing, grid, IR drop,
+equivalence, crossings, clocks, the SDC checks and the die-area goal pass.
+The failures and their causes:
+
+- bench and gatesim: the channel run, whose table holds the iteration
+  counts of ``NM`` = 16, and ``test=core_reset,seed=2``, which reads the
+  ring's BUSY at the same ``ring_clk`` edge at which it falls, 12 ns before
+  the last decoded word that the run waits for (interface document, section
+  8). Both stand in ``signoff/pending``.
+- electrical: one intrinsic SRAM write data pin,
+  ``u_istore/g_buffer[1].u_sram/u_macro/A_DIN[14]``, 0.6997 ns at slow
+  against the SRAM's 0.5952 ns in every mode. The global route's repair on
+  its own parasitics had left it under the limit. The engine's global-route
+  repair now takes the slew limits 15% lower, as the top's does.
+- record: ``runs/signoff.csv`` holds release 1.1's figures.
+- coverage and mutants: not measured, because the channel run fails with no
+  change.
+
+The synthesized netlist of this run holds 44,958 cells, 187 more than the
+trial synthesis, which was made before the decision unit's coefficient was
+registered.
+
 2 Placement density
 ===================
 
