@@ -566,52 +566,54 @@ covers those two cycles and the release synchronizer.
 8 Floorplan and clocking
 ========================
 
-The outline is an L in a bounding box of 3,990 x 5,006 um (19,973,940 um2).
-The demodulator owns the northeast quarter (1,995 x 2,503 um), which is a
+The outline is an L in a bounding box of 3,990 x 5,030 um (20,069,700 um2).
+The demodulator owns the northeast quarter (1,995 x 2,515 um), which is a
 placement and routing blockage in the flow and lies outside the hand-off LEF
-and GDS, so the L covers 14,980,455 um2.
+and GDS, so the L covers 15,052,275 um2.
 
-The engine outline is 1,900 x 1,572 um, sized for a fill of 52% at
+The engine outline is 1,900 x 1,580 um, sized for a fill of at most 52% at
 ``NM`` = 12. Placed and taken through its clock tree and global route on
-release 1.1's outline of 1,900 x 1,715 um, the engine at 12 holds 1,538,611
-um2 of standard cells and SRAMs after the global route's repair (run record
-of the trial synthesis at ``NM`` = 12, section 4). In release 1.1 the
-detailed route and the final stage added 27 um2 to that stage's area, so a
-fill of 52% needs a core of about 2,959,000 um2. The width of 1,900 um is
-kept, since the two 784.48 um intrinsic SRAMs of the north strip need 1,569
-um side by side, so the core keeps its width of 1,895.04 um and takes 413
-rows of 3.78 um (1,561.14 um, a core of 2,958,418 um2, 52.0% at that area).
-With one row below the core and 7.08 um above it the outline is 1,572 um
-high.
+release 1.1's outline of 1,900 x 1,715 um, the engine at 12 held 1,538,611
+um2 of standard cells and SRAMs (run record of the trial synthesis at
+``NM`` = 12, section 4), and an outline of 413 rows was derived from it. The
+engine routed on that outline held 1,540,705 um2 and filled 52.08% of its
+core, over the 52% of the partition check (run record of the first flow pass
+of release 2.0). The width of 1,900 um is kept, since the two 784.48 um
+intrinsic SRAMs of the north strip need 1,569 um side by side, so the core
+keeps its width of 1,895.04 um and now takes 415 rows of 3.78 um (1,568.70
+um, a core of 2,972,750 um2, 51.83% at the routed area). With one row below
+the core and 7.52 um above it the outline is 1,580 um high.
 
 The die height follows from the west column: three engines, a west band of
 230 um between ``u_engine2`` and ``u_engine1``, a plain channel of 30 um
 between ``u_engine1`` and ``u_engine0``, and 15 um at the south and north
-edges, 3 x 1,572 + 230 + 30 + 30 = 5,006 um. The width stays 3,990 um, two
+edges, 3 x 1,580 + 230 + 30 + 30 = 5,030 um. The width stays 3,990 um, two
 columns of one engine each with the lane between them. The notch is the
 northeast quarter of that box, so the hub between ``u_engine3`` and the
-notch is 916 um high (987.5 um in release 1.1).
+notch is 920 um high (987.5 um in release 1.1).
 
 The regions of the top level are listed below.
 
 ==============  =====================================  ======================================
 Region          Place (x, y in um)                     Contents
 ==============  =====================================  ======================================
-``u_engine2``   15 to 1,915, 15 to 1,587               Orientation N
-West band       0 to 1,915, 1,587 to 1,817             PLL with keep-out, ring, clock root, synchronizers
-``u_engine1``   15 to 1,915, 1,817 to 3,389            Orientation N
-``u_engine0``   15 to 1,915, 3,419 to 4,991            Orientation N
-Lane            1,915 to 1,995 above 1,587,            Engine buses, pipeline registers, decoded port FIFO
+``u_engine2``   15 to 1,915, 15 to 1,595               Orientation N
+West band       0 to 1,915, 1,595 to 1,825             PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,915, 1,825 to 3,405            Orientation N
+``u_engine0``   15 to 1,915, 3,435 to 5,015            Orientation N
+Lane            1,915 to 1,995 above 1,595,            Engine buses, pipeline registers, decoded port FIFO
                 1,915 to 2,065 below it
-Hub             1,995 to 3,975, 1,587 to 2,503         Intake under the LLR pins, dispatcher, reorder buffer
-``u_engine3``   2,065 to 3,965, 15 to 1,587            Orientation FN
-Notch           1,995 to 3,990, 2,503 to 5,006         Demodulator, outside the block
+Hub             1,995 to 3,975, 1,595 to 2,515         Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   2,065 to 3,965, 15 to 1,595            Orientation FN
+Notch           1,995 to 3,990, 2,515 to 5,030         Demodulator, outside the block
 ==============  =====================================  ======================================
 
-The PLL stands at (15, 1,602) in the west band and the reorder buffer's SRAM
-at (2,150, 1,607) in the hub, 15 and 20 um above the band's and the hub's
-south edges as in release 1.1. The clock figures after this section's pin
-paragraph are those of release 1.1 until release 2.0's layout has been built.
+The PLL stands at (15, 1,610) in the west band and the reorder buffer's SRAM
+at (2,150, 1,615) in the hub, 15 and 20 um above the band's and the hub's
+south edges as in release 1.1. The first routed top of release 2.0 was laid
+on the outline of 413 rows (1,900 x 1,572 um engines in a 3,990 x 5,006 um
+box); the clock figures after this section's pin paragraph are those of
+release 1.1 until release 2.0's layout has been signed off.
 
 In its own frame an engine has two SRAM strips along its north edge (intrinsic
 store) and two along its south edge (message store), pins facing the logic
@@ -683,25 +685,53 @@ after the mean of its own port registers, ``llr_clk`` 0.027 and 0.091 ns
 after them, at the slow corner. In release 1.1, after its functional ECO,
 ``dec_clk``'s port buffer sits beside a tap one level higher on its tree and
 the pin sees the edge 0.010 ns before the mean and 0.101 ns after that of
-its own port registers (integration notes, section 6.2).
+its own port registers (integration notes, section 6.2). In release 2.0 the
+clock tree stage hangs each forwarded clock's port buffer on the tree net
+and in the size (``sg13g2_buf_8`` or ``sg13g2_buf_16``) that bring its output
+nearest the mean of its port registers, trying every net from its leaf up to
+the root's first branch (``flow/ldpc_pool/forward_tap.tcl``). On the first
+routed top of release 2.0 both stayed on their leaves, and the pins saw the
+edge 0.030 ns (``llr_clk``) and 0.160 ns (``dec_clk``) after the means of
+their port registers at the slow corner (forwarded clock check).
 
 Dispatch from the dispatcher's output register to the farthest intrinsic store
 (``u_engine0``, about 3 mm away) has three register stages, two in the lane
 and the engine's input register, and the intrinsic SRAM writes the word one
-edge after that register. The lane stages are 2, 2, 2 and 1 for
-``u_engine0`` to ``u_engine3``, the depths of release 1.1, in which a
-functional ECO took ``u_lane0`` from three stages to two. The lane latency
-bench (``make latency``) counts core clock edges on the RTL, as the table
-gives, and fails on a copy with three stages in ``u_lane0``
-(``make latency-fault``).
+edge after that register. Each lane's depth is derived from the hops of the
+first routed top of release 2.0, whose lanes had release 1.1's depths of 2,
+2, 2 and 1 stages (``scripts/lane_hops.py`` on that top, run record of the
+first flow pass of release 2.0, section 4). The table gives the longest hop
+of each lane from a driving register or engine pin to the receiving register
+or pin, forward (dispatch) and backward (results and credits).
+
+==============  ===============  ===============  ===============  =====================
+Lane            Into the lane    Between stages   Out of the lane  Stages in the RTL
+==============  ===============  ===============  ===============  =====================
+``u_lane0``     2,568 / 2,780    1,220 / 1,132    1,464 / --       2
+``u_lane1``     1,488 / 1,015    94 / 339         497 / --         1
+``u_lane2``     883 / 1,621      178 / 342        1,727 / --       1
+``u_lane3``     830 / 1,366      --               1,132 / --       1
+==============  ===============  ===============  ===============  =====================
+
+Figures are in um, forward / backward. The backward hops out of a lane pass
+logic in the reorder buffer and the dispatcher and were not traced. The
+longest hop of 2,780 um met timing with the rest of the top (+0.215 ns in
+its sign-off run), so a hop of up to about 2.8 mm fits a cycle. In
+``u_lane1`` and ``u_lane2`` the placer put both stages within 94 to 342 um
+of each other, so the second stage added nothing to the reach, and one
+stage leaves each of their hops under 2.8 mm. Those two lanes therefore
+have one stage, and ``u_lane0``, whose three hops add up to over 5 mm, keeps
+two. The lane latency bench (``make latency``) counts core clock edges on
+the RTL, as the table gives, and fails on a copy with three stages in
+``u_lane0`` (``make latency-fault``).
 
 ==============  ====================  ====================  ====================
 Engine          Dispatch to input     Dispatch to           Result to reorder
                 register              intrinsic SRAM        buffer SRAM
 ==============  ====================  ====================  ====================
 ``u_engine0``   3                     4                     3
-``u_engine1``   3                     4                     3
-``u_engine2``   3                     4                     3
+``u_engine1``   2                     3                     2
+``u_engine2``   2                     3                     2
 ``u_engine3``   2                     3                     2
 ==============  ====================  ====================  ====================
 

@@ -87,6 +87,12 @@ engine    density      final stage           +0.52      0.00        -0.02     0 
           0.48
 top       r2 first     global route          -0.39      -21.45      +0.08     0          --    see record    release 2.0 first pass record
           top
+engine    r2 first     sign-off run          +0.57      0.00        +0.047    0          0     1,053,000     release 2.0 first pass record
+          pass
+top       r2 second    final stage           +0.14      0.00        +0.06     0          0     see record    release 2.0 first pass record
+          top
+top       r2 second    sign-off run          +0.22      0.00        +0.054    0          0     733,100       release 2.0 first pass record
+          top
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

@@ -57,11 +57,11 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 
 # Outline sized from the measured area at NM = 12, with the core on the site
 # (0.48 um) and row (3.78 um) grid. The core reaches to within five sites and
-# one row of the die edge, and its 413 rows hold the 1,538,611 um2 of cells
-# and SRAMs that the engine had at global route on the outline of NM = 16 at
-# 52.0%.
-export DIE_AREA   = 0 0 1900 1572
-export CORE_AREA  = 2.40 3.78 1897.44 1564.92
+# one row of the die edge. The first routed engine at 12 filled 52.08% of a
+# core of 413 rows (1,540,705 um2 of cells and SRAMs), over the partition
+# check's 52%, so the core has 415 rows, 51.83% at that area.
+export DIE_AREA   = 0 0 1900 1580
+export CORE_AREA  = 2.40 3.78 1897.44 1572.48
 export MACRO_HALO = 10
 
 # Intrinsic store in the north strip, message store in the south strip, both

@@ -69,9 +69,9 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # ------------------------------------------------------------------------------
 
 # Rectangular die around the L, the northeast quarter is the notch
-export DIE_AREA  = 0 0 3990 5006
-export CORE_AREA = 4.80 7.56 3984.96 4993.38
-export NOTCH     = 1995 2503 3990 5006
+export DIE_AREA  = 0 0 3990 5030
+export CORE_AREA = 4.80 7.56 3984.96 5016.06
+export NOTCH     = 1995 2515 3990 5030
 
 # Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
 # above an engine's top edge and end 1 um below its bottom edge, or pdngen
@@ -83,19 +83,19 @@ export NOTCH     = 1995 2503 3990 5006
 # of it (x = 1994.40), since a cell's NWell and pSD reach 0.24 um past its
 # row: with rows to x = 1995.36 the fill cells of the fourth pass put 1,346
 # shapes 0.12 um into the notch. The lane's rows change width on a row
-# boundary below the notch (y = 2502.36).
-export ROW_REGIONS = 4.80 1588 1915.20 1816 \
-                     1915.20 1588 1995.36 2502.36 \
-                     1915.20 2502.36 1994.40 4993.38 \
-                     1915.20 7.56 2065 1587 \
-                     1995.36 1588 3975 2503
+# boundary below the notch (y = 2513.70).
+export ROW_REGIONS = 4.80 1596 1915.20 1824 \
+                     1915.20 1596 1995.36 2513.70 \
+                     1915.20 2513.70 1994.40 5016.06 \
+                     1915.20 7.56 2065 1595 \
+                     1995.36 1596 3975 2515
 
 # Macro places: instance or master, orientation, lower-left corner. The
 # reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at
 # x = 2000 its 784 um of blocked Metal2 to Metal4 left the lane 85 um to leave
 # by, and global routing overflowed there and over the engines (GRT-0116).
-export MACRO_PLAN = u_engine0:R0:15,3419 u_engine1:R0:15,1817 u_engine2:R0:15,15 \
-                    u_engine3:MY:2065,15 u_pll:R0:15,1602 $(SRAM):MX:2150,1607
+export MACRO_PLAN = u_engine0:R0:15,3435 u_engine1:R0:15,1825 u_engine2:R0:15,15 \
+                    u_engine3:MY:2065,15 u_pll:R0:15,1610 $(SRAM):MX:2150,1615
 export MACRO_HALO = 5
 export KEEPOUT    = u_pll:15
 
@@ -114,7 +114,7 @@ export PLAN_UTILIZATION_MAX = 60
 # pins at the foot of the lane, the rest on the west edge beside the PLL
 export LLR_PINS_X  = 2400
 export DEC_PINS_X  = 1920 2060
-export WEST_PINS_Y = 1779 1797 1798 1816
+export WEST_PINS_Y = 1787 1805 1806 1824
 export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
                      core_rst_n:west pll_bypass:west test_mode:west
 export SUPPLY_PIN_SIDES = VDDPLL:west VSSPLL:west

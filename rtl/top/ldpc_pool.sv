@@ -321,7 +321,7 @@ module ldpc_pool (
     logic        eng1_out_pass;
 
     lane_pipe #(
-        .STAGES (2)
+        .STAGES (1)
     ) u_lane1 (
         .clk           (clk_core),
         .rst_n         (core_reset_n),
@@ -400,7 +400,7 @@ module ldpc_pool (
     logic        eng2_out_pass;
 
     lane_pipe #(
-        .STAGES (2)
+        .STAGES (1)
     ) u_lane2 (
         .clk           (clk_core),
         .rst_n         (core_reset_n),

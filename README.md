@@ -17,10 +17,12 @@ levels check of the top's sign-off run of the fifth pass: 211,781), and the
 engine outline is 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
 3,990 x 5,435 um (run record of the fifth pass). Release 2.0, in progress on
 `main`, sets the truncation length to 12: an engine synthesizes to 41,841
-logic cells, and the outline is derived again for it (specification,
-sections 1 and 8).
+logic cells, and its outline is 1,900 x 1,580 um in a 3,990 x 5,030 um box
+(specification, sections 1 and 8).
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
+
+Release 2.0's first routed top, with smaller engines and die, is in `runs/ldpc_pool_routed.png`.
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
@@ -58,21 +60,45 @@ layout, and ended with exit status 0 in 4 h 17 min. Its layouts, netlists
 and figures equal the working build's (run record of ECO 1, section 8).
 
 **Release 2.0** is not signed off. It sets the truncation length `NM` to 12
-in every engine (specification, sections 1 to 6). Closed so far, at commit
-bdcad2a and after: the model at 12 (frame error rates equal to those at 16
-on 2,000 frames a point, run record of the model's frame error rate), the
+in every engine (specification, sections 1 to 6). Closed at the commits
+after bdcad2a: the model at 12 (frame error rates equal to those at 16 on
+2,000 frames a point, run record of the model's frame error rate), the
 vectors, the specification of the engine at 12 and its design review
-(section 4), the engine RTL (616 cycles per iteration; the engine unit
-benches pass), `u_lane0` at two stages in the RTL (lane latency bench 3, 4
-and 3 cycles, credit return bench passing), the trial synthesis (41,841
-logic cells per engine against 46,210; run record of the trial synthesis at
-12) and the engine outline derived for it (1,900 x 1,568 um in a bounding
-box of 3,990 x 4,994 um). Open: the layouts of both levels, their sign-off
-runs and the project's own checks on them, the hand-off views, and the
-lanes' depths derived from the new outline's hops. The top-level
-testbench's channel run expects the iteration counts of `NM` = 16 and fails
-at 12, and the sign-off command then measures neither coverage nor mutants;
-the three items are listed in `signoff/pending` with the figures.
+(section 4), the engine RTL (616 cycles per iteration), the intake with two
+more pipeline stages, the trial synthesis (41,841 logic cells per engine
+against 46,210; run record of the trial synthesis at 12) and the outlines.
+Its first flow pass (flow of commit 3da0b32 less that commit's slew margin,
+RTL of 5cbed74, run record of the first flow pass of release 2.0) laid both
+levels to GDS on engines of 1,900 x 1,572 um in a 3,990 x 5,006 um box:
+
+- Engine: `SIGNOFF FAIL ldpc_engine`, 24 checks passing, among them slack
+  in every mode and corner (+0.571 / +0.047 ns), DRC, LVS, IR drop and the
+  die-area goal; failing are one intrinsic SRAM data pin's slew (0.700 ns
+  against 0.595), the record check (release 1.1's figures) and the bench
+  runs below.
+- Top: `SIGNOFF FAIL ldpc_pool`, 23 checks passing, among them slack
+  (+0.215 / +0.054 ns, against +0.067 ns in release 1.1), DRC (0), LVS,
+  routing, IR drop and the die-area goal; failing are a fanout of 9 on one
+  engine clock trunk buffer, the port skew of one lane register (0.587 ns
+  against 0.5) and the levels check, which follows the engine.
+- Own checks on that pass: flat timing (+0.215 / +0.026 ns), insertion
+  (4.672 ns against 4.8), IR shares, forwarded clocks (`llr_clk` 0.030 ns,
+  `dec_clk` 0.160 ns after their port registers' means), scan shift and
+  the lock proof pass; the partition check fails on the engine fill, 52.1%
+  against at most 52%.
+
+After that pass the engine outline grew to 415 rows (1,900 x 1,580 um, die
+3,990 x 5,030 um), the engine's global-route repair took a slew margin, and
+`u_lane1` and `u_lane2` went to one stage, from the pass's lane hops
+(specification, section 8); these are not yet laid out. Open: the second
+pass of both levels with those changes, the fanout and port-skew fixes in
+the top's clock gate balancing, sign-off of both levels, the hand-off views
+of release 2.0 and the cause of the gap between the engine's timing views
+and flat timing. The top-level testbench's channel run expects the
+iteration counts of `NM` = 16 and fails at 12, and the sign-off command then
+measures neither coverage nor mutants; the engine configuration's
+`test=core_reset` run reads BUSY at the ring edge at which it falls. Each
+miss is listed in `signoff/pending` with its figure.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -217,7 +243,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, all on the RTL of commit bdcad2a or later:
+Release 2.0's figures so far, on the RTL of commit bdcad2a or later (the layout figures on the first pass's RTL, 5cbed74):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -226,6 +252,12 @@ Release 2.0's figures so far, all on the RTL of commit bdcad2a or later:
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.571 / +0.047 ns; +0.215 / +0.054 ns | sign-off runs of the first pass of release 2.0 |
+| Flat timing across both levels | met | +0.215 ns (func, slow); +0.026 ns hold (shift, fast) | `make check-flat-timing`, first pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.672 ns | `make check-insertion`, first pass of release 2.0 |
+| Partition utilization | 52% | 52.08% on 413 rows (outline since grown to 415 rows) | `make check-partitions`, first pass of release 2.0 |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 2,986,800 / 19,973,940 um2 (first pass); 3,002,000 / 20,069,700 um2 planned | goals check of the first pass's sign-off runs |
+| Power, workload | -- | engine 66.2 mW; top 319.0 mW | sign-off runs of the first pass of release 2.0 |
 
 ## Layout of the repository
 
