@@ -183,7 +183,8 @@ simulations in `tests/gates`, the engine abstract check) are outside CI, the
 lock and reset proofs aside, because they take hours. Each of the own checks
 also runs on a bad input that must fail. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. Other targets:
+engine's checks. A clean clone of commit 8ce3b3b passed `.ci/run` with an
+empty HOME in 9 min 28 s. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -199,6 +200,7 @@ engine's checks. Other targets:
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
 | `python3 model/find_directed.py` | Search for the directed codewords of `make cases` |
+| `openroad -python -no_init -exit scripts/lane_hops.py build/ldpc_pool/final.odb` | Longest hop of each lane stage on a routed top, from which the lane depths are derived |
 | `make signoff` | Both levels to GDS, the sign-off command on the engine and the top, the hand-off views, then the project's own checks (`make signoff-own`) |
 | `make` | Vectors and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
