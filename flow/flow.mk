@@ -155,7 +155,7 @@ ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/ldpc_engine.lef \
 
 ifeq ($(ENGINE_VIEWS),$(ENGINE)/views)
 $(ENGINE)/views.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/tcl/views.tcl $(COMMON_TCL) \
+	@$(FLOW_STAMP) $@ $(FLOW_ROOT)/flow/tcl/views.tcl $(FLOW_ROOT)/flow/tcl/derated_checks.tcl $(COMMON_TCL) \
 	    $(ENGINE_FLOW)/config.mk $(ENGINE_FLOW)/backend.mk $(FLOW_ROOT)/constraints/ldpc_engine.sdc
 
 ENGINE_LIB_FILES := $(foreach corner,slow typ fast,$(ENGINE_VIEWS)/ldpc_engine_$(corner).lib)

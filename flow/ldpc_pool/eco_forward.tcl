@@ -23,7 +23,11 @@ set forwarded_ports {
     llr_clk {llr_valid llr_last llr_data[*]} {llr_ready}
     dec_clk {dec_ready}                      {dec_valid dec_last dec_data[*] dec_iter[*] dec_pass}
 }
-set forward_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The two largest sizes only, as at the clock tree stage (forward_tap.tcl): on
+# the first top of release 2.0 this round sized llr_clk's buffer down to a
+# sg13g2_buf_1, which matched the mean to 0.029 ns but drives the pin with a
+# slow edge that moves with the corner.
+set forward_masters {sg13g2_buf_8 sg13g2_buf_16}
 
 # Clock pins of the registers on the paths from the inputs and to the outputs
 proc forward_port_registers {inputs outputs} {
@@ -77,7 +81,7 @@ proc forward_balance {} {
         set inst [$driver getInst]
         set name [$inst getName]
         set start [[$inst getMaster] getName]
-        if {[lsearch -exact $forward_masters $start] < 0} {
+        if {![string match sg13g2_buf_* $start]} {
             error "eco_forward.tcl: $port is driven by $name, a $start, not a buffer"
         }
         set output [get_pins $name/[[$driver getMTerm] getName]]

@@ -21,6 +21,11 @@
 # Gates that shared a net and move to the same one share the run. The root
 # net, which the multiplexer drives, takes no run, because every load there
 # delays the whole tree and the engines' trunk.
+# Each run is one more load on the net that it taps, so a net is a candidate
+# only while its loads, with the runs already planned on it, stay within
+# MAX_FANOUT (the cells' fanout limit of 8): on the first top of release 2.0
+# the engines' trunk net clktrunk_u_engine0_net1 took eight runs beside the
+# trunk's next buffer and drove 9 loads.
 
 proc tree_driver {net} {
     foreach term [$net getITerms] {
@@ -93,11 +98,27 @@ proc tree_ancestors {net} {
     return $chain
 }
 
+# Loads on a net: input pins and output ports
+proc net_loads {net} {
+    set count 0
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc balance_clock_gates {gate_pattern tap_cell cell step stage_delay enable_margin} {
+proc balance_clock_gates {gate_pattern tap_cell cell step stage_delay enable_margin {max_fanout 8}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     estimate_parasitics -placement
@@ -139,8 +160,10 @@ proc balance_clock_gates {gate_pattern tap_cell cell step stage_delay enable_mar
         }
     }
 
-    # Chosen net for each gate
+    # Chosen net for each gate, and the loads on each candidate net with the
+    # runs planned on it
     set moves [dict create]
+    set planned_loads [dict create]
     foreach gate $gates {
         set name   [$gate getName]
         set chain  [tree_ancestors [[$gate findITerm CLK] getNet]]
@@ -177,6 +200,15 @@ proc balance_clock_gates {gate_pattern tap_cell cell step stage_delay enable_mar
             if {$driver eq "NULL"} {
                 continue
             }
+            set net_name [$net getName]
+            if {![dict exists $moves "$net_name [[lindex $chain 0] getName]"]} {
+                if {![dict exists $planned_loads $net_name]} {
+                    dict set planned_loads $net_name [net_loads $net]
+                }
+                if {[dict get $planned_loads $net_name] + 1 > $max_fanout} {
+                    continue
+                }
+            }
             set arrival [pin_arrival [[$driver getInst] getName] [[$driver getMTerm] getName]]
             lassign [[$driver getInst] getLocation] x y
             set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
@@ -190,7 +222,11 @@ proc balance_clock_gates {gate_pattern tap_cell cell step stage_delay enable_mar
         puts [format "gate_balance.tcl: %s CLK %.3f, behind it %.3f, target %.3f, enable slack %.3f, %s" \
                   $name $gate_in $through $target $enable_slack [$best getName]]
         if {$best ne [lindex $chain 0]} {
-            dict lappend moves "[$best getName] [[lindex $chain 0] getName]" $gate
+            set key "[$best getName] [[lindex $chain 0] getName]"
+            if {![dict exists $moves $key]} {
+                dict incr planned_loads [$best getName]
+            }
+            dict lappend moves $key $gate
         }
     }
 

@@ -23,6 +23,51 @@ place_read_registers pins
 
 # Each of the top's chains holds the registers of one clock domain, so that no
 # chain needs a lockup latch between the core and ring trees in shift.
+#
+# The scan pins lie on the west edge (WEST_PINS_Y), so each chain runs as a
+# loop from them and back: the registers north of the pins in columns of
+# SCAN_BAND um from west to east, then those south of them from east to
+# west, with the west column of each half run so that it starts or ends at
+# the pins' height. Ordered in bands from south to north (serpentine_order,
+# as in the engine), the core chain of release 2.0's first top ended on
+# u_lane0/eng_in_data[35], a lane register beside u_engine0 (1,946, 4,767 um)
+# behind a late clock gate, 4.9 mm of wire from scan_out[8]: the port
+# registers' skew check read 0.587 ns there against 0.5 ns. Ordered as a loop
+# on the same placement, chain 8 ends on u_clkrst/u_sync_lock/q (1,794,
+# 1,700 um) and starts on u_lane1/backward_credit[1] (1,911, 1,937 um).
+proc loop_order {insts band_width pin_y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set band_dbu [expr {int($band_width * $dbu)}]
+    set pin_dbu  [expr {int($pin_y * $dbu)}]
+    set north {}
+    set south {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set column [expr {$x / $band_dbu}]
+        # Even columns run north and odd ones south, in both halves: the west
+        # column of the north half then starts at the pins, and that of the
+        # south half ends at them
+        set along [expr {$column % 2 ? -$y : $y}]
+        if {$y >= $pin_dbu} {
+            lappend north [list $column $along [$inst getName] $inst]
+        } else {
+            lappend south [list [expr {-$column}] $along [$inst getName] $inst]
+        }
+    }
+    set ordered {}
+    foreach half [list $north $south] {
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $half]]] {
+            lappend ordered [lindex $entry 3]
+        }
+    }
+    return $ordered
+}
+
+lassign $::env(WEST_PINS_Y) scan_pins_low scan_pins_high
+set scan_pins_y [expr {($scan_pins_low + $scan_pins_high) / 2.0}]
 array set domain_flops {}
 foreach inst [scan_flops] {
     set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
@@ -36,7 +81,7 @@ foreach entry $::env(SCAN_DOMAINS) {
     if {![info exists domain_flops($clock)]} {
         error "pins.tcl: no scan register on $clock for chain $bit"
     }
-    stitch_chain $bit [serpentine_order $domain_flops($clock) $::env(SCAN_BAND)]
+    stitch_chain $bit [loop_order $domain_flops($clock) $::env(SCAN_BAND) $scan_pins_y]
 }
 
 # ------------------------------------------------------------------------------

@@ -18,3 +18,9 @@ write_timing_model -library_name ${name}_$corner -cell_name $name \
 if {$corner eq "typ" && $name eq "ldpc_pool"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
+
+# The setup and hold arcs with the SDC's derates, which write_timing_model
+# leaves out (derated_checks.tcl). This moves the input delays, so it comes
+# last.
+source $::env(PROJECT_ROOT)/flow/tcl/derated_checks.tcl
+write_derated_checks $::env(VIEW_DIR)/${name}_$corner.lib
