@@ -56,7 +56,7 @@ $(HANDOFF_RUN)/stream.stamp: FORCE
 	    $(HANDOFF_MAP)
 
 $(HANDOFF_RUN)/views.stamp: FORCE
-	@$(FLOW_STAMP) $@ $(HANDOFF_TCL) $(HANDOFF_CONFIG) $(POOL_FLOW)/backend.mk $(HANDOFF_SDC) \
+	@$(FLOW_STAMP) $@ $(HANDOFF_TCL) $(FLOW_ROOT)/flow/tcl/derated_checks.tcl $(HANDOFF_CONFIG) $(POOL_FLOW)/backend.mk $(HANDOFF_SDC) \
 	    HANDOFF_SDC_CORNERS="$(HANDOFF_SDC_CORNERS)"
 
 $(HANDOFF_RUN)/readme.stamp: FORCE

@@ -94,10 +94,16 @@ proc write_derated_checks {lib_file} {
     }
 
     # Input delays of 0 on the arcs' clocks, without reference pins
+    # (a port whose arcs name two related pins, as the top's ring_rst_n does
+    # with ref_clk and ring_clk, may only keep its values)
     set ports [lsort -unique [lmap arc $arcs {lindex $arc 0}]]
+    set shared {}
     foreach port $ports {
-        set related [lindex [lsearch -exact -inline -index 0 $arcs $port] 1]
-        set clock [derated_clock_of $related]
+        set related [lsort -unique [lmap arc [lsearch -exact -all -inline -index 0 $arcs $port] {lindex $arc 1}]]
+        if {[llength $related] > 1} {
+            lappend shared $port
+        }
+        set clock [derated_clock_of [lindex $related 0]]
         set_input_delay 0.0 -clock $clock [get_ports $port]
     }
 
@@ -108,7 +114,9 @@ proc write_derated_checks {lib_file} {
     foreach arc $arcs {
         lassign $arc port related role edge index value
         lassign [derated_constraint $port $edge $role] derated kind
-        if {$kind eq "check"} {
+        if {$kind eq "check" && $port in $shared} {
+            error "derated_checks.tcl: $port has arcs to several related pins, and its $role $edge arc is a check"
+        } elseif {$kind eq "check"} {
             set line [lindex $lines $index]
             regsub {values\("[^"]+"\)} $line "values(\"$derated\")" line
             lset lines $index $line
