@@ -99,7 +99,14 @@ export SCAN_CHAINS  = 0 1
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.60
+# At 0.60 the placer packed the logic into the middle of the outline and
+# left its west and east corners empty (release 1.x and release 2.0's first
+# engine, runs/ldpc_engine_routed.png). A trial at 0.48 on the first pass's
+# outline spread it to the corners, read 0.12 ns more setup slack at global
+# route and needed 460 hold buffers against 614, but missed hold by 0.02 ns
+# at two message SRAM B_DIN pins after routing (HOLD_SLACK_MARGIN,
+# backend.mk).
+export PLACE_DENSITY = 0.48
 export GPL_ARGS      = -timing_driven
 
 # ------------------------------------------------------------------------------
