@@ -36,6 +36,15 @@ set period [get_property $clock period]
 set_clock_uncertainty -setup 0.25 $clock
 set_clock_uncertainty -hold  0.05 $clock
 
+# The flow repairs hold at the SRAMs' inputs with 0.06 ns more than elsewhere.
+# With the logic spread at a placement density of 0.48, the message SRAMs'
+# B_DIN pins lost 0.10 ns of hold from the clock tree stage to the routed
+# engine and missed by 0.02 ns, while a larger margin everywhere doubled the
+# hold buffers and the engine's fill passed 52%.
+if {$flow_run} {
+    set_clock_uncertainty -hold 0.11 [get_pins {*/u_macro/A_CLK */u_macro/B_CLK}]
+}
+
 # ------------------------------------------------------------------------------
 # Straps and scan controls
 # ------------------------------------------------------------------------------

@@ -23,11 +23,8 @@ export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Setup reads worse at global route than after extraction; hold keeps a
 # margin for the difference between the flow's and sign-off's extraction.
-# The density trial at 0.48 (config.mk) lost 0.10 ns of hold at the message
-# SRAMs' B_DIN pins from the margin of 0.08 to the routed -0.02, so the
-# margin is 0.12.
 export SETUP_SLACK_MARGIN = 0.10
-export HOLD_SLACK_MARGIN  = 0.12
+export HOLD_SLACK_MARGIN  = 0.08
 
 # The flow SDC repairs every pin to 0.5 ns (0.595 at the SRAMs), but on
 # release 2.0's first engine sign-off read 0.700 ns at an intrinsic SRAM's

@@ -104,8 +104,8 @@ export SCAN_CHAINS  = 0 1
 # engine, runs/ldpc_engine_routed.png). A trial at 0.48 on the first pass's
 # outline spread it to the corners, read 0.12 ns more setup slack at global
 # route and needed 460 hold buffers against 614, but missed hold by 0.02 ns
-# at two message SRAM B_DIN pins after routing (HOLD_SLACK_MARGIN,
-# backend.mk).
+# at two message SRAM B_DIN pins after routing, which the flow SDC now
+# repairs with more margin (constraints/ldpc_engine.sdc).
 export PLACE_DENSITY = 0.48
 export GPL_ARGS      = -timing_driven
 
