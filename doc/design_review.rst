@@ -194,8 +194,8 @@ boundary, the hazard distance and the message ports, early stop and caps of
 window and in a stream, an aborted stream, the words per slot on every SRAM
 port, the cycle and throughput figures, and the two-a-cycle insertion of the
 variable-node update, which the reviewer compared with the model's stable
-sort on 200,000 random lists with heavy ties. These held. The floorplan of
-release 2.0 was not part of this review.
+sort on 200,000 random lists with heavy ties. These held. The floorplan was
+reviewed separately (section 4.1).
 
 The table lists each fault that the review showed, with its fix and the test
 or run that covers it.
@@ -223,4 +223,45 @@ N5     low       The unit table sums to about 3,000 cells more than   Section 1 
 N6     low       The core reset table does not name the lane stages.  The table names the lanes' valid, grant, credit      ``test=core_reset`` and ``test=resets``
                                                                       and request stages, which the core reset clears.
 N7     low       The workload's mean iteration count is not given.    Section 6.2 gives 8.167.                             ``tests/cases/workload_info.txt``
+=====  ========  ===================================================  ===================================================  ==================================================
+
+4.1 Floorplan of release 2.0
+----------------------------
+
+A second fresh reviewer worked the new outline against the requirements and
+specification section 8: the outline and die derivation, every channel, every
+pin group's edge, layer and strap clearance, the PLL keep-out and the notch,
+and the lane hops with their slow-corner slack. The placed figures come from
+the first routed top of release 2.0 (engines of 413 rows in a 3,990 x 5,006
+um box, shifted by arithmetic to the box of 5,030 um). These held: the notch
+is exactly the northeast quarter, both die areas lie under the specification's
+maxima (92.6% and 92.1%), the regions table matches the macro places and the
+rows, no plain channel is wider than 30 um (30, 25 and 15 um), every pin group
+is on its edge and clear of the straps, the engines' pins face the lane, the
+keep-out and the notch hold no cell or wire, and every lane meets its cycle
+counts. The table lists the faults.
+
+=====  ========  ===================================================  ===================================================  ==================================================
+ID     Severity  Failing case                                         Fix                                                  Covering test or run
+=====  ========  ===================================================  ===================================================  ==================================================
+N8     medium    The decoded port FIFO is placed in the hub, 1.6 to   Open. Fence ``u_dec_port`` at the foot of the lane,  The floorplan check (every ``u_dec_port`` register
+                 1.9 mm north of the decoded pins. ``dec_ready``      with its output registers, clock gates and the       within 300 um of the decoded pins) and the top's
+                 crosses about 1.8 mm to its logic (+0.226 ns, the    forwarded clock's port buffer.                       sign-off slack on ``dec_ready`` and ``dec_*``
+                 fifth worst endpoint of the top), and ``dec_clk``
+                 leaves its port buffer on a 1,586 um net.
+N9     medium    Section 8 derived the lane depths from the longest   Section 8 gives the end-to-end distances, the wire   ``scripts/lane_hops.py`` on each routed top, the
+                 hop seen (+0.215 ns was the top's worst path, not    delay per mm and each lane's slack, and names the    top's sign-off slack on the lane paths, and
+                 the hop's) and from a sum of hops of different       reorder address path as the reason for               ``make latency``
+                 bits.                                                ``u_lane0``'s two stages.
+N10    medium    ``u_pll/REF_CLK`` lies 317 to 352 um (Manhattan)     Open. Mirror the PLL so that ``REF_CLK`` tops its    The floorplan check with ``PIN_NEAR`` measured to
+                 from the west pins, although the PLL's outline is    pin column, put ``ref_clk`` lowest in its group,     the named PLL pin
+                 within 55 um of them, and ``ref_clk`` runs 449 um    and measure the distance to the pin.
+                 to it through two tree buffers.
+N11    low       The PLL's supply pins and straps are on TopMetal1,   Open. Bring them in on TopMetal2 with a via stack    The floorplan check on the layer of every supply
+                 and the floorplan check tests the layer only of      onto the PLL's TopMetal1 run, or give the reason     pin, then the top's grid and IR checks
+                 supply pins without a planned edge.                  in section 8.
+N12    low       Section 8 gave no rule for the engine's row count,   Section 8 states the rule, and the second pass's     The partition check on each routed engine
+                 and 415 rows keep about 5,100 um2 for growth.        area sets the next outline (section 8).
+N13    low       The integration notes gave release 2.0's first       The notes give the current box and say that the      ``make handoff-check`` on release 2.0's top
+                 outline (1,572 and 5,006 um).                        places of their tables are release 1.1's.
 =====  ========  ===================================================  ===================================================  ==================================================

@@ -713,15 +713,26 @@ Lane            Into the lane    Between stages   Out of the lane  Stages in the
 ``u_lane3``     830 / 1,366      --               1,132 / --       1
 ==============  ===============  ===============  ===============  =====================
 
-Figures are in um, forward / backward. The backward hops out of a lane pass
-logic in the reorder buffer and the dispatcher and were not traced. The
-longest hop of 2,780 um met timing with the rest of the top (+0.215 ns in
-its sign-off run), so a hop of up to about 2.8 mm fits a cycle. In
-``u_lane1`` and ``u_lane2`` the placer put both stages within 94 to 342 um
-of each other, so the second stage added nothing to the reach, and one
-stage leaves each of their hops under 2.8 mm. Those two lanes therefore
-have one stage, and ``u_lane0``, whose three hops add up to over 5 mm, keeps
-two. The lane latency bench (``make latency``) counts core clock edges on
+Figures are in um, forward / backward, each the longest of its hop over all
+bits, so a row does not add up to one path. The backward hops out of a lane
+pass logic in the reorder buffer and the dispatcher and were not traced by
+the script. End to end, the same bit ran 2,573 to 2,994 um from the
+dispatcher's register to ``u_engine0``'s pin, and 1,232 to 2,798 um from that
+engine's pins to the lane's output registers. The lane wires took 0.41 to
+0.64 ns/mm at the slow corner with their repeaters (2,780 um in 1.781 ns),
+and every lane path met setup by at least 1.899 ns: 2.782 ns in
+``u_lane0`` (``u_engine0/in_credit`` over the 2,780 um hop), 3.363 ns in
+``u_lane1``, 1.899 ns in ``u_lane2`` and 3.954 ns in ``u_lane3``. The
+binding lane path is backward, from a lane's tag register through seven
+logic levels to the reorder buffer SRAM's address (``u_lane2``, 715 um). In
+``u_lane1`` and ``u_lane2`` the placer put both stages within 94 to 342 um of
+each other, so the second stage added nothing to the reach, and with one
+stage placed at the engine's end the address path of ``u_lane2`` grows by up
+to 1,430 um, which at 0.64 ns/mm leaves about 1.0 ns. Those two lanes
+therefore have one stage. ``u_lane0`` keeps two, because with one its stage
+can stand up to 2.8 mm from the hub, and that much more wire on the address
+path would leave about 0.1 ns. No lane needs a third stage. The lane
+latency bench (``make latency``) counts core clock edges on
 the RTL, as the table gives, and fails on a copy with three stages in
 ``u_lane0`` (``make latency-fault``).
 
