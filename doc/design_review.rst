@@ -253,10 +253,11 @@ N9     medium    Section 8 derived the lane depths from the longest   Section 8 
                  hop seen (+0.215 ns was the top's worst path, not    delay per mm and each lane's slack, and names the    top's sign-off slack on the lane paths, and
                  the hop's) and from a sum of hops of different       reorder address path as the reason for               ``make latency``
                  bits.                                                ``u_lane0``'s two stages.
-N10    medium    ``u_pll/REF_CLK`` lies 317 to 352 um (Manhattan)     Open. Mirror the PLL so that ``REF_CLK`` tops its    The floorplan check with ``PIN_NEAR`` measured to
-                 from the west pins, although the PLL's outline is    pin column, put ``ref_clk`` lowest in its group,     the named PLL pin
-                 within 55 um of them, and ``ref_clk`` runs 449 um    and measure the distance to the pin.
-                 to it through two tree buffers.
+N10    low       ``u_pll/REF_CLK`` lies 241 um (straight) and 337 um  Section 8 states that the 300 um count from the      The floorplan check (pin to the PLL's outline).
+                 (Manhattan) from the ``ref_clk`` pin, while the      pin to the PLL's outline. Open: mirror the PLL so    Moving ``REF_CLK``: the floorplan check with
+                 PLL's outline stands 40 um from it, and              that ``REF_CLK`` tops its pin column, and feed it    ``PIN_NEAR`` measured to the named PLL pin
+                 ``ref_clk`` runs 449 um to it through two tree       from the pin's buffer.
+                 buffers.
 N11    low       The PLL's supply pins and straps are on TopMetal1,   Open. Bring them in on TopMetal2 with a via stack    The floorplan check on the layer of every supply
                  and the floorplan check tests the layer only of      onto the PLL's TopMetal1 run, or give the reason     pin, then the top's grid and IR checks
                  supply pins without a planned edge.                  in section 8.

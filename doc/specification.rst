@@ -624,7 +624,10 @@ and ``u_engine1`` is a plain channel of 30 um. The LLR pins sit on the notch's
 south-facing edge above the intake. The decoded pins are on the south edge at
 the foot of the lane, next to the decoded port FIFO. The ring, reference
 clock, scan, reset, strap and PLL supply pins are on the west edge within
-300 um of the PLL.
+300 um of the PLL, counted from the pin to the PLL's outline (40 to 55 um on
+the first routed top of release 2.0). The PLL's ``REF_CLK`` input is on its
+east side, 241 um in a straight line and 337 um along the axes from the
+``ref_clk`` pin on that top.
 
 The PLL output feeds the core clock multiplexers in the west band, which are
 placed beside ``u_pll/CLK_OUT``. Insertion from ``u_pll/CLK_OUT`` to any
