@@ -236,7 +236,8 @@ $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics4,eco3.odb,$(FLOW_ROOT)/flo
 $(eval $(call flow_eco_stage,ldpc_pool,eco4,eco3.odb,$(POOL_FLOW)/eco_forward.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk,eco4.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics5,eco4.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco5.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco5,eco4.odb,$(POOL_FLOW)/eco_slew.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk,eco5.mk))
-$(eval $(call flow_late_stage,ldpc_pool,final,eco5.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,straps,eco5.odb,$(POOL_FLOW)/strap_clear.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,final,straps.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
 
 $(POOL)/floorplan.odb: $(ENGINE_VIEW_FILES)
