@@ -584,6 +584,14 @@ keeps its width of 1,895.04 um and now takes 415 rows of 3.78 um (1,568.70
 um, a core of 2,972,750 um2, 51.83% at the routed area). With one row below
 the core and 7.52 um above it the outline is 1,580 um high.
 
+The row count is the routed area of cells and SRAMs over 52% of one row's
+3,724.89 um2 (0.52 x 1,895.04 x 3.78), rounded up, plus one row for growth.
+The first pass gave 413.6 rows, so 415 rows kept about 5,100 um2 of cells
+in hand. The second pass, placed at a density of 0.48 with the slew
+margin, routed 1,550,346 um2 (52.15% of the 415 rows, run record of the
+second flow pass of release 2.0), for which the rule gives 418 rows. That
+outline is not yet laid out.
+
 The die height follows from the west column: three engines, a west band of
 230 um between ``u_engine2`` and ``u_engine1``, a plain channel of 30 um
 between ``u_engine1`` and ``u_engine0``, and 15 um at the south and north
@@ -734,7 +742,10 @@ stage placed at the engine's end the address path of ``u_lane2`` grows by up
 to 1,430 um, which at 0.64 ns/mm leaves about 1.0 ns. Those two lanes
 therefore have one stage. ``u_lane0`` keeps two, because with one its stage
 can stand up to 2.8 mm from the hub, and that much more wire on the address
-path would leave about 0.1 ns. No lane needs a third stage. The lane
+path would leave about 0.1 ns. No lane needs a third stage. On the second
+routed top, on the box of 5,030 um and with these depths, the longest single
+hops were 2,576 um into ``u_lane0`` and 1,601 um from ``u_lane2`` to
+``u_engine2`` (run record of the second flow pass of release 2.0). The lane
 latency bench (``make latency``) counts core clock edges on
 the RTL, as the table gives, and fails on a copy with three stages in
 ``u_lane0`` (``make latency-fault``).

@@ -93,6 +93,16 @@ top       r2 second    final stage           +0.14      0.00        +0.06     0 
           top
 top       r2 second    sign-off run          +0.22      0.00        +0.054    0          0     733,100       release 2.0 first pass record
           top
+engine    r2 pass 2,   global route          +0.09      0.00        +0.12     0          --    1,074,707     release 2.0 second pass record
+          margin 0.12
+engine    r2 pass 2    global route          +0.11      0.00        +0.08     0          --    1,062,658     release 2.0 second pass record
+engine    r2 pass 2    final stage           +0.60      0.00        +0.01     0          --    1,062,685     release 2.0 second pass record
+engine    r2 pass 2    sign-off run          +0.60      0.00        +0.045    0          0     1,062,700     release 2.0 second pass record
+top       r2 pass 2    global route          -0.38      -0.38       +0.08     0          --    see record    release 2.0 second pass record
+top       r2 pass 2    final stage           -0.14      -0.14       +0.04     0          --    see record    release 2.0 second pass record
+top       r2 pass 2    sign-off run          +0.12      0.00        +0.045    0          6     713,060       release 2.0 second pass record
+top       r2 pass 2,   sign-off run          +0.12      0.00        +0.045    0          0     713,110       release 2.0 second pass record
+          fifth round
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

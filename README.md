@@ -22,7 +22,7 @@ logic cells, and its outline is 1,900 x 1,580 um in a 3,990 x 5,030 um box
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
-Release 2.0's first routed top, with smaller engines and die, is in `runs/ldpc_pool_routed.png`.
+Release 2.0's second routed top, with smaller engines and die, is in `runs/ldpc_pool_routed.png`, and its engine in `runs/ldpc_engine_routed.png`.
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
@@ -66,39 +66,49 @@ after bdcad2a: the model at 12 (frame error rates equal to those at 16 on
 vectors, the specification of the engine at 12 and its design review
 (section 4), the engine RTL (616 cycles per iteration), the intake with two
 more pipeline stages, the trial synthesis (41,841 logic cells per engine
-against 46,210; run record of the trial synthesis at 12) and the outlines.
-Its first flow pass (flow of commit 3da0b32 less that commit's slew margin,
-RTL of 5cbed74, run record of the first flow pass of release 2.0) laid both
-levels to GDS on engines of 1,900 x 1,572 um in a 3,990 x 5,006 um box:
+against 46,210; run record of the trial synthesis at 12), the outlines and
+the floorplan review (design review, section 4.1). Its second flow pass
+(flow of commit 776f87d, RTL of 8ce3b3b, run record of the second flow
+pass of release 2.0) laid both levels to GDS on engines of 1,900 x 1,580 um
+in a 3,990 x 5,030 um box:
 
 - Engine: `SIGNOFF FAIL ldpc_engine`, 24 checks passing, among them slack
-  in every mode and corner (+0.571 / +0.047 ns), DRC, LVS, IR drop and the
-  die-area goal; failing are one intrinsic SRAM data pin's slew (0.700 ns
-  against 0.595), the record check (release 1.1's figures) and the bench
-  runs below.
-- Top: `SIGNOFF FAIL ldpc_pool`, 23 checks passing, among them slack
-  (+0.215 / +0.054 ns, against +0.067 ns in release 1.1), DRC (0), LVS,
-  routing, IR drop and the die-area goal; failing are a fanout of 9 on one
-  engine clock trunk buffer, the port skew of one lane register (0.587 ns
-  against 0.5) and the levels check, which follows the engine.
-- Own checks on that pass: flat timing (+0.215 / +0.026 ns), insertion
-  (4.672 ns against 4.8), IR shares, forwarded clocks (`llr_clk` 0.030 ns,
-  `dec_clk` 0.160 ns after their port registers' means), scan shift and
-  the lock proof pass; the partition check fails on the engine fill, 52.1%
-  against at most 52%.
+  in every mode and corner (+0.603 / +0.045 ns), electrical limits, DRC,
+  LVS, IR drop and the die-area goal. The one failure was the pending row
+  of the first pass's slew, which found no miss and has left
+  `signoff/pending`. Open are the bench runs below, the coverage and mutants
+  that they block, and the record.
+- Top: `SIGNOFF OPEN ldpc_pool`, 25 checks passing and none failing, among
+  them slack in every mode and corner (+0.123 / +0.045 ns), port skew
+  (0.304 ns), clock slew (82.6 ps), electrical limits, DRC (0), LVS,
+  routing, IR drop (0.198%) and the die-area goal. Open are only the
+  pending rows: the bench runs below, coverage, mutants, the levels check,
+  which follows the engine, and the record. The first run on this top had
+  failed on one SRAM input's slew, one clock pin's slew and six Metal4
+  spacing errors under the LLR pins, which a fifth timing round and a strap
+  stage now fix on the routed top (run record, section 4).
+- Own checks on that pass: flat timing (+0.123 / +0.045 ns), insertion
+  (4.330 ns against 4.8), IR shares, forwarded clocks (`llr_clk` 0.195 ns
+  before and `dec_clk` 0.023 ns after their port registers' means, against
+  0.3 ns), scan shift, four-state, engine abstract, notch, lock and reset
+  proofs pass, and `make handoff` built the hand-off views from this pass.
+  The partition check fails on the engine fill, 52.15% against at most
+  52%.
 
-After that pass the engine outline grew to 415 rows (1,900 x 1,580 um, die
-3,990 x 5,030 um), the engine's global-route repair took a slew margin, and
-`u_lane1` and `u_lane2` went to one stage, from the pass's lane hops
-(specification, section 8); these are not yet laid out. Open: the second
-pass of both levels with those changes, the fanout and port-skew fixes in
-the top's clock gate balancing, sign-off of both levels, the hand-off views
-of release 2.0 and the cause of the gap between the engine's timing views
-and flat timing. The top-level testbench's channel run expects the
-iteration counts of `NM` = 16 and fails at 12, and the sign-off command then
-measures neither coverage nor mutants; the engine configuration's
-`test=core_reset` run reads BUSY at the ring edge at which it falls. Each
-miss is listed in `signoff/pending` with its figure.
+The engine's timing views now carry derated setup and hold arcs, since
+`write_timing_model` leaves the SDC's derates out, which made the views read
+the engine's pins 0.11 to 0.29 ns better than flat timing (run record of the
+second flow pass, section 2). Open: the engine outline of 418 rows that the
+second pass's area calls for, the floorplan review's open faults N8 (decoded
+port FIFO in the hub), N10 (the PLL's reference input 337 um from its pin
+along the axes) and N11 (the PLL supply on TopMetal1), the pin stage's
+strap clearance (section 4 of that record), the views' remaining setup
+gap to flat timing (up to 0.230 ns, section 5), RTL freeze, sign-off of both
+levels, the record and the clean-checkout build. The top-level testbench's
+channel run expects the iteration counts of `NM` = 16 and fails at 12, and
+the sign-off command then measures neither coverage nor mutants; the engine
+configuration's `test=core_reset` run reads BUSY at the ring edge at which
+it falls. Each miss is listed in `signoff/pending` with its figure.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -245,7 +255,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit bdcad2a or later (the layout figures on the first pass's RTL, 5cbed74):
+Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures from the second flow pass, flow of 776f87d):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -254,12 +264,12 @@ Release 2.0's figures so far, on the RTL of commit bdcad2a or later (the layout 
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.571 / +0.047 ns; +0.215 / +0.054 ns | sign-off runs of the first pass of release 2.0 |
-| Flat timing across both levels | met | +0.215 ns (func, slow); +0.026 ns hold (shift, fast) | `make check-flat-timing`, first pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.672 ns | `make check-insertion`, first pass of release 2.0 |
-| Partition utilization | 52% | 52.08% on 413 rows (outline since grown to 415 rows) | `make check-partitions`, first pass of release 2.0 |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 2,986,800 / 19,973,940 um2 (first pass); 3,002,000 / 20,069,700 um2 planned | goals check of the first pass's sign-off runs |
-| Power, workload | -- | engine 66.2 mW; top 319.0 mW | sign-off runs of the first pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.603 / +0.045 ns; +0.123 / +0.045 ns | sign-off runs of the second pass of release 2.0 |
+| Flat timing across both levels | met | +0.123 ns (func, slow); +0.045 ns hold (func, fast) | `make check-flat-timing`, second pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.330 ns | `make check-insertion`, second pass of release 2.0 |
+| Partition utilization | 52% | 52.15% on 415 rows (the row rule gives 418) | `make check-partitions`, second pass of release 2.0 |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,002,000 / 20,069,700 um2 | goals check of the second pass's sign-off runs |
+| Power, workload | -- | engine 67.7 mW; top 324.4 mW | sign-off runs of the second pass of release 2.0 |
 
 ## Layout of the repository
 
