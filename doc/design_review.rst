@@ -244,11 +244,11 @@ counts. The table lists the faults.
 =====  ========  ===================================================  ===================================================  ==================================================
 ID     Severity  Failing case                                         Fix                                                  Covering test or run
 =====  ========  ===================================================  ===================================================  ==================================================
-N8     medium    The decoded port FIFO is placed in the hub, 1.6 to   Open. Fence ``u_dec_port`` at the foot of the lane,  The floorplan check (every ``u_dec_port`` register
-                 1.9 mm north of the decoded pins. ``dec_ready``      with its output registers, clock gates and the       within 300 um of the decoded pins) and the top's
-                 crosses about 1.8 mm to its logic (+0.226 ns, the    forwarded clock's port buffer.                       sign-off slack on ``dec_ready`` and ``dec_*``
-                 fifth worst endpoint of the top), and ``dec_clk``
-                 leaves its port buffer on a 1,586 um net.
+N8     medium    The decoded port FIFO is placed in the hub, 1.6 to   Third pass: every cell of ``u_dec_port``, its        The floorplan check (every ``u_dec_port`` cell in
+                 1.9 mm north of the decoded pins. ``dec_ready``      output registers and clock gates among them, is      its fence, ``make pool-check``, which fails on a
+                 crosses about 1.8 mm to its logic (+0.226 ns, the    fenced into the lane's foot below y = 615 um         fence moved into the hub, ``make
+                 fifth worst endpoint of the top), and ``dec_clk``    (section 8); the clock tree stage hangs the          pool-check-faults``) and the top's sign-off slack
+                 leaves its port buffer on a 1,586 um net.            forwarded clock's port buffer on its tree there.     on ``dec_ready`` and ``dec_*``
 N9     medium    Section 8 derived the lane depths from the longest   Section 8 gives the end-to-end distances, the wire   ``scripts/lane_hops.py`` on each routed top, the
                  hop seen (+0.215 ns was the top's worst path, not    delay per mm and each lane's slack, and names the    top's sign-off slack on the lane paths, and
                  the hop's) and from a sum of hops of different       reorder address path as the reason for               ``make latency``
@@ -258,9 +258,11 @@ N10    low       ``u_pll/REF_CLK`` lies 241 um (straight) and 337 um  Section 8 
                  PLL's outline stands 40 um from it, and              that ``REF_CLK`` tops its pin column, and feed it    ``PIN_NEAR`` measured to the named PLL pin
                  ``ref_clk`` runs 449 um to it through two tree       from the pin's buffer.
                  buffers.
-N11    low       The PLL's supply pins and straps are on TopMetal1,   Open. Bring them in on TopMetal2 with a via stack    The floorplan check on the layer of every supply
-                 and the floorplan check tests the layer only of      onto the PLL's TopMetal1 run, or give the reason     pin, then the top's grid and IR checks
-                 supply pins without a planned edge.                  in section 8.
+N11    low       The PLL's supply pins and straps are on TopMetal1,   Section 8 gives the reason for TopMetal1 (the        The floorplan check on the layer of every supply
+                 and the floorplan check tests the layer only of      PLL's own pins, no via stack, off the TopMetal2      pin (``make pool-check``; ``make
+                 supply pins without a planned edge.                  grid); the plan names each supply pin's layer and    pool-check-faults`` fails it on the PLL supply
+                                                                      the check tests every one.                           planned on TopMetal2), then the top's grid and IR
+                                                                                                                           checks
 N12    low       Section 8 gave no rule for the engine's row count,   Section 8 states the rule, and the second pass's     The partition check on each routed engine
                  and 415 rows keep about 5,100 um2 for growth.        area sets the next outline (section 8).
 N13    low       The integration notes gave release 2.0's first       The notes give the current box and say that the      ``make handoff-check`` on release 2.0's top

@@ -20,9 +20,9 @@ These notes describe release 1.1, the signed-off release (made from commit
 6c3d4ba and built by ``make signoff`` at commit 117730d), laid out on the
 outline below. Every measured figure names the run that gave it. Release 2.0,
 in progress, sets the engines' truncation length to 12 and shrinks the
-engine to 1,900 x 1,580 um and the bounding box to 3,990 x 5,030 um, with
-the notch from x = 1,995 um and y = 2,515 um (specification, sections 1 and
-8). Its west pins, PLL and PLL supply straps move with the box, so none of
+engine to 1,900 x 1,592 um and the bounding box to 3,990 x 5,066 um, with
+the notch from x = 1,995 um and y = 2,533 um (specification, sections 1 and
+8, the outline of its third flow pass). Its west pins, PLL and PLL supply straps move with the box, so none of
 the places below holds for it. The notes will describe release 2.0 once its
 layout is signed off.
 

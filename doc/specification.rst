@@ -566,12 +566,12 @@ covers those two cycles and the release synchronizer.
 8 Floorplan and clocking
 ========================
 
-The outline is an L in a bounding box of 3,990 x 5,030 um (20,069,700 um2).
-The demodulator owns the northeast quarter (1,995 x 2,515 um), which is a
+The outline is an L in a bounding box of 3,990 x 5,066 um (20,213,340 um2).
+The demodulator owns the northeast quarter (1,995 x 2,533 um), which is a
 placement and routing blockage in the flow and lies outside the hand-off LEF
-and GDS, so the L covers 15,052,275 um2.
+and GDS, so the L covers 15,160,005 um2.
 
-The engine outline is 1,900 x 1,580 um, sized for a fill of at most 52% at
+The engine outline is 1,900 x 1,592 um, sized for a fill of at most 52% at
 ``NM`` = 12. Placed and taken through its clock tree and global route on
 release 1.1's outline of 1,900 x 1,715 um, the engine at 12 held 1,538,611
 um2 of standard cells and SRAMs (run record of the trial synthesis at
@@ -580,45 +580,61 @@ engine routed on that outline held 1,540,705 um2 and filled 52.08% of its
 core, over the 52% of the partition check (run record of the first flow pass
 of release 2.0). The width of 1,900 um is kept, since the two 784.48 um
 intrinsic SRAMs of the north strip need 1,569 um side by side, so the core
-keeps its width of 1,895.04 um and now takes 415 rows of 3.78 um (1,568.70
-um, a core of 2,972,750 um2, 51.83% at the routed area). With one row below
-the core and 7.52 um above it the outline is 1,580 um high.
+keeps its width of 1,895.04 um. The second flow pass laid it on 415 rows
+of 3.78 um (1,568.70 um, a core of 2,972,750 um2) and routed 1,550,346 um2
+there, 52.15%. The third pass takes 418 rows (1,580.04 um, a core of
+2,994,273 um2, 51.78% at the second pass's routed area). With one row below
+the core and 8.18 um above it the outline is 1,592 um high.
 
 The row count is the routed area of cells and SRAMs over 52% of one row's
 3,724.89 um2 (0.52 x 1,895.04 x 3.78), rounded up, plus one row for growth.
 The first pass gave 413.6 rows, so 415 rows kept about 5,100 um2 of cells
 in hand. The second pass, placed at a density of 0.48 with the slew
 margin, routed 1,550,346 um2 (52.15% of the 415 rows, run record of the
-second flow pass of release 2.0), for which the rule gives 418 rows. That
-outline is not yet laid out.
+second flow pass of release 2.0), for which the rule gives 418 rows, the
+outline of the third pass.
 
 The die height follows from the west column: three engines, a west band of
 230 um between ``u_engine2`` and ``u_engine1``, a plain channel of 30 um
 between ``u_engine1`` and ``u_engine0``, and 15 um at the south and north
-edges, 3 x 1,580 + 230 + 30 + 30 = 5,030 um. The width stays 3,990 um, two
+edges, 3 x 1,592 + 230 + 30 + 30 = 5,066 um. The width stays 3,990 um, two
 columns of one engine each with the lane between them. The notch is the
 northeast quarter of that box, so the hub between ``u_engine3`` and the
-notch is 920 um high (987.5 um in release 1.1).
+notch is 926 um high (987.5 um in release 1.1).
 
 The regions of the top level are listed below.
 
 ==============  =====================================  ======================================
 Region          Place (x, y in um)                     Contents
 ==============  =====================================  ======================================
-``u_engine2``   15 to 1,915, 15 to 1,595               Orientation N
-West band       0 to 1,915, 1,595 to 1,825             PLL with keep-out, ring, clock root, synchronizers
-``u_engine1``   15 to 1,915, 1,825 to 3,405            Orientation N
-``u_engine0``   15 to 1,915, 3,435 to 5,015            Orientation N
-Lane            1,915 to 1,995 above 1,595,            Engine buses, pipeline registers, decoded port FIFO
+``u_engine2``   15 to 1,915, 15 to 1,607               Orientation N
+West band       0 to 1,915, 1,607 to 1,837             PLL with keep-out, ring, clock root, synchronizers
+``u_engine1``   15 to 1,915, 1,837 to 3,429            Orientation N
+``u_engine0``   15 to 1,915, 3,459 to 5,051            Orientation N
+Lane            1,915 to 1,995 above 1,607,            Engine buses, pipeline registers
                 1,915 to 2,065 below it
-Hub             1,995 to 3,975, 1,595 to 2,515         Intake under the LLR pins, dispatcher, reorder buffer
-``u_engine3``   2,065 to 3,965, 15 to 1,595            Orientation FN
-Notch           1,995 to 3,990, 2,515 to 5,030         Demodulator, outside the block
+Lane foot       1,921 to 2,060, 8 to 615               Decoded port FIFO (fence), beside the decoded pins
+Hub             1,995 to 3,975, 1,607 to 2,533         Intake under the LLR pins, dispatcher, reorder buffer
+``u_engine3``   2,065 to 3,965, 15 to 1,607            Orientation FN
+Notch           1,995 to 3,990, 2,533 to 5,066         Demodulator, outside the block
 ==============  =====================================  ======================================
 
-The PLL stands at (15, 1,610) in the west band and the reorder buffer's SRAM
-at (2,150, 1,615) in the hub, 15 and 20 um above the band's and the hub's
-south edges as in release 1.1. The first routed top of release 2.0 was laid
+The PLL stands at (15, 1,622) in the west band and the reorder buffer's SRAM
+at (2,150, 1,627) in the hub, 15 and 20 um above the band's and the hub's
+south edges as in release 1.1.
+
+The decoded port FIFO (``u_dec_port``, about 1,100 cells and 33,000 um2 at
+placement) is fenced into the foot of the lane, between the halos of
+``u_engine2`` and ``u_engine3`` and below y = 615 um, about 40% of that
+box's rows. In the second pass the placer had put it in the hub, 1.6 to
+1.9 mm north of its pins, so ``dec_ready`` crossed about 1.8 mm to its logic
+and ``dec_clk`` left its port buffer on a 1,586 um net (design review,
+section 4.1, N8). The long wires are now the reorder buffer's word into the
+FIFO and the FIFO's free count back to the reorder buffer's read issue,
+each timed within one core cycle.
+The pins stage packs the fence's cells into its rows at an even fill in the
+order of its first placement and holds them through global placement, and
+the floorplan check requires every cell of ``u_dec_port`` inside the box. The first routed top of release 2.0 was laid
 on the outline of 413 rows (1,900 x 1,572 um engines in a 3,990 x 5,006 um
 box); the clock figures after this section's pin paragraph are those of
 release 1.1 until release 2.0's layout has been signed off.
@@ -635,7 +651,13 @@ clock, scan, reset, strap and PLL supply pins are on the west edge within
 300 um of the PLL, counted from the pin to the PLL's outline (40 to 55 um on
 the first routed top of release 2.0). The PLL's ``REF_CLK`` input is on its
 east side, 241 um in a straight line and 337 um along the axes from the
-``ref_clk`` pin on that top.
+``ref_clk`` pin on that top. The PLL's supply pins face west on TopMetal1
+in its abstract, and ``VDDPLL`` and ``VSSPLL`` come in as 10 um TopMetal1
+straps from pins on the same layer at the west edge, so the analog supply
+meets the chip's at the block edge with no via stack and stays off the top's
+TopMetal2 grid. The floorplan check tests the layer of every supply pin
+against its plan: TopMetal1 for these two, TopMetal2 for ``VDD`` and
+``VSS``.
 
 The PLL output feeds the core clock multiplexers in the west band, which are
 placed beside ``u_pll/CLK_OUT``. Insertion from ``u_pll/CLK_OUT`` to any

@@ -20,7 +20,7 @@ COMMON_TCL := $(FLOW_ROOT)/flow/tcl/load.tcl $(FLOW_ROOT)/flow/tcl/tracks.tcl \
 
 .PHONY: engine-synth engine-gpl engine-place engine-cts engine-grt engine-route engine-final \
         engine-views engine-check engine-abstract-check \
-        pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check handoff \
+        pool-synth pool-place pool-cts pool-grt pool-route pool-final pool-check pool-check-faults handoff \
         flow-pictures FORCE
 
 # ------------------------------------------------------------------------------
@@ -261,6 +261,21 @@ include $(FLOW_ROOT)/flow/handoff.mk
 pool-check:
 	$(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py \
 	    --config $(POOL_FLOW)/config.mk $(POOL)/place.odb
+
+# The floorplan check must fail on each deliberately wrong plan of the placed
+# top, and name the planned item that the plan gets wrong
+POOL_FAULTS := pool_llr_pins_west:pin.llr_ pool_fence_hub:outside.the.fence \
+               pool_pll_supply_tm2:supply.pin.VDDPLL
+pool-check-faults: $(POOL)/place.odb
+	@for fault in $(POOL_FAULTS); do \
+	    name=$${fault%%:*}; pattern=$${fault#*:}; \
+	    if $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --config $(FLOW_ROOT)/tests/faults/$$name.mk \
+	        $(POOL)/place.odb > $(POOL)/check_$$name.log 2>&1; then \
+	        echo "pool-check-faults: the floorplan check passed $$name"; exit 1; fi; \
+	    grep -q "$$pattern" $(POOL)/check_$$name.log || { cat $(POOL)/check_$$name.log; \
+	        echo "pool-check-faults: $$name failed on something else"; exit 1; }; \
+	    echo "pool-check-faults: $$name fails as it must"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -245,7 +245,9 @@ def check(facts, settings, limits):
         north = [inst["box"][1] for inst in macros if inst["box"][1] >= (die[1] + die[3]) / 2]
         band = (max(south, default=die[1]), min(north, default=die[3]))
     sides = [entry.rsplit(":", 1) for entry in settings["PIN_SIDES"].split()]
-    supply_sides = [entry.rsplit(":", 1) for entry in settings.get("SUPPLY_PIN_SIDES", "").split()]
+    # A supply pin with a planned edge may name its own layer (pattern:edge:layer);
+    # every supply pin's layer is tested, on its planned layer or SUPPLY_PIN_LAYER.
+    supply_sides = [(entry.split(":") + [None])[:3] for entry in settings.get("SUPPLY_PIN_SIDES", "").split()]
     allowed_layers = set(settings["PIN_LAYERS"].split())
     supply_layer = settings["SUPPLY_PIN_LAYER"]
     for pin in facts["pins"]:
@@ -253,13 +255,17 @@ def check(facts, settings, limits):
             failures.append(f"pin {pin['name']} has no shape")
             continue
         supply = pin["sig"] in ("POWER", "GROUND")
-        plan = supply_sides if supply else sides
-        planned = next((side for pattern, side in plan if fnmatch.fnmatch(pin["name"], pattern)), None)
+        if supply:
+            entry = next((entry for entry in supply_sides if fnmatch.fnmatch(pin["name"], entry[0])), None)
+            planned = entry[1] if entry else None
+            planned_layer = (entry[2] if entry else None) or supply_layer
+        else:
+            planned = next((side for pattern, side in sides if fnmatch.fnmatch(pin["name"], pattern)), None)
         for shape in pin["shapes"]:
             edge = pin_edge(shape["box"], die, notch)
             if supply:
-                if planned is None and shape["layer"] != supply_layer:
-                    failures.append(f"supply pin {pin['name']} on {shape['layer']}, planned {supply_layer}")
+                if shape["layer"] != planned_layer:
+                    failures.append(f"supply pin {pin['name']} on {shape['layer']}, planned {planned_layer}")
                 if planned is not None and edge != planned:
                     failures.append(f"supply pin {pin['name']} on the {edge} edge, planned {planned}")
                 continue
@@ -287,8 +293,22 @@ def check(facts, settings, limits):
                 if gap > float(distance):
                     failures.append(f"pin {pin['name']} lies {gap:.0f} um from {name}, at most {distance}")
 
-    # Keep-out and notch
+    # Fences: every cell whose name matches a fence's pattern lies in its box
     cells = [inst for inst in instances if not inst["block"]]
+    for entry in settings.get("FENCES", "").split():
+        pattern, fence = entry.split(":")
+        fence_box = [float(value) for value in fence.split(",")]
+        members = [inst for inst in cells if fnmatch.fnmatch(inst["name"], pattern) and not inst["filler"]]
+        outside = [inst["name"] for inst in members if not covers(fence_box, inst["box"])]
+        if not members:
+            failures.append(f"no cell matches the fence pattern {pattern}")
+        elif outside:
+            failures.append(f"{len(outside)} of {len(members)} cells of {pattern} outside the fence "
+                            f"{fence_box}, first {outside[0]}")
+        else:
+            notes.append(f"fence {pattern}: {len(members)} cells inside {fence_box}")
+
+    # Keep-out and notch
     for entry in settings.get("KEEPOUT", "").split():
         pattern, margin = entry.split(":")
         for macro in [inst for inst in macros if fnmatch.fnmatch(inst["name"], pattern)]:

@@ -57,11 +57,12 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 
 # Outline sized from the measured area at NM = 12, with the core on the site
 # (0.48 um) and row (3.78 um) grid. The core reaches to within five sites and
-# one row of the die edge. The first routed engine at 12 filled 52.08% of a
-# core of 413 rows (1,540,705 um2 of cells and SRAMs), over the partition
-# check's 52%, so the core has 415 rows, 51.83% at that area.
-export DIE_AREA   = 0 0 1900 1580
-export CORE_AREA  = 2.40 3.78 1897.44 1572.48
+# one row of the die edge. The row count is the routed area of cells and
+# SRAMs over 52% of one row, rounded up, plus one row for growth
+# (specification, section 8): the second flow pass routed 1,550,346 um2 on
+# 415 rows (52.15%), so the core has 418 rows, 51.77% at that area.
+export DIE_AREA   = 0 0 1900 1592
+export CORE_AREA  = 2.40 3.78 1897.44 1583.82
 export MACRO_HALO = 10
 
 # Intrinsic store in the north strip, message store in the south strip, both

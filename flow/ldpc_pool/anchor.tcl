@@ -1,5 +1,5 @@
 # ==============================================================================
-# anchor.tcl : clock muxes held beside the PLL output
+# anchor.tcl : clock muxes held beside the PLL output, fences freed
 # ==============================================================================
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
@@ -29,6 +29,23 @@ foreach inst [$block getInsts] {
 puts "anchor.tcl: [llength $moved] clock mux cells beside u_pll/CLK_OUT"
 if {![llength $moved]} {
     error "anchor.tcl: no cell matches $::env(CLOCK_ROOT_CELLS)"
+}
+
+# The fences' cells, held fixed through global placement (pins.tcl), are
+# freed for legalization and repair
+set freed 0
+foreach entry [split [string trim $::env(FENCES)]] {
+    set pattern [lindex [split $entry :] 0]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            incr freed
+        }
+    }
+}
+puts "anchor.tcl: $freed fenced cells freed"
+if {!$freed} {
+    error "anchor.tcl: no fenced cell was held"
 }
 
 detailed_placement

@@ -69,9 +69,9 @@ export CLOCK_GATE_MIN_REGISTERS = 8
 # ------------------------------------------------------------------------------
 
 # Rectangular die around the L, the northeast quarter is the notch
-export DIE_AREA  = 0 0 3990 5030
-export CORE_AREA = 4.80 7.56 3984.96 5016.06
-export NOTCH     = 1995 2515 3990 5030
+export DIE_AREA  = 0 0 3990 5066
+export CORE_AREA = 4.80 7.56 3984.96 5053.86
+export NOTCH     = 1995 2533 3990 5066
 
 # Regions that hold the top's own rows (x1 y1 x2 y2, in um). Rows start 1 um
 # above an engine's top edge and end 1 um below its bottom edge, or pdngen
@@ -83,21 +83,32 @@ export NOTCH     = 1995 2515 3990 5030
 # of it (x = 1994.40), since a cell's NWell and pSD reach 0.24 um past its
 # row: with rows to x = 1995.36 the fill cells of the fourth pass put 1,346
 # shapes 0.12 um into the notch. The lane's rows change width on a row
-# boundary below the notch (y = 2513.70).
-export ROW_REGIONS = 4.80 1596 1915.20 1824 \
-                     1915.20 1596 1995.36 2513.70 \
-                     1915.20 2513.70 1994.40 5016.06 \
-                     1915.20 7.56 2065 1595 \
-                     1995.36 1596 3975 2515
+# boundary below the notch (y = 2532.60).
+export ROW_REGIONS = 4.80 1608 1915.20 1836 \
+                     1915.20 1608 1995.36 2532.60 \
+                     1915.20 2532.60 1994.40 5053.86 \
+                     1915.20 7.56 2065 1607 \
+                     1995.36 1608 3975 2533
 
 # Macro places: instance or master, orientation, lower-left corner. The
 # reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at
 # x = 2000 its 784 um of blocked Metal2 to Metal4 left the lane 85 um to leave
 # by, and global routing overflowed there and over the engines (GRT-0116).
-export MACRO_PLAN = u_engine0:R0:15,3435 u_engine1:R0:15,1825 u_engine2:R0:15,15 \
-                    u_engine3:MY:2065,15 u_pll:R0:15,1610 $(SRAM):MX:2150,1615
+export MACRO_PLAN = u_engine0:R0:15,3459 u_engine1:R0:15,1837 u_engine2:R0:15,15 \
+                    u_engine3:MY:2065,15 u_pll:R0:15,1622 $(SRAM):MX:2150,1627
 export MACRO_HALO = 5
 export KEEPOUT    = u_pll:15
+
+# Fences: instances, then the box (x1,y1,x2,y2 in um) that holds them. The
+# decoded port FIFO stands at the foot of the lane beside the decoded pins,
+# between the halos of u_engine2 and u_engine3 and on the site grid. In the
+# second pass of release 2.0 the placer put it in the hub, 1.6 to 1.9 mm north
+# of its pins, so dec_ready crossed about 1.8 mm to its logic and dec_clk left
+# its port buffer on a 1,586 um net. The pins stage packs the FIFO's cells into
+# the box's rows at an even fill, in the order that the first placement gave
+# them, and holds them there through global placement; the anchor stage
+# frees them for legalization and repair.
+export FENCES = u_dec_port/*:1920.96,7.56,2060.16,615
 
 # Utilization of the top's own cells over its rows, in percent. The rows
 # follow the engines' outline, not the top's logic, so the plan is low.
@@ -114,10 +125,14 @@ export PLAN_UTILIZATION_MAX = 60
 # pins at the foot of the lane, the rest on the west edge beside the PLL
 export LLR_PINS_X  = 2400
 export DEC_PINS_X  = 1920 2060
-export WEST_PINS_Y = 1787 1805 1806 1824
+export WEST_PINS_Y = 1799 1817 1818 1836
 export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
                      core_rst_n:west pll_bypass:west test_mode:west
-export SUPPLY_PIN_SIDES = VDDPLL:west VSSPLL:west
+# The PLL's supply pins are on TopMetal1 in its abstract, and VDDPLL and
+# VSSPLL reach them as TopMetal1 straps from pins on the same layer at the
+# west edge (grid.tcl, specification section 8); the floorplan check tests
+# each supply pin's layer
+export SUPPLY_PIN_SIDES = VDDPLL:west:TopMetal1 VSSPLL:west:TopMetal1
 export PIN_NEAR    = ring_*:u_pll:300 ref_clk:u_pll:300 scan_*:u_pll:300 core_rst_n:u_pll:300 \
                      pll_bypass:u_pll:300 test_mode:u_pll:300 VDDPLL:u_pll:300 VSSPLL:u_pll:300
 export PIN_LAYERS  = Metal2 Metal3 Metal4 Metal5

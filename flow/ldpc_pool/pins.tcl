@@ -18,6 +18,101 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 place_read_registers pins
 
 # ------------------------------------------------------------------------------
+# Fences
+# ------------------------------------------------------------------------------
+
+# Each fence's cells are packed into the rows inside its box at an even fill:
+# taken in the order of the first placement (south to north, then west to
+# east), each row receives the next share of their width, spread evenly along
+# it on the site grid. They are then fixed, so that global placement places
+# the rest of the design around them, and the anchor stage frees them again.
+# This is done before the chains are ordered, so that the chains see the
+# cells in their fence. (The global placer's own regions were tried on the
+# second pass's pins stage and failed at once, GPL-0302 and GPL-0304: the
+# region's free area came out negative, the engines' whole area being taken
+# from it.)
+proc pack_fence {pattern fence} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [lmap value [split $fence ,] {expr {int(round($value * $dbu))}}] fx1 fy1 fx2 fy2
+    set cells {}
+    set width 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        lappend cells [list $y $x [$inst getName] $inst]
+        incr width [[$inst getMaster] getWidth]
+    }
+    if {![llength $cells]} {
+        error "pins.tcl: no cell matches the fence pattern $pattern"
+    }
+    set rows {}
+    set room 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] < $fy1 || [$box yMax] > $fy2 || [$box xMax] <= $fx1 || [$box xMin] >= $fx2} {
+            continue
+        }
+        set site  [$row getSpacing]
+        set left  [expr {[$box xMin] + (max(0, $fx1 - [$box xMin]) + $site - 1) / $site * $site}]
+        set right [expr {min([$box xMax], $fx2)}]
+        lappend rows [list [$box yMin] $left $right $site [$row getOrient]]
+        incr room [expr {$right - $left}]
+    }
+    if {$width > 0.7 * $room} {
+        error "pins.tcl: the cells of $pattern need [expr {$width / $dbu}] um of row, over 70% of the fence's [expr {$room / $dbu}] um"
+    }
+    set rows  [lsort -integer -index 0 $rows]
+    set cells [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $cells]]]
+    set share [expr {double($width) / [llength $rows]}]
+    set taken 0
+    set next  0
+    set index 0
+    foreach row $rows {
+        lassign $row y left right site orient
+        incr index
+        set members {}
+        set members_width 0
+        while {$next < [llength $cells] && ($taken < $index * $share || $index == [llength $rows])} {
+            set inst [lindex $cells $next 3]
+            set cell_width [[$inst getMaster] getWidth]
+            lappend members [list [lindex $cells $next 1] [$inst getName] $inst]
+            incr members_width $cell_width
+            incr taken $cell_width
+            incr next
+        }
+        if {![llength $members]} {
+            continue
+        }
+        set gap [expr {double($right - $left - $members_width) / [llength $members]}]
+        set cursor $left
+        set target [expr {$left + $gap / 2}]
+        foreach member [lsort -integer -index 0 [lsort -index 1 $members]] {
+            set inst [lindex $member 2]
+            set cell_width [[$inst getMaster] getWidth]
+            set x [expr {max($cursor, $left + int(($target - $left) / $site) * $site)}]
+            if {$x + $cell_width > $right} {
+                error "pins.tcl: row at y [expr {double($y) / $dbu}] of the fence of $pattern overflows"
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            set cursor [expr {$x + $cell_width}]
+            set target [expr {$target + $cell_width + $gap}]
+        }
+    }
+    puts [format "pins.tcl: %d cells of %s packed into %d rows of the fence, %.1f%% of their width" \
+        [llength $cells] $pattern [llength $rows] [expr {100.0 * $width / $room}]]
+}
+
+foreach entry [split [string trim $::env(FENCES)]] {
+    lassign [split $entry :] pattern fence
+    pack_fence $pattern $fence
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -102,7 +197,9 @@ for {set bit 64} {$bit < 128} {incr bit} {
 # The grid's Metal4 straps end at the notch, in the pins' row. The first
 # routed top had two pins on straps, shorted to VDD (llr_data[33] and [85]),
 # so a pin's place moves on by one pitch while it would come within 0.5 um
-# of a strap.
+# of a strap. A strap that ends just below a pin counts too: in the second
+# pass of release 2.0 two VDD straps ended 0.08 um below llr_data[33], six
+# M4.b errors at sign-off (strap_clear.tcl cut them on the routed top).
 set notch_bottom [lindex $::env(NOTCH) 1]
 set pin_y [expr {$notch_bottom - 0.5}]
 set block [ord::get_db_block]
@@ -114,7 +211,7 @@ foreach net_name {VDD VSS} {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal4"} {
                 continue
             }
-            if {[$box yMax] >= ($pin_y - 0.5) * $dbu && [$box yMin] <= ($pin_y + 0.5) * $dbu} {
+            if {[$box yMax] >= ($pin_y - 1.0) * $dbu && [$box yMin] <= ($pin_y + 0.5) * $dbu} {
                 lappend straps [expr {double([$box xMin]) / $dbu - 0.5}] \
                                [expr {double([$box xMax]) / $dbu + 0.5}]
             }
