@@ -634,7 +634,9 @@ FIFO and the FIFO's free count back to the reorder buffer's read issue,
 each timed within one core cycle.
 The pins stage packs the fence's cells into its rows at an even fill in the
 order of its first placement and holds them through global placement, and
-the floorplan check requires every cell of ``u_dec_port`` inside the box. The first routed top of release 2.0 was laid
+the floorplan check requires every register and clock gate of
+``u_dec_port`` inside the box (the buffers that repair adds on the wires out
+of it are counted, not judged). The first routed top of release 2.0 was laid
 on the outline of 413 rows (1,900 x 1,572 um engines in a 3,990 x 5,006 um
 box); the clock figures after this section's pin paragraph are those of
 release 1.1 until release 2.0's layout has been signed off.

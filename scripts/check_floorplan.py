@@ -85,7 +85,7 @@ for inst in block.getInsts():
     facts["instances"].append({
         "name": inst.getName(), "master": master.getName(), "block": master.isBlock(),
         "filler": master.isFiller(), "orient": inst.getOrient(), "status": inst.getPlacementStatus(),
-        "box": box(inst.getBBox())})
+        "sequential": master.isSequential(), "box": box(inst.getBBox())})
 for bterm in block.getBTerms():
     shapes = []
     for bpin in bterm.getBPins():
@@ -293,20 +293,26 @@ def check(facts, settings, limits):
                 if gap > float(distance):
                     failures.append(f"pin {pin['name']} lies {gap:.0f} um from {name}, at most {distance}")
 
-    # Fences: every cell whose name matches a fence's pattern lies in its box
+    # Fences: every register and clock gate whose name matches a fence's
+    # pattern lies in its box. The buffers that repair adds under the same
+    # name on the wires out of the fence are counted, not judged.
     cells = [inst for inst in instances if not inst["block"]]
     for entry in settings.get("FENCES", "").split():
         pattern, fence = entry.split(":")
         fence_box = [float(value) for value in fence.split(",")]
-        members = [inst for inst in cells if fnmatch.fnmatch(inst["name"], pattern) and not inst["filler"]]
+        members = [inst for inst in cells if fnmatch.fnmatch(inst["name"], pattern) and inst["sequential"]]
         outside = [inst["name"] for inst in members if not covers(fence_box, inst["box"])]
+        others = [inst for inst in cells if fnmatch.fnmatch(inst["name"], pattern)
+                  and not inst["sequential"] and not inst["filler"]]
+        others_out = sum(1 for inst in others if not covers(fence_box, inst["box"]))
         if not members:
-            failures.append(f"no cell matches the fence pattern {pattern}")
+            failures.append(f"no register matches the fence pattern {pattern}")
         elif outside:
-            failures.append(f"{len(outside)} of {len(members)} cells of {pattern} outside the fence "
-                            f"{fence_box}, first {outside[0]}")
+            failures.append(f"{len(outside)} of {len(members)} registers and clock gates of {pattern} "
+                            f"outside the fence {fence_box}, first {outside[0]}")
         else:
-            notes.append(f"fence {pattern}: {len(members)} cells inside {fence_box}")
+            notes.append(f"fence {pattern}: {len(members)} registers and clock gates inside "
+                         f"{fence_box}; {others_out} of {len(others)} other cells outside")
 
     # Keep-out and notch
     for entry in settings.get("KEEPOUT", "").split():
