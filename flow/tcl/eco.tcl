@@ -411,7 +411,13 @@ dict for {name net} $touched {
 }
 puts "eco.tcl: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $report_dir/${stem}_congestion.rpt
+# The incremental global route may leave overflow on a few edges, since the
+# detailed-routed wires around the rerouted nets keep their tracks. The
+# second round of release 2.0's third top stopped on GRT-0116 for one
+# overflowing Metal3 edge after rerouting 7 nets. The overflow is reported
+# and left to the detailed router, and the round fails below if any routing
+# violation is left.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stem}_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Route
@@ -421,6 +427,44 @@ filler_placement $::env(FILLER_CELLS)
 check_placement -verbose
 global_connect
 
+# repair_antennas reroutes the diodes' nets in the global router, which marks
+# their new guides congested while any edge overflows, and the detailed
+# router then stops at once (DRT-0352). The marks are cleared, as the global
+# route above leaves them with -allow_congestion, and the violations check
+# below judges the result.
+proc clear_guide_congestion {} {
+    set nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        set guides [$net getGuides]
+        set congested 0
+        foreach guide $guides {
+            if {[$guide isCongested]} {
+                set congested 1
+                break
+            }
+        }
+        if {!$congested} {
+            continue
+        }
+        set saved {}
+        foreach guide $guides {
+            lappend saved [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                               [$guide isConnectedToTerm] [$guide isJumper]]
+        }
+        foreach guide $guides {
+            odb::dbGuide_destroy $guide
+        }
+        foreach entry $saved {
+            lassign $entry layer via_layer box term jumper
+            set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+            $guide setIsConnectedToTerm $term
+            $guide setIsJumper $jumper
+        }
+        incr nets
+    }
+    puts "eco.tcl: congestion marks cleared on the guides of $nets nets"
+}
+
 set route_args [list -output_drc $report_dir/${stem}_drc.rpt \
                     -output_maze $report_dir/${stem}_maze.log \
                     -drc_report_iter_step 5 -verbose 1]
@@ -429,6 +473,7 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
     puts "eco.tcl: antenna round $round"
     remove_fillers
     repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin 10
+    clear_guide_congestion
     filler_placement $::env(FILLER_CELLS)
     check_placement -verbose
     global_connect
@@ -438,6 +483,13 @@ check_antennas -report_file $report_dir/${stem}_antennas.rpt
 
 if {![design_is_routed]} {
     error "eco.tcl: design has unrouted nets"
+}
+set drc_file [open $report_dir/${stem}_drc.rpt]
+set drc_left [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+puts "eco.tcl: $drc_left routing violations after detailed routing"
+if {$drc_left} {
+    error "eco.tcl: $drc_left routing violations left ($report_dir/${stem}_drc.rpt)"
 }
 
 # ------------------------------------------------------------------------------
