@@ -244,11 +244,12 @@ counts. The table lists the faults.
 =====  ========  ===================================================  ===================================================  ==================================================
 ID     Severity  Failing case                                         Fix                                                  Covering test or run
 =====  ========  ===================================================  ===================================================  ==================================================
-N8     medium    The decoded port FIFO is placed in the hub, 1.6 to   Third pass: every cell of ``u_dec_port``, its        The floorplan check (every ``u_dec_port`` register
-                 1.9 mm north of the decoded pins. ``dec_ready``      output registers and clock gates among them, is      and clock gate in its fence, ``make pool-check``,
-                 crosses about 1.8 mm to its logic (+0.226 ns, the    fenced into the lane's foot below y = 615 um         which fails on a fence moved into the hub, ``make
-                 fifth worst endpoint of the top), and ``dec_clk``    (section 8); the clock tree stage hangs the          pool-check-faults``) and the top's sign-off slack
-                 leaves its port buffer on a 1,586 um net.            forwarded clock's port buffer on its tree there.     on ``dec_ready`` and ``dec_*``
+N8     medium    The decoded port FIFO is placed in the hub, 1.6 to   Third pass: ``u_dec_port``'s registers, clock        The floorplan check (every ``u_dec_port`` register
+                 1.9 mm north of the decoded pins. ``dec_ready``      gates and logic are fenced into the lane's foot      and clock gate in its fence, ``make pool-check``,
+                 crosses about 1.8 mm to its logic (+0.226 ns, the    below y = 615 um (section 8); ``dec_ready`` runs     which fails on a fence moved into the hub, ``make
+                 fifth worst endpoint of the top), and ``dec_clk``    22 um to its buffer. The clock tree stage hung the   pool-check-faults``) and the top's sign-off slack
+                 leaves its port buffer on a 1,586 um net.            forwarded clock's port buffer on a leaf 145 um       on ``dec_ready`` and ``dec_*``
+                                                                      above the fence, 833 um of net from the pin.
 N9     medium    Section 8 derived the lane depths from the longest   Section 8 gives the end-to-end distances, the wire   ``scripts/lane_hops.py`` on each routed top, the
                  hop seen (+0.215 ns was the top's worst path, not    delay per mm and each lane's slack, and names the    top's sign-off slack on the lane paths, and
                  the hop's) and from a sum of hops of different       reorder address path as the reason for               ``make latency``

@@ -621,7 +621,13 @@ Notch           1,995 to 3,990, 2,533 to 5,066         Demodulator, outside the 
 
 The PLL stands at (15, 1,622) in the west band and the reorder buffer's SRAM
 at (2,150, 1,627) in the hub, 15 and 20 um above the band's and the hub's
-south edges as in release 1.1.
+south edges as in release 1.1. The top's rows stop at least 1 um short of
+every engine and of the notch, or the grid leaves the outer rail of the
+last row without vias or without a rail at all: the third pass's hub rows
+ran to 0.40 um below the notch, their top row got no VSS rail, and its
+cells read a VSS drop of 3.05% against 1.5% (run record of the third flow
+pass of release 2.0, section 3). The hub's rows therefore end at y = 2,532
+um, one row lower, from the pass after it.
 
 The decoded port FIFO (``u_dec_port``, about 1,100 cells and 33,000 um2 at
 placement) is fenced into the foot of the lane, between the halos of

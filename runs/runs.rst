@@ -103,6 +103,12 @@ top       r2 pass 2    final stage           -0.14      -0.14       +0.04     0 
 top       r2 pass 2    sign-off run          +0.12      0.00        +0.045    0          6     713,060       release 2.0 second pass record
 top       r2 pass 2,   sign-off run          +0.12      0.00        +0.045    0          0     713,110       release 2.0 second pass record
           fifth round
+engine    r2 pass 3    global route          +0.13      0.00        +0.08     0          --    see record    release 2.0 third pass record
+engine    r2 pass 3    final stage           +0.60      0.00        -0.00     0          --    1,061,591     release 2.0 third pass record
+engine    r2 pass 3    sign-off run          +0.60      0.00        +0.056    0          0     1,061,600     release 2.0 third pass record
+top       r2 pass 3    global route          -0.35      -0.35       +0.08     0          --    see record    release 2.0 third pass record
+top       r2 pass 3    final stage           -0.25      -0.29       +0.06     0          --    see record    release 2.0 third pass record
+top       r2 pass 3    sign-off run          +0.13      0.00        +0.063    0          0     723,780       release 2.0 third pass record
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

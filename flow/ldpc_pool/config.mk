@@ -83,12 +83,16 @@ export NOTCH     = 1995 2533 3990 5066
 # of it (x = 1994.40), since a cell's NWell and pSD reach 0.24 um past its
 # row: with rows to x = 1995.36 the fill cells of the fourth pass put 1,346
 # shapes 0.12 um into the notch. The lane's rows change width on a row
-# boundary below the notch (y = 2532.60).
+# boundary below the notch (y = 2532.60). The hub's rows end at least 1 um
+# below the notch too: in the third pass they reached y = 2532.60, 0.40 um
+# below it, pdngen drew no VSS rail on the top row's edge, and that row's
+# cells drew their supply through 2 mm of cell rails from the lane (VSS drop
+# 3.05% at u_intake/place12801 in the top's sign-off run, against 1.5%).
 export ROW_REGIONS = 4.80 1608 1915.20 1836 \
                      1915.20 1608 1995.36 2532.60 \
                      1915.20 2532.60 1994.40 5053.86 \
                      1915.20 7.56 2065 1607 \
-                     1995.36 1608 3975 2533
+                     1995.36 1608 3975 2532
 
 # Macro places: instance or master, orientation, lower-left corner. The
 # reorder buffer's SRAM stands clear of the lane's mouth (x 1915 to 2065): at

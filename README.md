@@ -17,12 +17,12 @@ levels check of the top's sign-off run of the fifth pass: 211,781), and the
 engine outline is 1,900 x 1,715 um, at 51.8% fill, in a die bounding box of
 3,990 x 5,435 um (run record of the fifth pass). Release 2.0, in progress on
 `main`, sets the truncation length to 12: an engine synthesizes to 41,841
-logic cells, and its outline is 1,900 x 1,580 um in a 3,990 x 5,030 um box
+logic cells, and its outline is 1,900 x 1,592 um in a 3,990 x 5,066 um box
 (specification, sections 1 and 8).
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
-Release 2.0's second routed top, with smaller engines and die, is in `runs/ldpc_pool_routed.png`, and its engine in `runs/ldpc_engine_routed.png`.
+Release 2.0's third routed top, with smaller engines and die and the decoded port FIFO at the foot of the lane, is in `runs/ldpc_pool_routed.png`, and its engine in `runs/ldpc_engine_routed.png`.
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
@@ -67,48 +67,56 @@ vectors, the specification of the engine at 12 and its design review
 (section 4), the engine RTL (616 cycles per iteration), the intake with two
 more pipeline stages, the trial synthesis (41,841 logic cells per engine
 against 46,210; run record of the trial synthesis at 12), the outlines and
-the floorplan review (design review, section 4.1). Its second flow pass
-(flow of commit 776f87d, RTL of 8ce3b3b, run record of the second flow
-pass of release 2.0) laid both levels to GDS on engines of 1,900 x 1,580 um
-in a 3,990 x 5,030 um box:
+the floorplan review (design review, section 4.1). The RTL of release 2.0
+is frozen at commit 8ce3b3b, the last change to `rtl/` and `designs/`,
+which took `u_lane1` and `u_lane2` to one stage for the first pass's
+outline; the passes since have changed only the flow, constraints, checks
+and documents.
 
-- Engine: `SIGNOFF FAIL ldpc_engine`, 24 checks passing, among them slack
-  in every mode and corner (+0.603 / +0.045 ns), electrical limits, DRC,
-  LVS, IR drop and the die-area goal. The one failure was the pending row
-  of the first pass's slew, which found no miss and has left
-  `signoff/pending`. Open are the bench runs below, the coverage and mutants
-  that they block, and the record.
-- Top: `SIGNOFF OPEN ldpc_pool`, 25 checks passing and none failing, among
-  them slack in every mode and corner (+0.123 / +0.045 ns), port skew
-  (0.304 ns), clock slew (82.6 ps), electrical limits, DRC (0), LVS,
-  routing, IR drop (0.198%) and the die-area goal. Open are only the
-  pending rows: the bench runs below, coverage, mutants, the levels check,
-  which follows the engine, and the record. The first run on this top had
-  failed on one SRAM input's slew, one clock pin's slew and six Metal4
-  spacing errors under the LLR pins, which a fifth timing round and a strap
-  stage now fix on the routed top (run record, section 4).
-- Own checks on that pass: flat timing (+0.123 / +0.045 ns), insertion
-  (4.330 ns against 4.8), IR shares, forwarded clocks (`llr_clk` 0.195 ns
-  before and `dec_clk` 0.023 ns after their port registers' means, against
-  0.3 ns), scan shift, four-state, engine abstract, notch, lock and reset
-  proofs pass, and `make handoff` built the hand-off views from this pass.
-  The partition check fails on the engine fill, 52.15% against at most
-  52%.
+Its third flow pass (flow of commit 4ee3dce, run record of the third flow
+pass of release 2.0) laid both levels to GDS on engines of 1,900 x 1,592 um
+(418 rows, the row rule of specification section 8) in a 3,990 x 5,066 um
+box, with the decoded port FIFO fenced at the foot of the lane:
 
-The engine's timing views now carry derated setup and hold arcs, since
-`write_timing_model` leaves the SDC's derates out, which made the views read
-the engine's pins 0.11 to 0.29 ns better than flat timing (run record of the
-second flow pass, section 2). Open: the engine outline of 418 rows that the
-second pass's area calls for, the floorplan review's open faults N8 (decoded
-port FIFO in the hub), N10 (the PLL's reference input 337 um from its pin
-along the axes) and N11 (the PLL supply on TopMetal1), the pin stage's
-strap clearance (section 4 of that record), the views' remaining setup
-gap to flat timing (up to 0.230 ns, section 5), RTL freeze, sign-off of both
-levels, the record and the clean-checkout build. The top-level testbench's
-channel run expects the iteration counts of `NM` = 16 and fails at 12, and
-the sign-off command then measures neither coverage nor mutants; the engine
-configuration's `test=core_reset` run reads BUSY at the ring edge at which
-it falls. Each miss is listed in `signoff/pending` with its figure.
+- Engine: `SIGNOFF OPEN ldpc_engine`, 25 checks passing and none failing,
+  among them slack in every mode and corner (+0.597 / +0.056 ns),
+  electrical limits, DRC, LVS, IR drop and the die-area goal
+  (3,024,800 um2). The fill is 51.7% against at most 52% (`make
+  check-partitions`). Open are the pending rows: the bench runs below, the
+  coverage and mutants that they block, and the record.
+- Top: `SIGNOFF FAIL ldpc_pool`, 24 checks passing, among them slack in
+  every mode and corner (+0.130 / +0.063 ns), port skew (0.368 ns), clock
+  slew (109.0 ps), electrical limits, DRC (0), LVS, routing and the
+  die-area goal (20,213,340 um2); 326.6 mW. It fails on the VSS drop,
+  3.05% against 1.5%: the hub's top row under the notch ended 0.40 um below
+  it and got no VSS rail on its edge (run record, section 3). The hub's
+  rows now end 1 um below the notch, which is not yet laid out; the miss is
+  listed in `signoff/pending`. Open besides are the bench runs below,
+  coverage, mutants, the levels check, which follows the engine, and the
+  record.
+- Own checks on that pass: flat timing (+0.130 / +0.056 ns), insertion
+  (4.373 ns against 4.8), forwarded clocks (`llr_clk` 0.059 ns and
+  `dec_clk` 0.017 ns before their port registers' means, against 0.3 ns),
+  the floorplan check with its fence and its three fault plans, partitions
+  (engine fill 51.7%), scan shift, four-state, engine abstract, notch, lock
+  and reset proofs pass, and `make handoff` built the hand-off views from
+  this pass. The IR share check fails on the same VSS drop.
+
+The second pass (flow of commit 776f87d, run record of the second flow pass
+of release 2.0) had signed off the top with no failure on engines of 415
+rows (+0.123 / +0.045 ns) and failed only the partition check (52.15%). The
+engine's timing views carry derated setup and hold arcs, since
+`write_timing_model` leaves the SDC's derates out (that record, section 2).
+
+Open: the third top's VSS rail (a new top from its floorplan with the
+committed rows), the floorplan review's open fault N10 (the PLL's
+reference input 337 um from its pin along the axes), the views' remaining
+setup gap to flat timing (up to 0.164 ns on the third pass), sign-off of both levels, the record and
+the clean-checkout build. The top-level testbench's channel run expects the
+iteration counts of `NM` = 16 and fails at 12, and the sign-off command
+then measures neither coverage nor mutants; the engine configuration's
+`test=core_reset` run reads BUSY at the ring edge at which it falls. Each
+miss is listed in `signoff/pending` with its figure.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -206,7 +214,8 @@ empty HOME in 9 min 28 s. Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, four timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`) and the final stage |
+| `make pool-final` | Top through the shift-mode hold stage, routing, five timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
+| `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
 | `python3 model/find_directed.py` | Search for the directed codewords of `make cases` |
@@ -255,7 +264,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures from the second flow pass, flow of 776f87d):
+Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures from the third flow pass, flow of 4ee3dce):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -264,12 +273,14 @@ Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures f
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.603 / +0.045 ns; +0.123 / +0.045 ns | sign-off runs of the second pass of release 2.0 |
-| Flat timing across both levels | met | +0.123 ns (func, slow); +0.045 ns hold (func, fast) | `make check-flat-timing`, second pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.330 ns | `make check-insertion`, second pass of release 2.0 |
-| Partition utilization | 52% | 52.15% on 415 rows (the row rule gives 418) | `make check-partitions`, second pass of release 2.0 |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,002,000 / 20,069,700 um2 | goals check of the second pass's sign-off runs |
-| Power, workload | -- | engine 67.7 mW; top 324.4 mW | sign-off runs of the second pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.130 / +0.063 ns | sign-off runs of the third pass of release 2.0 |
+| Flat timing across both levels | met | +0.130 ns (func, slow); +0.056 ns hold (func, fast) | `make check-flat-timing`, third pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.373 ns | `make check-insertion`, third pass of release 2.0 |
+| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass of release 2.0 |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's sign-off runs |
+| Static IR drop, top | 1.5% | VDD 0.151%, VSS 3.050% (missed: the hub's top row has no VSS rail), PLL supply 0.017% | top sign-off run, third pass of release 2.0 |
+| Port skew, top, func | 0.5 ns | 0.368 ns | top sign-off run, third pass of release 2.0 |
+| Power, workload | -- | engine 67.8 mW; top 326.6 mW | sign-off runs of the third pass of release 2.0 |
 
 ## Layout of the repository
 
