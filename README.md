@@ -103,16 +103,17 @@ box, with the decoded port FIFO fenced at the foot of the lane:
   this pass. The IR share check fails on the same VSS drop.
 
 The second pass (flow of commit 776f87d, run record of the second flow pass
-of release 2.0) had signed off the top with no failure on engines of 415
-rows (+0.123 / +0.045 ns) and failed only the partition check (52.15%). The
+of release 2.0) had ended the top's sign-off run with no failing check
+(`SIGNOFF OPEN`, +0.123 / +0.045 ns) on engines of 415 rows, and failed
+only the partition check (52.15%). The
 engine's timing views carry derated setup and hold arcs, since
 `write_timing_model` leaves the SDC's derates out (that record, section 2).
 
 Open: the third top's VSS rail (a new top from its floorplan with the
 committed rows), the floorplan review's open fault N10 (the PLL's
 reference input 337 um from its pin along the axes), the views' remaining
-setup gap to flat timing (up to 0.164 ns on the third pass), sign-off of both levels, the record and
-the clean-checkout build. The top-level testbench's channel run expects the
+setup gap to flat timing (up to 0.164 ns on the third pass), sign-off of
+both levels, the record and the clean-checkout build. The top-level testbench's channel run expects the
 iteration counts of `NM` = 16 and fails at 12, and the sign-off command
 then measures neither coverage nor mutants; the engine configuration's
 `test=core_reset` run reads BUSY at the ring edge at which it falls. Each
