@@ -217,7 +217,11 @@ the row from the lane's rows, about 2 mm away. The settings' rule that
 rows stop 1 um short of an engine held for the notch only by chance on the
 second top. The hub's row region now ends 1 um below the notch, which
 drops that row; this is committed after the run and not yet laid out, and
-the miss is listed in ``signoff/pending``.
+the miss is listed in ``signoff/pending``. The grid stage of a top begun
+with the new rows after this pass (same flow otherwise) draws the hub's
+top rail, VDD at y = 2,528.82 um, with its vias onto the Metal4 straps,
+as the second top's grid did at y = 2,513.70 um; that top was not taken
+further in this pass's runs.
 
 The open items are the pending rows: the locked testbench's channel run on
 the RTL and both netlists, the coverage and mutants that it blocks, the
