@@ -220,8 +220,13 @@ drops that row; this is committed after the run and not yet laid out, and
 the miss is listed in ``signoff/pending``. The grid stage of a top begun
 with the new rows after this pass (same flow otherwise) draws the hub's
 top rail, VDD at y = 2,528.82 um, with its vias onto the Metal4 straps,
-as the second top's grid did at y = 2,513.70 um; that top was not taken
-further in this pass's runs.
+as the second top's grid did at y = 2,513.70 um. That top reached global
+route with 0 overflow at -1.16 ns setup (TNS -4.49 ns), against -0.35 ns
+here: ``u_dispatch/llr_ready`` and ``u_dispatch/credit_q`` from
+``llr_valid``, with the port budget counted from a mean of 4.042 ns and the
+register clocked at 3.725 ns. It was stopped in detailed routing, since
+timing was not near enough for the timing rounds (they made up 0.48 ns on
+this top).
 
 The open items are the pending rows: the locked testbench's channel run on
 the RTL and both netlists, the coverage and mutants that it blocks, the

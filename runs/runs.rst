@@ -109,6 +109,8 @@ engine    r2 pass 3    sign-off run          +0.60      0.00        +0.056    0 
 top       r2 pass 3    global route          -0.35      -0.35       +0.08     0          --    see record    release 2.0 third pass record
 top       r2 pass 3    final stage           -0.25      -0.29       +0.06     0          --    see record    release 2.0 third pass record
 top       r2 pass 3    sign-off run          +0.13      0.00        +0.063    0          0     723,780       release 2.0 third pass record
+top       r2 pass 4,   global route          -1.16      -4.49       +0.06     0          --    see record    release 2.0 third pass record
+          stopped
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the
