@@ -126,8 +126,14 @@ export PLAN_UTILIZATION_MAX = 60
 # ------------------------------------------------------------------------------
 
 # LLR pins sit on the notch's south-facing edge over the intake, the decoded
-# pins at the foot of the lane, the rest on the west edge beside the PLL
-export LLR_PINS_X  = 2400
+# pins at the foot of the lane, the rest on the west edge beside the PLL.
+# The row starts 45 um east of the notch's corner, so that llr_valid and
+# llr_ready lie over the dispatcher, which the placer keeps beside the lane.
+# From x = 2,400 (to the fourth top of release 2.0's passes) the path from
+# llr_valid through the intake's accept logic to u_dispatch/llr_ready and
+# credit_q ran 833 um along the axes from the pin to the register, through
+# six placement buffers, and read -1.16 ns at global route.
+export LLR_PINS_X  = 2040
 export DEC_PINS_X  = 1920 2060
 export WEST_PINS_Y = 1799 1817 1818 1836
 export PIN_SIDES   = llr_*:notch_south dec_*:south ring_*:west ref_clk:west scan_*:west \
