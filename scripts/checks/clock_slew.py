@@ -18,7 +18,8 @@ def main():
     limits = clock_path_limits(arguments.sdc)
     if not limits:
         print(f"clock_slew.py: no set_max_transition -clock_path in {' '.join(arguments.sdc)}")
-        print("clock_slew.py: PASS, no SDC limits clock slew, so clock slew was not measured")
+        print("clock_slew.py: SKIP, no SDC limits clock slew, so clock slew was not measured "
+              "(the sign-off command's clock slew check judges it)")
         return 0
 
     limit = min(value for _, _, value in limits)

@@ -200,7 +200,10 @@ signoff-own`: flat timing, insertion delay, partitions, IR share, clock slew
 and the lock proof in `scripts/checks`, scan shift and four-state netlist
 simulations in `tests/gates`, the engine abstract check) are outside CI, the
 lock and reset proofs aside, because they take hours. Each of the own checks
-also runs on a bad input that must fail. CI runs the top's and the engine's
+also runs on a bad input that must fail. The clock slew check judges only
+a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
+SKIP and measures nothing, and the sign-off command's clock slew check
+(150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
 engine's checks. A clean clone of commit 8ce3b3b passed `.ci/run` with an
 empty HOME in 9 min 28 s. Other targets:
