@@ -236,7 +236,9 @@ $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics4,eco3.odb,$(FLOW_ROOT)/flo
 $(eval $(call flow_eco_stage,ldpc_pool,eco4,eco3.odb,$(POOL_FLOW)/eco_forward.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk,eco4.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics5,eco4.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco5.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco5,eco4.odb,$(POOL_FLOW)/eco_slew.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk,eco5.mk))
-$(eval $(call flow_late_stage,ldpc_pool,straps,eco5.odb,$(POOL_FLOW)/strap_clear.tcl))
+$(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics6,eco5.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco6.mk))
+$(eval $(call flow_eco_stage,ldpc_pool,eco6,eco5.odb,$(POOL_FLOW)/eco_shift.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk $(POOL_FLOW)/eco5.mk,eco6.mk))
+$(eval $(call flow_late_stage,ldpc_pool,straps,eco6.odb,$(POOL_FLOW)/strap_clear.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,final,straps.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
 
@@ -246,6 +248,7 @@ $(POOL)/eco2.odb: $(POOL)/eco_parasitics2.odb
 $(POOL)/eco3.odb: $(POOL)/eco_parasitics3.odb
 $(POOL)/eco4.odb: $(POOL)/eco_parasitics4.odb
 $(POOL)/eco5.odb: $(POOL)/eco_parasitics5.odb
+$(POOL)/eco6.odb: $(POOL)/eco_parasitics6.odb
 $(POOL)/final.gds: $(ENGINE_VIEWS)/ldpc_engine.gds
 
 pool-synth: $(POOL)/synth.v
