@@ -13,15 +13,23 @@
 # better through the views than flat timing did.
 #
 # write_derated_checks replaces each setup_rising and hold_rising value of a
-# written view by the derated figure of the same session: the port is given
-# an input delay of 0 on the clock of the arc's related pin, and the worst
-# path from its rising or falling edge gives
+# written view by a table over the transition at the port
+# (constrained_pin_transition) of the derated figures of the same session:
+# the port is given an input delay of 0 on the clock of the arc's related
+# pin and each transition of the table, and the worst path from its rising
+# or falling edge gives
 #   setup = data arrival (late) + setup time - capture clock latency (early)
 #   hold  = capture clock latency (late) + hold time - data arrival (early)
 # An arc whose worst path is no register or clock-gate check (the reset's
 # bound by set_max_delay) keeps the model's value and is reported. Each arc
 # that the model wrote must be replaced or reported, or the view fails.
-# Call it last in a session, since it moves the input delays.
+# Call it last in a session, since it moves the input delays and transitions.
+#
+# The model times every input at 0 ns, so a single value ignores the
+# transition that the top delivers. The engine's inputs meet hold buffers
+# that slow by about 0.5 ns per ns of transition, and at the top's 0.35 ns on
+# u_engine0/out_grant the single value read setup 0.164 ns better than flat
+# timing.
 
 proc derated_clock_of {pin_name} {
     set found {}
@@ -82,8 +90,11 @@ proc write_derated_checks {lib_file} {
             set arc $role
         } elseif {[regexp {timing_type\s*:} $line]} {
             set arc ""
-        } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
-            set current [list $pin $related $arc $edge]
+        } elseif {$arc ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+            if {$template ne "scalar"} {
+                error "derated_checks.tcl: $pin $arc $edge is written over $template, not as a scalar"
+            }
+            set current [list $pin $related $arc $edge $index]
         } elseif {$arc ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> value]} {
             lappend arcs [concat $current $index $value]
         }
@@ -107,23 +118,50 @@ proc write_derated_checks {lib_file} {
         set_input_delay 0.0 -clock $clock [get_ports $port]
     }
 
-    # Second pass: each value replaced by its derated figure
+    # The table runs to the pool's sign-off limit of 1.0 ns, with its points
+    # closest where the top drives the engine pins (0.07 to 0.42 ns).
+    set transitions {0.0 0.05 0.1 0.2 0.3 0.45 0.7 1.0}
+    set figures [dict create]
+    foreach transition $transitions {
+        set_input_transition $transition [get_ports $ports]
+        foreach arc $arcs {
+            lassign $arc port related role edge header index value
+            dict lappend figures $index [derated_constraint $port $edge $role]
+        }
+    }
+
+    # Second pass: each value replaced by its table
     set replaced 0
     set kept 0
     set widest 0.0
+    set widest_span 0.0
     foreach arc $arcs {
-        lassign $arc port related role edge index value
-        lassign [derated_constraint $port $edge $role] derated kind
+        lassign $arc port related role edge header index value
+        set entries [dict get $figures $index]
+        set kinds [lsort -unique [lmap entry $entries {lindex $entry 1}]]
+        if {[llength $kinds] > 1} {
+            error "derated_checks.tcl: $port $role $edge has worst paths of kinds [join $kinds {, }] over the transitions"
+        }
+        set kind [lindex $kinds 0]
         if {$kind eq "check" && $port in $shared} {
             error "derated_checks.tcl: $port has arcs to several related pins, and its $role $edge arc is a check"
         } elseif {$kind eq "check"} {
+            set derated [lmap entry $entries {lindex $entry 0}]
+            set line [lindex $lines $header]
+            regsub {\(scalar\)} $line {(check_transition)} line
+            lset lines $header $line
             set line [lindex $lines $index]
-            regsub {values\("[^"]+"\)} $line "values(\"$derated\")" line
+            regsub {values\("[^"]+"\)} $line "values(\"[join $derated {, }]\")" line
             lset lines $index $line
-            set change [expr {$derated - $value}]
+            set change [expr {[lindex $derated 0] - $value}]
             if {abs($change) > abs($widest)} {
                 set widest $change
                 set widest_arc "$port $role $edge"
+            }
+            set span [expr {[lindex $derated end] - [lindex $derated 0]}]
+            if {abs($span) > abs($widest_span)} {
+                set widest_span $span
+                set widest_span_arc "$port $role $edge"
             }
             incr replaced
         } elseif {$kind eq "path delay"} {
@@ -133,14 +171,26 @@ proc write_derated_checks {lib_file} {
             error "derated_checks.tcl: $port $role $edge ($value ns in the model) has no derated path ($kind)"
         }
     }
+    if {!$replaced} {
+        error "derated_checks.tcl: no setup or hold value replaced in $lib_file"
+    }
+
+    # Table template, ahead of the model's own
+    set at [lsearch -regexp $lines {^\s*(lu_table_template|type|cell)\s*\(}]
+    if {$at < 0} {
+        error "derated_checks.tcl: $lib_file has no library group to hold the table template"
+    }
+    set index_1 [join [lmap transition $transitions {format %.5f $transition}] ", "]
+    set lines [linsert $lines $at \
+                   "  lu_table_template(check_transition) \{" \
+                   "    variable_1 : constrained_pin_transition;" \
+                   "    index_1(\"$index_1\");" \
+                   "  \}"]
 
     set out [open $lib_file w]
     puts -nonewline $out [join $lines "\n"]
     close $out
-    if {$replaced} {
-        puts [format "derated_checks.tcl: %d setup and hold values replaced, %d kept; widest change %+.3f ns (%s)" \
-                  $replaced $kept $widest $widest_arc]
-    } else {
-        error "derated_checks.tcl: no setup or hold value replaced in $lib_file"
-    }
+    puts [format "derated_checks.tcl: %d setup and hold arcs written as tables over %d transitions, %d kept;\
+                  widest change at 0 ns %+.3f ns (%s), widest table span %+.3f ns (%s)" \
+              $replaced [llength $transitions] $kept $widest $widest_arc $widest_span $widest_span_arc]
 }

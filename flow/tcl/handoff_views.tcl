@@ -60,8 +60,9 @@ if {[info exists ::env(HANDOFF_LIB)]} {
     }
     write_timing_model -library_name ${name}_$corner -cell_name $name $::env(HANDOFF_LIB)
     # The setup and hold arcs with the SDC's derates, which write_timing_model
-    # leaves out (derated_checks.tcl). This moves the input delays, and
-    # nothing else is timed in this session after it.
+    # leaves out, as tables over the pin's transition (derated_checks.tcl).
+    # This moves the input delays and transitions, and nothing else is timed
+    # in this session after it.
     source $::env(PROJECT_ROOT)/flow/tcl/derated_checks.tcl
     write_derated_checks $::env(HANDOFF_LIB)
 }

@@ -10,6 +10,14 @@ set corner $::env(VIEW_CORNER)
 set name   $::env(DESIGN_NAME)
 
 read_spef $::env(VIEW_SPEF)
+
+# Give clk the rising transition of the top's clock tree, the median over the
+# four engine clk pins of the third top of release 2.0 rounded to 5 ps (0.053
+# to 0.080 ns slow, 0.033 to 0.052 typ, 0.023 to 0.038 fast). At 0 ns the
+# engine's first clock buffer reads up to 0.04 ns fast in every arc.
+if {$name eq "ldpc_engine"} {
+    set_input_transition [dict get {slow 0.060 typ 0.035 fast 0.025} $corner] [get_ports clk]
+}
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     $::env(VIEW_DIR)/${name}_$corner.lib
 
@@ -20,7 +28,7 @@ if {$corner eq "typ" && $name eq "ldpc_pool"} {
 }
 
 # The setup and hold arcs with the SDC's derates, which write_timing_model
-# leaves out (derated_checks.tcl). This moves the input delays, so it comes
-# last.
+# leaves out, as tables over the pin's transition (derated_checks.tcl). This
+# moves the input delays and transitions, so it comes last.
 source $::env(PROJECT_ROOT)/flow/tcl/derated_checks.tcl
 write_derated_checks $::env(VIEW_DIR)/${name}_$corner.lib
