@@ -653,7 +653,14 @@ band between them. Its pins, the clock among them, are on its east edge within
 the logic band, inputs on Metal3 and outputs on Metal5, so the orientations
 above put all four pin groups on the lane. The channel between ``u_engine0``
 and ``u_engine1`` is a plain channel of 30 um. The LLR pins sit on the notch's
-south-facing edge above the intake. The decoded pins are on the south edge at
+south-facing edge above the intake, from x = 2,040 um, 45 um east of the
+notch's corner, so that ``llr_valid`` and ``llr_ready`` lie over the
+dispatcher, which the placer keeps beside the lane. With the row from
+x = 2,400 um the path from ``llr_valid`` through the intake's accept logic
+to ``u_dispatch/llr_ready`` ran 833 um along the axes from pin to register
+and read -1.16 ns at global route. From x = 2,040 um it runs 594 um and
+read -0.11 ns (run record of the fourth flow pass of release 2.0, section
+1). The decoded pins are on the south edge at
 the foot of the lane, next to the decoded port FIFO. The ring, reference
 clock, scan, reset, strap and PLL supply pins are on the west edge within
 300 um of the PLL, counted from the pin to the PLL's outline (40 to 55 um on

@@ -111,6 +111,15 @@ top       r2 pass 3    final stage           -0.25      -0.29       +0.06     0 
 top       r2 pass 3    sign-off run          +0.13      0.00        +0.063    0          0     723,780       release 2.0 third pass record
 top       r2 pass 4,   global route          -1.16      -4.49       +0.06     0          --    see record    release 2.0 third pass record
           stopped
+top       r2 pass 4    global route          -0.11      -0.11       +0.08     0          --    see record    release 2.0 fourth pass record
+top       r2 pass 4    final stage (five     -0.04      -0.08       +0.04     0          --    see record    release 2.0 fourth pass record
+                       rounds)
+top       r2 pass 4    sign-off run (five    +0.26      0.00        -0.007    0          1     710,660       release 2.0 fourth pass record
+                       rounds)
+top       r2 pass 4    final stage (six      -0.05      -0.08       +0.04     0          --    see record    release 2.0 fourth pass record
+                       rounds)
+top       r2 pass 4    sign-off run (six     +0.26      0.00        +0.043    0          0     710,748       release 2.0 fourth pass record
+                       rounds)
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

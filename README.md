@@ -22,7 +22,7 @@ logic cells, and its outline is 1,900 x 1,592 um in a 3,990 x 5,066 um box
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
-Release 2.0's third routed top, with smaller engines and die and the decoded port FIFO at the foot of the lane, is in `runs/ldpc_pool_routed.png`, and its engine in `runs/ldpc_engine_routed.png`.
+Release 2.0's routed top of its fourth flow pass, with smaller engines and die and the decoded port FIFO at the foot of the lane, is in `runs/ldpc_pool_routed.png`, and its engine (third pass) in `runs/ldpc_engine_routed.png`.
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
@@ -73,34 +73,36 @@ which took `u_lane1` and `u_lane2` to one stage for the first pass's
 outline; the passes since have changed only the flow, constraints, checks
 and documents.
 
-Its third flow pass (flow of commit 4ee3dce, run record of the third flow
-pass of release 2.0) laid both levels to GDS on engines of 1,900 x 1,592 um
-(418 rows, the row rule of specification section 8) in a 3,990 x 5,066 um
-box, with the decoded port FIFO fenced at the foot of the lane:
+Its fourth flow pass (flow of commit 16e7763, run record of the fourth
+flow pass of release 2.0) laid the top out again on the third pass's engine
+(flow of 4ee3dce, run record of the third flow pass of release 2.0), with
+the hub's rows 1 um below the notch, the LLR pins from x = 2,040 um over the
+dispatcher, and a sixth timing round that repairs hold in the shift mode and
+guards the engines' pins while it routes:
 
-- Engine: `SIGNOFF OPEN ldpc_engine`, 25 checks passing and none failing,
-  among them slack in every mode and corner (+0.597 / +0.056 ns),
-  electrical limits, DRC, LVS, IR drop and the die-area goal
+- Engine (third pass): `SIGNOFF OPEN ldpc_engine`, 25 checks passing and
+  none failing, among them slack in every mode and corner (+0.597 / +0.056
+  ns), electrical limits, DRC, LVS, IR drop and the die-area goal
   (3,024,800 um2). The fill is 51.7% against at most 52% (`make
   check-partitions`). Open are the pending rows: the bench runs below, the
   coverage and mutants that they block, and the record.
-- Top: `SIGNOFF FAIL ldpc_pool`, 24 checks passing, among them slack in
-  every mode and corner (+0.130 / +0.063 ns), port skew (0.368 ns), clock
-  slew (109.0 ps), electrical limits, DRC (0), LVS, routing and the
-  die-area goal (20,213,340 um2); 326.6 mW. It fails on the VSS drop,
-  3.05% against 1.5%: the hub's top row under the notch ended 0.40 um below
-  it and got no VSS rail on its edge (run record, section 3). The hub's
-  rows now end 1 um below the notch, which is not yet laid out; the miss is
-  listed in `signoff/pending`. Open besides are the bench runs below,
-  coverage, mutants, the levels check, which follows the engine, and the
-  record.
-- Own checks on that pass: flat timing (+0.130 / +0.056 ns), insertion
-  (4.373 ns against 4.8), forwarded clocks (`llr_clk` 0.059 ns and
-  `dec_clk` 0.017 ns before their port registers' means, against 0.3 ns),
-  the floorplan check with its fence and its three fault plans, partitions
-  (engine fill 51.7%), scan shift, four-state, engine abstract, notch, lock
-  and reset proofs pass, and `make handoff` built the hand-off views from
-  this pass. The IR share check fails on the same VSS drop.
+- Top (fourth pass): its second sign-off run passed 24 checks, among them
+  slack in every mode and corner (+0.262 / +0.043 ns), port skew (0.370
+  ns), clock slew (111.8 ps), electrical limits, DRC (0), LVS, IR drop (VDD
+  0.141%, VSS 0.166%, PLL supply 0.017%), routing and the die-area goal
+  (20,213,340 um2); 324.7 mW. It reported `SIGNOFF FAIL` on one item only,
+  the pending row of the third top's VSS drop, which nothing failed under
+  any more; the row was removed, and the IR check run alone then passed
+  (`signoff run --only ir`). Open are the bench runs below, coverage,
+  mutants, the levels check, which follows the engine, and the record.
+- Own checks on that pass: flat timing (+0.263 / +0.043 ns), insertion
+  (4.253 ns against 4.8), forwarded clocks (`llr_clk` 0.125 ns before and
+  `dec_clk` 0.071 ns after their port registers' means, against 0.3 ns),
+  IR shares, the floorplan check with its fence and its three fault plans,
+  partitions (engine fill 51.7%), scan shift, four-state, engine abstract,
+  notch, lock and reset proofs pass, and `make handoff` built the hand-off
+  views from this pass. The clock slew check measures nothing here (no SDC
+  clock path limit) and says SKIP.
 
 The second pass (flow of commit 776f87d, run record of the second flow pass
 of release 2.0) had ended the top's sign-off run with no failing check
@@ -109,11 +111,17 @@ only the partition check (52.15%). The
 engine's timing views carry derated setup and hold arcs, since
 `write_timing_model` leaves the SDC's derates out (that record, section 2).
 
-Open: the third top's VSS rail (a new top from its floorplan with the
-committed rows), the floorplan review's open fault N10 (the PLL's
-reference input 337 um from its pin along the axes), the views' remaining
-setup gap to flat timing (up to 0.164 ns on the third pass), sign-off of
-both levels, the record and the clean-checkout build. The top-level testbench's channel run expects the
+Open: the floorplan review's open fault N10 (the PLL's reference input 337
+um from its pin along the axes), sign-off of both levels, the record and the
+clean-checkout build. The engine views' gap to flat timing (setup up to
++0.164 ns, hold down to -0.145 ns on the third pass) is traced to the views'
+0 ns input transition (run record of the fourth flow pass, section 4). The
+view stage that fixes it (commit b60e086) is not yet laid out, and the
+next top is laid out on views written with it. The engine abstract leaves
+out each pin's own wire for the last 0.42 um before the pin, which let a
+top wire make an M5.b notch at `u_engine0/out_data[47]`; the sixth timing
+round's pin guards stand in for a fix of the abstract (same record,
+section 2). The top-level testbench's channel run expects the
 iteration counts of `NM` = 16 and fails at 12, and the sign-off command
 then measures neither coverage nor mutants; the engine configuration's
 `test=core_reset` run reads BUSY at the ring edge at which it falls. Each
@@ -205,8 +213,8 @@ a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
 SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. A clean clone of commit 8ce3b3b passed `.ci/run` with an
-empty HOME in 9 min 28 s. Other targets:
+engine's checks. A clean clone of commit 16e7763 passed `.ci/run` with an
+empty HOME in 20 min 1 s, beside the top's sign-off run. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -218,7 +226,7 @@ empty HOME in 9 min 28 s. Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, five timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
+| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
 | `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
@@ -268,7 +276,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures from the third flow pass, flow of 4ee3dce):
+Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout figures from the third flow pass, flow of 4ee3dce; the top's and the own checks' from the fourth, flow of 16e7763):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -277,14 +285,14 @@ Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the layout figures f
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.130 / +0.063 ns | sign-off runs of the third pass of release 2.0 |
-| Flat timing across both levels | met | +0.130 ns (func, slow); +0.056 ns hold (func, fast) | `make check-flat-timing`, third pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.373 ns | `make check-insertion`, third pass of release 2.0 |
-| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass of release 2.0 |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's sign-off runs |
-| Static IR drop, top | 1.5% | VDD 0.151%, VSS 3.050% (missed: the hub's top row has no VSS rail), PLL supply 0.017% | top sign-off run, third pass of release 2.0 |
-| Port skew, top, func | 0.5 ns | 0.368 ns | top sign-off run, third pass of release 2.0 |
-| Power, workload | -- | engine 67.8 mW; top 326.6 mW | sign-off runs of the third pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.262 / +0.043 ns | engine sign-off run of the third pass, top sign-off run of the fourth pass of release 2.0 |
+| Flat timing across both levels | met | +0.263 ns (func, slow); +0.043 ns hold (func, fast) | `make check-flat-timing`, fourth pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.253 ns | `make check-insertion`, fourth pass of release 2.0 |
+| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass's engine, run again on the fourth pass |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's engine and the fourth pass's top sign-off runs |
+| Static IR drop, top | 1.5% | VDD 0.141%, VSS 0.166%, PLL supply 0.017% (VSS 3.050% on the third pass, whose hub's top row had no VSS rail) | top sign-off run, fourth pass of release 2.0 |
+| Port skew, top, func | 0.5 ns | 0.370 ns | top sign-off run, fourth pass of release 2.0 |
+| Power, workload | -- | engine 67.8 mW; top 324.7 mW | engine sign-off run of the third pass, top sign-off run of the fourth pass of release 2.0 |
 
 ## Layout of the repository
 
