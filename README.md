@@ -88,12 +88,13 @@ guards the engines' pins while it routes:
   coverage and mutants that they block, and the record.
 - Top (fourth pass): its second sign-off run passed 24 checks, among them
   slack in every mode and corner (+0.262 / +0.043 ns), port skew (0.370
-  ns), clock slew (111.8 ps), electrical limits, DRC (0), LVS, IR drop (VDD
-  0.141%, VSS 0.166%, PLL supply 0.017%), routing and the die-area goal
-  (20,213,340 um2); 324.7 mW. It reported `SIGNOFF FAIL` on one item only,
-  the pending row of the third top's VSS drop, which nothing failed under
-  any more; the row was removed, and the IR check run alone then passed
-  (`signoff run --only ir`). Open are the bench runs below, coverage,
+  ns), clock slew (111.8 ps), electrical limits, DRC (0), LVS, routing and
+  the die-area goal (20,213,340 um2); 324.7 mW. Its IR drops were within
+  1.5% (VDD 0.141%, VSS 0.166%, PLL supply 0.017%), but the IR check failed
+  the run (`SIGNOFF FAIL`) on one item, the pending row of the third top's
+  VSS drop, which nothing failed under any more. The row was removed, and
+  the IR check run alone then passed (`signoff run --only ir`); the whole
+  run was not repeated. Open are the bench runs below, coverage,
   mutants, the levels check, which follows the engine, and the record.
 - Own checks on that pass: flat timing (+0.263 / +0.043 ns), insertion
   (4.253 ns against 4.8), forwarded clocks (`llr_clk` 0.125 ns before and
