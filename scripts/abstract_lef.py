@@ -218,20 +218,27 @@ def obstruction(real, rule, dbu, die, pin_boxes, limit):
     grown.merge()
 
     # Pins stay open by one pitch around their shape, or the top's router finds
-    # no access to them. Other metal in that clearance is kept at its spacing.
+    # no access to them. Other metal in that clearance is kept at its spacing,
+    # and the pin's own wire in it as drawn, so that a top wire keeps its
+    # spacing from that wire too. Without it the abstract showed the last
+    # pitch of each pin's wire as open space.
     pins = db.Region()
     for box in pin_boxes:
         pins.insert(box)
     clearance = (pins.sized(pitch) & die) if pin_boxes else db.Region()
     others = (real & clearance).not_interacting(pins).sized(spacing) & clearance
     others -= pins.sized(spacing)
+    own = (real & clearance).interacting(pins) - pins
 
     grid, coarse = 0, grown
     while True:
-        shapes = ((coarse - clearance) + others) & die
+        shapes = ((coarse - clearance) + others + own) & die
         shapes.merge()
-        if not (real - shapes - clearance).is_empty():
-            raise Fault(f"the obstruction on grid {grid} leaves metal open")
+        # Every piece of metal lies under an obstruction or is a pin
+        if not (real - shapes - pins).is_empty():
+            box = (real - shapes - pins).bbox()
+            raise Fault(f"the obstruction on grid {grid} leaves metal open, within "
+                        f"({box.left * dbu} {box.bottom * dbu}) ({box.right * dbu} {box.top * dbu})")
         boxes = rectangles(shapes)
         if len(boxes) <= limit:
             return boxes, grid

@@ -203,7 +203,6 @@ def main():
     design = odb.dbDatabase.create()
     odb.read_db(design, args.database)
     block = design.getChip().getBlock()
-    tech = design.getTech()
     faults = defaultdict(list)
 
     faults["read"] = read_warnings(args.tech, args.lef)
@@ -232,13 +231,14 @@ def main():
         if loose:
             faults["open"].append(f"{len(loose)} obstructions on {layer} outside the supply pins, first {loose[0]}")
 
-    # Every routed shape lies under an obstruction, or within a pitch of a pin of its own net
+    # Every routed shape lies under an obstruction or in a pin of its own net.
+    # The pin's own wire counts too: an abstract that leaves the last pitch of
+    # it open lets the top's router draw beside it at less than its spacing.
     own = defaultdict(list)
     for name, pin in pins.items():
         if name in lef_pins and pin["use"] not in SUPPLY:
             for layer, box in lef_pins[name]["boxes"]:
-                pitch = tech.findLayer(layer).getPitch()
-                own[pin["net"], layer].append((box[0] - pitch, box[1] - pitch, box[2] + pitch, box[3] + pitch))
+                own[pin["net"], layer].append(box)
     covers = {layer: Cover(obstructions.get(layer, [])) for layer in args.obstruct}
     shapes = routed_shapes(block, set(args.obstruct))
     counted = defaultdict(int)

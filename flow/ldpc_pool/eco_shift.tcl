@@ -20,12 +20,14 @@ proc repair_timing {args} {
 }
 
 # Engine pin guards
-# The engine's abstract leaves out its own wire for the last 0.42 um before a
-# pin, so the router may put a top wire there. On the fourth top a Metal5 jog
-# of eng0_out_data[47] stood 0.10 um below the engine's wire to that pin, and
-# the sign-off DRC read M5.b (0.21 um). Each engine pin gets a routing
-# obstruction over that band while the round routes, and loses it before the
-# database is written.
+# Abstracts written before the fifth pass of release 2.0 left out the
+# engine's own wire for the last 0.42 um before a pin, so the router could
+# put a top wire there. On the fourth top a Metal5 jog of eng0_out_data[47]
+# stood 0.10 um below the engine's wire to that pin, and the sign-off DRC
+# read M5.b (0.21 um). scripts/abstract_lef.py now obstructs that wire as
+# drawn and the abstract check fails an abstract without it; the guards stay
+# as a wider band while this round routes. Each engine pin gets a routing
+# obstruction over the band, and loses it before the database is written.
 set ::eco_pin_guards {}
 proc add_pin_guards {} {
     set block [ord::get_db_block]
