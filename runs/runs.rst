@@ -120,6 +120,15 @@ top       r2 pass 4    final stage (six      -0.05      -0.08       +0.04     0 
                        rounds)
 top       r2 pass 4    sign-off run (six     +0.26      0.00        +0.043    0          0     710,748       release 2.0 fourth pass record
                        rounds)
+top       r2 pass 5    global route          -0.21      -0.21       +0.08     0          --    see record    release 2.0 fifth pass record
+top       r2 pass 5    final stage (six      -0.13      -0.19       -0.06     0          --    see record    release 2.0 fifth pass record
+                       rounds)
+top       r2 pass 5    sign-off run (six     +0.23      0.00        +0.069    0          0     707,390       release 2.0 fifth pass record
+                       rounds, 1 antenna)
+top       r2 pass 5    final stage (seven    -0.13      -0.18       -0.06     0          --    see record    release 2.0 fifth pass record
+                       rounds)
+top       r2 pass 5    sign-off run (seven   +0.23      0.00        +0.069    0          0     707,420       release 2.0 fifth pass record
+                       rounds)
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

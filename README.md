@@ -22,7 +22,7 @@ logic cells, and its outline is 1,900 x 1,592 um in a 3,990 x 5,066 um box
 
 ![The block after routing (release 1.1): three engines in the west column, the fourth east of the lane, the notch at the northeast](runs/ldpc_pool_eco1_routed.png)
 
-Release 2.0's routed top of its fourth flow pass, with smaller engines and die and the decoded port FIFO at the foot of the lane, is in `runs/ldpc_pool_routed.png`, and its engine (third pass) in `runs/ldpc_engine_routed.png`.
+Release 2.0's routed top of its fifth flow pass, with smaller engines and die and the decoded port FIFO at the foot of the lane, is in `runs/ldpc_pool_routed.png`, and its engine (third pass) in `runs/ldpc_engine_routed.png`.
 
 The datasheet (the specification), the description of the ports and
 registers, the integration notes and the design review findings are in
@@ -73,12 +73,13 @@ which took `u_lane1` and `u_lane2` to one stage for the first pass's
 outline; the passes since have changed only the flow, constraints, checks
 and documents.
 
-Its fourth flow pass (flow of commit 16e7763, run record of the fourth
-flow pass of release 2.0) laid the top out again on the third pass's engine
-(flow of 4ee3dce, run record of the third flow pass of release 2.0), with
-the hub's rows 1 um below the notch, the LLR pins from x = 2,040 um over the
-dispatcher, and a sixth timing round that repairs hold in the shift mode and
-guards the engines' pins while it routes:
+Its fifth flow pass (flow of commit 4fb6115, run record of the fifth flow
+pass of release 2.0) laid the top out again from its floorplan on new views
+of the third pass's engine (flow of 4ee3dce, run record of the third flow
+pass of release 2.0): timing views whose setup and hold arcs are tables
+over the pin's transition (commit b60e086), an abstract that obstructs each
+pin's own wire (commit 1ba0437), and a seventh ECO round that sizes up the
+gate of each pin that breaks an antenna rule (commit 4fb6115):
 
 - Engine (third pass): `SIGNOFF OPEN ldpc_engine`, 25 checks passing and
   none failing, among them slack in every mode and corner (+0.597 / +0.056
@@ -86,24 +87,29 @@ guards the engines' pins while it routes:
   (3,024,800 um2). The fill is 51.7% against at most 52% (`make
   check-partitions`). Open are the pending rows: the bench runs below, the
   coverage and mutants that they block, and the record.
-- Top (fourth pass): its second sign-off run passed 24 checks, among them
-  slack in every mode and corner (+0.262 / +0.043 ns), port skew (0.370
-  ns), clock slew (111.8 ps), electrical limits, DRC (0), LVS, routing and
-  the die-area goal (20,213,340 um2); 324.7 mW. Its IR drops were within
-  1.5% (VDD 0.141%, VSS 0.166%, PLL supply 0.017%), but the IR check failed
-  the run (`SIGNOFF FAIL`) on one item, the pending row of the third top's
-  VSS drop, which nothing failed under any more. The row was removed, and
-  the IR check run alone then passed (`signoff run --only ir`); the whole
-  run was not repeated. Open are the bench runs below, coverage,
+- Top (fifth pass): its second sign-off run ended `SIGNOFF OPEN
+  ldpc_pool` with 25 checks passing and none failing, among them slack in
+  every mode and corner (+0.234 / +0.069 ns), port skew (0.353 ns), clock
+  slew (104.9 ps), electrical limits, antenna, DRC (0), LVS, routing, IR
+  drop (VDD 0.136%, VSS 0.148%, PLL supply 0.017%) and the die-area goal
+  (20,213,340 um2); 324.8 mW. Its first run, after six rounds, had failed
+  only the antenna check (one net, 408.2 against 200 on Metal2), which the
+  seventh round repaired. Open are the bench runs below, coverage,
   mutants, the levels check, which follows the engine, and the record.
-- Own checks on that pass: flat timing (+0.263 / +0.043 ns), insertion
-  (4.253 ns against 4.8), forwarded clocks (`llr_clk` 0.125 ns before and
-  `dec_clk` 0.071 ns after their port registers' means, against 0.3 ns),
+- Own checks on that pass: flat timing (+0.234 / +0.056 ns), insertion
+  (4.138 ns against 4.8), forwarded clocks (`llr_clk` +0.026 ns and
+  `dec_clk` +0.137 ns from their port registers' means, against 0.3 ns),
   IR shares, the floorplan check with its fence and its three fault plans,
   partitions (engine fill 51.7%), scan shift, four-state, engine abstract,
   notch, lock and reset proofs pass, and `make handoff` built the hand-off
-  views from this pass. The clock slew check measures nothing here (no SDC
-  clock path limit) and says SKIP.
+  views from this pass. Every engine pin that is checked against a clock
+  reads within 0.014 ns of flat timing through the engine views (0.164 ns
+  on the third pass's views). The clock slew check measures nothing here
+  (no SDC clock path limit) and says SKIP.
+
+The fourth pass (flow of commit 16e7763, run record of the fourth flow pass
+of release 2.0) had passed the top's sign-off run in every check but the
+stale IR pending row (+0.262 / +0.043 ns), on the older views.
 
 The second pass (flow of commit 776f87d, run record of the second flow pass
 of release 2.0) had ended the top's sign-off run with no failing check
@@ -114,15 +120,13 @@ engine's timing views carry derated setup and hold arcs, since
 
 Open: the floorplan review's open fault N10 (the PLL's reference input 337
 um from its pin along the axes), sign-off of both levels, the record and the
-clean-checkout build. The engine views' gap to flat timing (setup up to
-+0.164 ns, hold down to -0.145 ns on the third pass) is traced to the views'
-0 ns input transition (run record of the fourth flow pass, section 4). The
-view stage that fixes it (commit b60e086) is not yet laid out, and the
-next top is laid out on views written with it. The engine abstract leaves
-out each pin's own wire for the last 0.42 um before the pin, which let a
-top wire make an M5.b notch at `u_engine0/out_data[47]`; the sixth timing
-round's pin guards stand in for a fix of the abstract (same record,
-section 2). The top-level testbench's channel run expects the
+clean-checkout build. The engine views' gap to flat timing, traced to the
+views' 0 ns input transition (run record of the fourth flow pass, section
+4), and the abstract's missing 0.42 um of each pin's own wire, behind the
+fourth top's M5.b notch, are both fixed and laid out in the fifth pass. The
+timing ECO rounds (`flow/tcl/eco.tcl`) report an antenna miss that their
+diode repair leaves but do not fail on it; the seventh round fails on one
+(run record of the fifth flow pass, section 6). The top-level testbench's channel run expects the
 iteration counts of `NM` = 16 and fails at 12, and the sign-off command
 then measures neither coverage nor mutants; the engine configuration's
 `test=core_reset` run reads BUSY at the ring edge at which it falls. Each
@@ -225,9 +229,9 @@ empty HOME in 20 min 1 s, beside the top's sign-off run. Other targets:
 | `make fer` | Frame error study at `NM` = 12 and 16 against exact lists (about 3 minutes; `python3 model/fer.py --candidates 12` limits the intrinsic candidates) |
 | `make model` | Murphi models of the dispatch protocol (outside CI) |
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
-| `make engine-views` | Routed engine: own abstract LEF, Liberty views one corner a session, GDS |
+| `make engine-views` | Routed engine: own abstract LEF (each pin's own wire obstructed as drawn), Liberty views one corner a session (setup and hold as tables over the pin's transition), GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
+| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), a seventh round that sizes up the gate of each pin that breaks an antenna rule and fails if a miss is left (`eco_antenna.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
 | `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
@@ -277,7 +281,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout figures from the third flow pass, flow of 4ee3dce; the top's and the own checks' from the fourth, flow of 16e7763):
+Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout figures from the third flow pass, flow of 4ee3dce; the top's and the own checks' from the fifth, flow of 4fb6115):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -286,14 +290,14 @@ Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout 
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.262 / +0.043 ns | engine sign-off run of the third pass, top sign-off run of the fourth pass of release 2.0 |
-| Flat timing across both levels | met | +0.263 ns (func, slow); +0.043 ns hold (func, fast) | `make check-flat-timing`, fourth pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.253 ns | `make check-insertion`, fourth pass of release 2.0 |
-| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass's engine, run again on the fourth pass |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's engine and the fourth pass's top sign-off runs |
-| Static IR drop, top | 1.5% | VDD 0.141%, VSS 0.166%, PLL supply 0.017% (VSS 3.050% on the third pass, whose hub's top row had no VSS rail) | top sign-off run, fourth pass of release 2.0 |
-| Port skew, top, func | 0.5 ns | 0.370 ns | top sign-off run, fourth pass of release 2.0 |
-| Power, workload | -- | engine 67.8 mW; top 324.7 mW | engine sign-off run of the third pass, top sign-off run of the fourth pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.234 / +0.069 ns | engine sign-off run of the third pass, top's second sign-off run of the fifth pass of release 2.0 |
+| Flat timing across both levels | met | +0.234 ns (func, slow); +0.056 ns hold (func, fast) | `make check-flat-timing`, fifth pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.138 ns | `make check-insertion`, fifth pass of release 2.0 |
+| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass's engine, run again on the fifth pass |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's engine and the fifth pass's top sign-off runs |
+| Static IR drop, top | 1.5% | VDD 0.136%, VSS 0.148%, PLL supply 0.017% (VSS 3.050% on the third pass, whose hub's top row had no VSS rail) | top's second sign-off run, fifth pass of release 2.0 |
+| Port skew, top, func | 0.5 ns | 0.353 ns | top's second sign-off run, fifth pass of release 2.0 |
+| Power, workload | -- | engine 67.8 mW; top 324.8 mW | engine sign-off run of the third pass, top's second sign-off run of the fifth pass of release 2.0 |
 
 ## Layout of the repository
 
