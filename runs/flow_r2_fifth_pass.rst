@@ -22,7 +22,7 @@ floorplan, pins and settings are those of the fourth pass.
 
 ``make engine-views`` wrote the views from the third pass's engine
 database: the abstract in 197 s and the slow, typical and fast timing
-views in one session each (about 4 min for the three). The three timing
+views in one session each (12 min for the three, beside the abstract). The three timing
 views are byte for byte those of the scratch trial of the fourth pass's
 record (section 4), in which every engine pin read within 0.013 ns of flat
 timing.
@@ -135,7 +135,7 @@ The routed picture is ``runs/ldpc_pool_routed.png``.
 3 First sign-off run and the antenna round
 ==========================================
 
-The first sign-off run of this top (``make signoff-pool``, 6 jobs, 48
+The first sign-off run of this top (``make signoff-pool``, 6 jobs, 39
 min), on the layout after six rounds, ended:
 
 .. code-block:: text
@@ -151,10 +151,12 @@ the lane; its Metal2 run to that buffer's input holds 408 times the
 input's gate area. Because the net reaches an engine pin, every round
 routes it again. ``check_antennas`` on each stage's database found it
 first on the fourth round's (0 misses on the route stage's and the first
-three rounds'), and the fourth, fifth and sixth rounds' diode repair
-(``repair_antennas`` in ``flow/tcl/eco.tcl``) added six diodes beside the
-buffer without repairing it: the kit's metal layers have a cumulative area
-ratio of 200 and no diode term, so a diode cannot repair a metal miss.
+three rounds'). The rounds from the fourth on ran their diode repair
+(``repair_antennas`` in ``flow/tcl/eco.tcl``) on it, and six diodes stand on
+the net beside the buffer (``ANTENNA_118`` to ``ANTENNA_125``; which round
+placed each was not traced), without repairing it: the kit's metal layers
+have a cumulative area ratio of 200 and no diode term, so a diode cannot
+repair a metal miss.
 ``eco.tcl`` reports the miss that its repair leaves but does not fail on
 it; that is why the first sign-off run met it.
 
@@ -181,7 +183,7 @@ script now sizes them before it.
 4 Second sign-off run
 =====================
 
-The second sign-off run (``make signoff-pool``, 6 jobs, 38 min), on the
+The second sign-off run (``make signoff-pool``, 6 jobs, 34 min), on the
 layout after the seventh round, ended with no failing check:
 
 .. code-block:: text

@@ -219,8 +219,8 @@ SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
 engine's checks. A clean clone of commit 4fb6115 passed `.ci/run` with an
-empty HOME in 13 min 26 s, beside the top's first sign-off run of the fifth
-pass (20 min 1 s at 16e7763). Other targets:
+empty HOME in 13 min 26 s, beside the fifth pass's seventh ECO round and
+the start of its second sign-off run (20 min 1 s at 16e7763). Other targets:
 
 | Target | What it does |
 |---|---|
