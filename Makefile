@@ -85,6 +85,8 @@ ci-function-benches:
 	$(MAKE) latency-fault
 	$(MAKE) credit
 	$(MAKE) credit-late
+	$(MAKE) ring
+	$(MAKE) ring-fault
 
 # Flow gate: no unconstrained endpoint, no unmatched constraint, no illegal
 # macro and no unconnected supply on the placed engine

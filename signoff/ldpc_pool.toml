@@ -94,26 +94,26 @@ reason = "the divider reset is the ring reset delayed through a two-stage synchr
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_engine*.stat_busy", "u_ring.cap_ack_q", "u_ring.cap_request_q", "u_ring.frame_toggle_q"]
-reason = "the BUSY levels, the cap request and acknowledge and the frame error toggle each cross between the core and ring clocks through a two-stage synchronizer"
+from   = ["u_engine*.stat_busy", "u_ring.cap_ack_q", "u_ring.cap_request_q", "u_ring.frame_request_q", "u_ring.frame_ack_q"]
+reason = "the BUSY levels and the requests and acknowledges of the cap and frame error handshakes each cross between the core and ring clocks through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n", "u_pll.LOCK", "u_ring.pll_rst_q", "u_clkrst.u_sync_ring_reset.stage2"]
-to     = ["u_clkrst.u_sync_core_reset.*", "u_clkrst.u_sync_lock.*", "u_clkrst.u_sync_ring_reset.*"]
-reason = "the core reset source (core_rst_n, a PLL reset request from the ring or a lost lock) and the ring reset are asserted asynchronously and released through the reset synchronizers of their domains; the lock synchronizer takes the core reset source too"
+to     = ["u_clkrst.u_sync_core_reset.*", "u_clkrst.u_sync_lock.*", "u_clkrst.u_sync_ring_reset.*", "u_ring.u_sync_frame_reset.*"]
+reason = "the core reset source (core_rst_n, a PLL reset request from the ring or a lost lock) and the ring reset are asserted asynchronously and released through the reset synchronizers of their domains; the lock synchronizer takes the core reset source too, and the core side of the frame error handshake takes the ring reset through a reset synchronizer on the core clock"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring.cap_hold_q"]
 to     = ["u_ring.iter_cap"]
-reason = "the cap holding register is stable from the ring's request until the core's acknowledge, and the core loads it only on the synchronized request"
+reason = "the ring loads the holding register only in the ring_clk cycle in which it toggles its acknowledge, and again only after it has seen the core's next request; the core loads iter_cap only in the cycle in which the synchronized acknowledge matches its request, at least two core cycles after the load, and toggles its request in that same cycle, so the register is stable whenever the core loads it; the first match after a core reset, which clears both sides, only sends a request"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_clkrst.u_sync_core_reset.stage2"]
-to     = ["u_ring.frame_seen_q", "u_ring.u_sync_frame_error.*"]
-reason = "the core reset clears both sides of the frame error toggle, so that a reset makes no false event; the ring-side registers leave reset with their data inputs already at the reset value, so the release cannot change them"
+to     = ["u_ring.cap_ack_q", "u_ring.u_sync_cap_request.*"]
+reason = "the core reset clears the ring side of the cap handshake together with the core side, so no request from before the reset is answered after it; the core's request stays 0 for a core cycle after the release, so the ring-side registers leave reset with their data inputs at the reset value and the release cannot change them; a holding register load that the clear's arrival may cause is replaced by the answer to the first request after the reset, before the core reads the register"
 
 [[crossing]]
 scheme = "other"

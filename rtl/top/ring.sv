@@ -159,45 +159,80 @@ module ring (
     end
 
     // ------------------------------------------------------------------------------
-    // Frame error toggle
+    // Frame error handshake
     // ------------------------------------------------------------------------------
 
-    // Both sides of the toggle take the core reset, so that neither a reset
-    // nor power-up makes a false event. A reset on one side alone would. The
-    // ring side leaves reset with its inputs already at the reset value.
-    logic frame_toggle_q;
-    logic frame_toggle_ring;
-    logic frame_seen_q;
+    // A frame error found in the core domain is kept there until the ring side
+    // has acknowledged a request that carries it. The core toggles its request
+    // only once the previous request has been acknowledged, so no two toggles
+    // fall within one ring_clk period, and errors found while a request is
+    // outstanding are kept pending and sent with the next one. Both sides take
+    // the ring reset, which also clears FRAME_ERR, and neither takes the core
+    // reset, so a core reset keeps every error that has reached the pending
+    // register or the request, also while ring_clk is stopped. The core side
+    // synchronizes the ring reset from its source, so that it leaves reset two
+    // core edges after ring_rst_n rises, ahead of the ring registers.
+    logic frame_reset_n;
+    logic frame_pending_q;
+    logic frame_request_q;
+    logic frame_request_ring;
+    logic frame_ack_q;
+    logic frame_ack_core;
+    logic frame_send;
 
-    always_ff @(posedge clk_core or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            frame_toggle_q <= 1'b0;
-        end else if (frame_error) begin
-            frame_toggle_q <= ~frame_toggle_q;
-        end
-    end
-
-    sync_2ff u_sync_frame_error (
-        .clk   (clk_ring),
-        .rst_n (core_reset_n),
-        .d     (frame_toggle_q),
-        .q     (frame_toggle_ring)
+    reset_sync u_sync_frame_reset (
+        .clk        (clk_core),
+        .rst_n      (ring_reset_source_n),
+        .test_mode  (test_mode),
+        .rst_sync_n (frame_reset_n)
     );
 
-    always_ff @(posedge clk_ring or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            frame_seen_q <= 1'b0;
+    sync_2ff u_sync_frame_ack (
+        .clk   (clk_core),
+        .rst_n (frame_reset_n),
+        .d     (frame_ack_q),
+        .q     (frame_ack_core)
+    );
+
+    assign frame_send = (frame_pending_q | frame_error) & (frame_ack_core == frame_request_q);
+
+    always_ff @(posedge clk_core or negedge frame_reset_n) begin
+        if (!frame_reset_n) begin
+            frame_pending_q <= 1'b0;
+            frame_request_q <= 1'b0;
         end else begin
-            frame_seen_q <= frame_toggle_ring;
+            frame_pending_q <= (frame_pending_q | frame_error) & ~frame_send;
+            if (frame_send) begin
+                frame_request_q <= ~frame_request_q;
+            end
         end
     end
 
-    assign frame_event = frame_toggle_ring ^ frame_seen_q;
+    sync_2ff u_sync_frame_request (
+        .clk   (clk_ring),
+        .rst_n (ring_reset_n),
+        .d     (frame_request_q),
+        .q     (frame_request_ring)
+    );
+
+    always_ff @(posedge clk_ring or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            frame_ack_q <= 1'b0;
+        end else begin
+            frame_ack_q <= frame_request_ring;
+        end
+    end
+
+    assign frame_event = frame_request_ring ^ frame_ack_q;
 
     // ------------------------------------------------------------------------------
     // Iteration cap handshake
     // ------------------------------------------------------------------------------
 
+    // The core reset clears both sides of the handshake at once, also while
+    // ring_clk is stopped, so no request from before the reset can be answered
+    // after it. The ring reset does not take part: in func mode it asserts the
+    // core reset, and in bypass the running exchange carries the reset cap.
     logic       cap_request_q;
     logic       cap_request_ring;
     logic       cap_ack_q;
@@ -205,28 +240,35 @@ module ring (
     logic [4:0] cap_hold_q;
     logic       cap_armed_q;
 
-    // Ring side
+    // Ring side. The holding register needs no reset: it is loaded in the cycle
+    // in which the acknowledge toggles, before the core can read it, and again
+    // only after the core's next request has been seen.
     sync_2ff u_sync_cap_request (
         .clk   (clk_ring),
-        .rst_n (ring_reset_n),
+        .rst_n (core_reset_n),
         .d     (cap_request_q),
         .q     (cap_request_ring)
     );
 
-    always_ff @(posedge clk_ring or negedge ring_reset_n) begin
-        if (!ring_reset_n) begin
-            cap_hold_q <= IterCapReset;
-            cap_ack_q  <= 1'b0;
+    always_ff @(posedge clk_ring or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            cap_ack_q <= 1'b0;
         end else if (cap_request_ring != cap_ack_q) begin
+            cap_ack_q <= cap_request_ring;
+        end
+    end
+
+    always_ff @(posedge clk_ring) begin
+        if (cap_request_ring != cap_ack_q) begin
             cap_hold_q <= iter_cap_q;
-            cap_ack_q  <= cap_request_ring;
         end
     end
 
     // Core side
     // Request and acknowledge agree right after a core reset. That first match
-    // only sends a request, so the cap is taken from an answer to a request
-    // made after the reset.
+    // only sends a request, so the cap is taken from the answer to a request
+    // made after the reset, and only in the cycle in which the synchronized
+    // acknowledge matches the request, while the holding register is stable.
     sync_2ff u_sync_cap_ack (
         .clk   (clk_core),
         .rst_n (core_reset_n),
