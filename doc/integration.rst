@@ -216,7 +216,8 @@ Clock         Frequency  Source                                  Notes
 ============  =========  ======================================  ===========================================
 ``ref_clk``   25 MHz     Chip reference                          PLL reference, core clock in bypass mode
 ``ring_clk``  20 MHz     Ring master                             Asynchronous to the core, must run during a
-                                                                 ring reset
+                                                                 ring reset, and may stop between frames at
+                                                                 other times
 ``scan_clk``  25 MHz     Test controller                         Every register in test mode
 ``llr_clk``   core       Output, forwarded beside the LLR pins   120 MHz in func mode, ``ref_clk`` in
                                                                  bypass, ``scan_clk`` in test mode

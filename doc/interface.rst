@@ -56,21 +56,37 @@ integration notes gives the skew.
 ================
 
 A transfer takes place at a rising edge of the core clock where ``llr_valid``
-and ``llr_ready`` are both high. A symbol is four beats in element order:
-beat ``b`` carries the LLRs of symbol values ``16 b`` to ``16 b + 15``, value
-``16 b + k`` in ``llr_data[8 k + 7 : 8 k]``. A codeword is 352 beats, symbols 0
-to 87 in order, with ``llr_last`` on the last.
+and ``llr_ready`` are both high. ``llr_valid`` may fall and ``llr_data`` may
+change before a beat is taken. Only transfers count. A symbol is four beats in
+element order: beat ``b`` carries the LLRs of symbol values ``16 b`` to
+``16 b + 15``, value ``16 b + k`` in ``llr_data[8 k + 7 : 8 k]``. A codeword is
+352 beats, symbols 0 to 87 in order, with ``llr_last`` on the last.
 
 A codeword ends at the first beat that carries ``llr_last`` or at its 352nd
 beat, whichever comes first. The next accepted beat starts a new codeword. A
 codeword that ends early (``llr_last`` before beat 352) or late (beat 352
 without ``llr_last``) is a frame error. It is dropped, produces no output,
 and sets the sticky ``FRAME_ERR`` flag. The next codeword is decoded normally.
+Every frame error sets ``FRAME_ERR`` once it has crossed to ``clk_ring``,
+however closely errors follow each other (section 8). A core reset that
+asserts after the first core clock edge following the edge that takes the
+erroneous codeword's last beat keeps the error, also while ``ring_clk`` is
+stopped, and ``FRAME_ERR`` is set once ``ring_clk`` runs (bench ``make
+frame-reset`` on the RTL). An error whose last
+beat is taken during a ring reset, or within the two core clock edges of its
+release, is not kept.
 
 ``llr_ready`` is driven from a register. It is low during a core reset, until
 the core holds the current iteration cap, and at a codeword boundary while no
 reorder slot or no engine buffer is free. Within a codeword it stays high, so
 a codeword is never stalled once started.
+
+A frame error returns its reorder slot and its engine buffer. ``llr_ready``
+counts the slot as free from the edge that takes the erroneous codeword's last
+beat, and the buffer from the 26th core clock edge after it, or up to the 28th
+when that beat is taken within two cycles of the last beat of a complete
+codeword. These are the figures of ``u_engine0``, whose lane is the longest,
+from the bench ``make frame-return`` on the RTL.
 
 3 Decoded output port
 =====================
@@ -192,7 +208,8 @@ loads the current register values at every edge (capture). At each edge with
 ``ring_sdo`` shows bit 0 of the shift register, so bit ``k`` of the capture
 appears before edge ``k + 1`` of the frame. At the first edge with
 ``ring_cs_n`` high after a frame of exactly 32 edges, the register is taken
-(update). A frame of any other length changes nothing.
+(update). A capture at the edge of an update loads the values from before the
+update. A frame of any other length changes nothing.
 
 A read shifts 32 bits out. A write shifts in the new values, and the old
 values come out at the same time. To leave fields unchanged, software writes
@@ -200,7 +217,8 @@ back what it reads with bit 24 cleared, since a 1 there clears ``FRAME_ERR``.
 The frame logic itself has no reset, so a frame may start at the first
 ``ring_clk`` edge after ``ring_rst_n`` rises. An update during a ring reset
 changes nothing, because the registers are held, and a read during a ring
-reset returns the reset values.
+reset returns the reset values, the divider fields only from the third
+``ring_clk`` edge of the reset.
 
 7.2 Registers
 -------------
@@ -232,8 +250,10 @@ that comes in the same cycle as a clearing write keeps the flag set.
 ===================  ===============  ===============  =================================================
 Signal               From             To               Scheme
 ===================  ===============  ===============  =================================================
-``ITER_CAP``         ``clk_ring``     core clock       Request and acknowledge, requested by the core
-``FRAME_ERR`` event  core clock       ``clk_ring``     Toggle through a two-stage synchronizer
+``ITER_CAP``         ``clk_ring``     core clock       Toggled request and acknowledge, each through a
+                                                       two-stage synchronizer, and a holding register
+``FRAME_ERR`` event  core clock       ``clk_ring``     Toggled request and acknowledge, each through a
+                                                       two-stage synchronizer, and a pending flag
 ``BUSY``             core clock       ``clk_ring``     Two-stage synchronizer per bit, status only
 ``LOCK``             PLL              core, ring       Two-stage synchronizer in each domain
 PLL reset            ``clk_ring``     core reset       Asynchronous assertion of the core reset
@@ -248,9 +268,28 @@ result leaves ``dec_data``. A frame that starts within about one
 ``ring_clk`` cycle of that word can therefore still show the engine busy.
 
 The core requests the cap by toggling its request. The ring side answers by
-loading a holding register with ``ITER_CAP`` and toggling its acknowledge,
-and the core takes the holding register when it sees the acknowledge. The
-core repeats this continuously, so it follows the ring within about 6
-``ring_clk`` cycles. After a core reset the core's cap is not yet valid, and
-``llr_ready`` stays low until the first complete exchange. After a ring reset
-the ring answers with the reset value 20.
+loading a holding register with ``ITER_CAP`` and toggling its acknowledge.
+The core takes the holding register in the cycle in which the synchronized
+acknowledge matches its request, and toggles the request again in that
+cycle, so the register is stable whenever the core reads it. The core
+repeats this continuously, so it follows the ring within about 6
+``ring_clk`` cycles. A core reset clears both sides of the exchange, the ring
+side too while ``ring_clk`` is stopped, and the first match after it only
+sends a request. After a core reset the core's cap is not yet valid, and
+``llr_ready`` stays low until the first complete exchange, which takes at
+least two ``ring_clk`` edges and two core clock edges. After a ring reset
+the ring answers with the reset value 20. While ``ring_clk`` is stopped the
+core keeps its last cap, and after a core reset ``llr_ready`` stays low until
+``ring_clk`` runs again. In bypass, a ring reset alone that asserts at the
+edge of an answer can give the core, for one exchange, a cap made of bits of
+the old value and of 20.
+
+A frame error sets a pending flag in the core. Once its previous request
+has been acknowledged, the core toggles its request and clears the flag. The
+ring side sets ``FRAME_ERR`` when it sees the request change, and toggles its
+acknowledge. Errors found while a request is outstanding are sent with the
+next request, so closely spaced errors are never lost. Both sides take the
+ring reset, and neither takes the core reset. A core reset that asserts
+within the setup time of the edge that takes an error can leave the pending
+flag unresolved for that core cycle. The error is then kept or not, as for a
+reset one edge later or earlier.

@@ -449,14 +449,20 @@ phase 0 of the next slot, and the checks of the next iteration already in
 flight are dropped. The control unit then takes one cycle to finish and one
 to start the next codeword, so a codeword of ``I`` iterations holds its
 engine for ``616 I + 61`` cycles. At 8 iterations that is 4,989 cycles, one
-codeword every 1,247 cycles over four engines. The workload run of the
-testbench sends 24 codewords of 8.167 iterations on average and measures
-1,100 cycles per codeword, from the release of its fifth codeword to that
-of its last, and 617 cycles per iteration, from the latencies of a
+codeword every 1,247.25 cycles over four engines. A run of 240 codewords of
+exactly 8 iterations, with ``llr_valid`` always high and the decoded port
+never stalled, releases one every 1,247.25 cycles on average from its 16th
+release to its last (bench ``make sustained`` on the RTL of ``NM`` = 12).
+
+The workload run of the testbench sends 24 codewords of 8.167 iterations on
+average. Its 1,100 cycles per codeword, from the release of its fifth
+codeword to that of its last, describe the start of a short run. Four
+engines sustain no better than (616 x 8.167 + 61) / 4 = 1,273 cycles at that
+mean. The run also gives 617 cycles per iteration, from the latencies of a
 one-iteration codeword and its first workload codeword (bench run of the
-top's sign-off configuration on the RTL of ``NM`` = 12). Both are counted at
-the decoded port, so the reorder buffer's waits enter them, and neither
-equals the schedule's figure.
+top's sign-off configuration on the RTL of ``NM`` = 12). That figure is
+counted at the decoded port, so the reorder buffer's waits enter it, and it
+exceeds the schedule's 616.
 
 6.3 Codeword sequence
 ---------------------
@@ -539,11 +545,13 @@ Reset           Minimum low time        Effect
 ==============  ======================  ====================================================
 ``core_rst_n``  4 core clock cycles     Clears the intake, dispatcher, the lanes' valid,
                                         grant, credit and request stages, engines, reorder
-                                        buffer, decoded port FIFO and the core side of the
-                                        cap crossing. Keeps the ring registers and the PLL
-``ring_rst_n``  4 ``ring_clk`` cycles   Restores the ring registers and the ring side of
-                                        every crossing and holds the PLL in reset. Keeps
-                                        the core state in bypass mode
+                                        buffer, decoded port FIFO and both sides of the cap
+                                        crossing. Keeps the ring registers, the frame error
+                                        crossing and the PLL
+``ring_rst_n``  4 ``ring_clk`` cycles   Restores the ring registers, both sides of the frame
+                                        error crossing and the ring side of the ``LOCK`` and
+                                        ``BUSY`` synchronizers, and holds the PLL in reset.
+                                        Keeps the rest of the core state in bypass mode
 ==============  ======================  ====================================================
 
 Both resets are asserted asynchronously and released through two-stage

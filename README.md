@@ -286,7 +286,7 @@ Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout 
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,100 (1,247 by the schedule at exactly 8) | bench `test=workload` of the top's configuration on the RTL |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,247.25 sustained (1,100 in the workload run of 24 codewords) | `make sustained` on the RTL of commit 250869b: 240 codewords of exactly 8 iterations, from the 16th release to the last; the 1,100 from bench `test=workload`, from its fifth release |
 | Cycles per iteration | 800 | 617 (616 by the schedule) | bench `test=workload`; engine unit bench 616 |
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
