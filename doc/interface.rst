@@ -65,16 +65,17 @@ element order: beat ``b`` carries the LLRs of symbol values ``16 b`` to
 A codeword ends at the first beat that carries ``llr_last`` or at its 352nd
 beat, whichever comes first. The next accepted beat starts a new codeword. A
 codeword that ends early (``llr_last`` before beat 352) or late (beat 352
-without ``llr_last``) is a frame error. It is dropped, produces no output,
-and sets the sticky ``FRAME_ERR`` flag. The next codeword is decoded normally.
+without ``llr_last``) is a frame error. It is dropped, produces no output, and
+sets the sticky ``FRAME_ERR`` flag. The next codeword is decoded normally.
 Every frame error sets ``FRAME_ERR`` once it has crossed to ``clk_ring``,
 however closely errors follow each other (section 8). A core reset that
 asserts after the first core clock edge following the edge that takes the
 erroneous codeword's last beat keeps the error, also while ``ring_clk`` is
 stopped, and ``FRAME_ERR`` is set once ``ring_clk`` runs (bench ``make
-frame-reset`` on the RTL). An error whose last
-beat is taken during a ring reset, or within the two core clock edges of its
-release, is not kept.
+frame-reset`` on the RTL). An error whose last beat is taken during a ring
+reset, or within the two core clock edges of its release, is not kept. In func
+mode a PLL reset (``PLL_RST`` or a lost lock) also clears an error that has
+not yet crossed, which takes about three ``ring_clk`` cycles.
 
 ``llr_ready`` is driven from a register. It is low during a core reset, until
 the core holds the current iteration cap, and at a codeword boundary while no
@@ -252,8 +253,8 @@ Signal               From             To               Scheme
 ===================  ===============  ===============  =================================================
 ``ITER_CAP``         ``clk_ring``     core clock       Toggled request and acknowledge, each through a
                                                        two-stage synchronizer, and a holding register
-``FRAME_ERR`` event  core clock       ``clk_ring``     Toggled request and acknowledge, each through a
-                                                       two-stage synchronizer, and a pending flag
+``FRAME_ERR`` event  core clock       ``clk_ring``     Four-phase request and acknowledge, each through
+                                                       a two-stage synchronizer, and a pending flag
 ``BUSY``             core clock       ``clk_ring``     Two-stage synchronizer per bit, status only
 ``LOCK``             PLL              core, ring       Two-stage synchronizer in each domain
 PLL reset            ``clk_ring``     core reset       Asynchronous assertion of the core reset
@@ -284,12 +285,17 @@ core keeps its last cap, and after a core reset ``llr_ready`` stays low until
 edge of an answer can give the core, for one exchange, a cap made of bits of
 the old value and of 20.
 
-A frame error sets a pending flag in the core. Once its previous request
-has been acknowledged, the core toggles its request and clears the flag. The
-ring side sets ``FRAME_ERR`` when it sees the request change, and toggles its
-acknowledge. Errors found while a request is outstanding are sent with the
-next request, so closely spaced errors are never lost. Both sides take the
-ring reset, and neither takes the core reset. A core reset that asserts
+A frame error sets a pending flag in the core. Once the ring's acknowledge
+of the previous request has fallen, the flag raises the request and clears
+itself, and errors found meanwhile wait in the flag for the next request. The
+ring side sets ``FRAME_ERR`` when it sees the request rise, and the request
+falls once the core sees the acknowledge. Closely spaced errors are therefore
+never lost. Neither side takes the core reset. Both take the ring reset, and
+in func mode the core side is also held in reset while ``LOCK`` is low,
+because the core clock stops while the PLL is held and the core side must
+still be in reset when it starts. The ring side answers only while its
+synchronized ``LOCK`` is high (or in bypass and test mode), so it never takes
+the core side's state before that reset has acted. A core reset that asserts
 within the setup time of the edge that takes an error can leave the pending
 flag unresolved for that core cycle. The error is then kept or not, as for a
 reset one edge later or earlier.

@@ -560,6 +560,8 @@ also asserted at once by a PLL reset request and by ``LOCK`` low, and is
 released only after ``LOCK`` has been synchronized into the core domain. A
 ring reset alone therefore also resets the core in func mode, for the PLL
 lock time and the synchronizer delay. In bypass the core ignores the PLL.
+In func mode the core side of the frame error crossing is also held in reset
+while ``LOCK`` is low (interface document, section 8).
 
 A core reset drops any codeword in flight, including one that is half
 received on the LLR port. ``llr_ready`` stays low until the core holds the

@@ -101,7 +101,7 @@ reason = "the BUSY levels and the requests and acknowledges of the cap and frame
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n", "u_pll.LOCK", "u_ring.pll_rst_q", "u_clkrst.u_sync_ring_reset.stage2"]
 to     = ["u_clkrst.u_sync_core_reset.*", "u_clkrst.u_sync_lock.*", "u_clkrst.u_sync_ring_reset.*", "u_ring.u_sync_frame_reset.*"]
-reason = "the core reset source (core_rst_n, a PLL reset request from the ring or a lost lock) and the ring reset are asserted asynchronously and released through the reset synchronizers of their domains; the lock synchronizer takes the core reset source too, and the core side of the frame error handshake takes the ring reset through a reset synchronizer on the core clock"
+reason = "the core reset source (core_rst_n, a PLL reset request from the ring or a lost lock) and the ring reset are asserted asynchronously and released through the reset synchronizers of their domains; the lock synchronizer takes the core reset source too, and the core side of the frame error handshake takes the ring reset, and in func mode LOCK low, through a reset synchronizer on the core clock"
 
 [[crossing]]
 scheme = "qualified"

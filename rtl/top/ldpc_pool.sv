@@ -98,6 +98,7 @@ module ldpc_pool (
         .ring_reset_n        (ring_reset_n),
         .ring_reset_source_n (ring_reset_source_n),
         .test_mode           (test_mode),
+        .pll_bypass          (pll_bypass),
         .ring_cs_n           (ring_cs_n),
         .ring_sdi            (ring_sdi),
         .ring_sdo            (ring_sdo),

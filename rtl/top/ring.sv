@@ -7,6 +7,7 @@ module ring (
     input  logic       ring_reset_n,
     input  logic       ring_reset_source_n,
     input  logic       test_mode,
+    input  logic       pll_bypass,
     input  logic       ring_cs_n,
     input  logic       ring_sdi,
     output logic       ring_sdo,
@@ -162,31 +163,38 @@ module ring (
     // Frame error handshake
     // ------------------------------------------------------------------------------
 
-    // A frame error found in the core domain is kept there until the ring side
-    // has acknowledged a request that carries it. The core toggles its request
-    // only once the previous request has been acknowledged, so no two toggles
-    // fall within one ring_clk period, and errors found while a request is
-    // outstanding are kept pending and sent with the next one. Both sides take
-    // the ring reset, which also clears FRAME_ERR, and neither takes the core
-    // reset, so a core reset keeps every error that has reached the pending
-    // register or the request, also while ring_clk is stopped. The core side
-    // synchronizes the ring reset from its source, so that it leaves reset two
-    // core edges after ring_rst_n rises, ahead of the ring registers.
+    // A four-phase request and acknowledge. A frame error sets the pending
+    // flag, which raises the request once the last acknowledge has fallen, and
+    // errors found meanwhile wait in the flag for the next request. Neither
+    // side takes the core reset, so a core reset keeps every error that has
+    // reached the flag, also while ring_clk is stopped.
+    //
+    // The core side takes the ring reset from its source and, in func mode, is
+    // held while LOCK is low, because the core clock stops with the PLL and
+    // the side must be cleared at clock edges once it runs again. Clearing it
+    // only lowers the request, which the ring side never takes as an error.
+    // The ring side answers only while the synchronized LOCK says that the
+    // core side is out of that reset, and holds its acknowledge otherwise.
+    logic frame_reset_source_n;
     logic frame_reset_n;
     logic frame_pending_q;
     logic frame_request_q;
     logic frame_request_ring;
     logic frame_ack_q;
     logic frame_ack_core;
-    logic frame_send;
+    logic frame_raise;
+    logic frame_enable;
+
+    assign frame_reset_source_n = ring_reset_source_n & (pll_bypass | test_mode | pll_lock);
 
     reset_sync u_sync_frame_reset (
         .clk        (clk_core),
-        .rst_n      (ring_reset_source_n),
+        .rst_n      (frame_reset_source_n),
         .test_mode  (test_mode),
         .rst_sync_n (frame_reset_n)
     );
 
+    // Core side
     sync_2ff u_sync_frame_ack (
         .clk   (clk_core),
         .rst_n (frame_reset_n),
@@ -194,20 +202,23 @@ module ring (
         .q     (frame_ack_core)
     );
 
-    assign frame_send = (frame_pending_q | frame_error) & (frame_ack_core == frame_request_q);
+    assign frame_raise = (frame_pending_q | frame_error) & ~frame_request_q & ~frame_ack_core;
 
     always_ff @(posedge clk_core or negedge frame_reset_n) begin
         if (!frame_reset_n) begin
             frame_pending_q <= 1'b0;
             frame_request_q <= 1'b0;
         end else begin
-            frame_pending_q <= (frame_pending_q | frame_error) & ~frame_send;
-            if (frame_send) begin
-                frame_request_q <= ~frame_request_q;
+            frame_pending_q <= (frame_pending_q | frame_error) & ~frame_raise;
+            if (frame_raise) begin
+                frame_request_q <= 1'b1;
+            end else if (frame_ack_core) begin
+                frame_request_q <= 1'b0;
             end
         end
     end
 
+    // Ring side
     sync_2ff u_sync_frame_request (
         .clk   (clk_ring),
         .rst_n (ring_reset_n),
@@ -215,15 +226,17 @@ module ring (
         .q     (frame_request_ring)
     );
 
+    assign frame_enable = lock_ring | pll_bypass | test_mode;
+
     always_ff @(posedge clk_ring or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
             frame_ack_q <= 1'b0;
-        end else begin
+        end else if (frame_enable) begin
             frame_ack_q <= frame_request_ring;
         end
     end
 
-    assign frame_event = frame_request_ring ^ frame_ack_q;
+    assign frame_event = frame_request_ring & ~frame_ack_q & frame_enable;
 
     // ------------------------------------------------------------------------------
     // Iteration cap handshake

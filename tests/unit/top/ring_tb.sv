@@ -51,6 +51,7 @@ module ring_tb;
         .ring_reset_n        (ring_reset_n),
         .ring_reset_source_n (ring_rst_n),
         .test_mode           (test_mode),
+        .pll_bypass          (1'b1),
         .ring_cs_n           (ring_cs_n),
         .ring_sdi            (ring_sdi),
         .ring_sdo            (ring_sdo),
