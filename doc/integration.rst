@@ -26,6 +26,13 @@ the notch from x = 1,995 um and y = 2,533 um (specification, sections 1 and
 the places below holds for it. The notes will describe release 2.0 once its
 layout is signed off.
 
+Release 2.0 also changes the register ring's two crossings (interface
+document, section 8, from commit 5bde8ac). In release 1.1 two frame errors
+less than a ``ring_clk`` period apart can leave ``FRAME_ERR`` clear, a core
+reset can erase a frame error that has not yet crossed, and after a core
+reset the core can take its cap from an exchange made before it. With release
+1.1 the ring master must therefore keep ``ring_clk`` running.
+
 2 Outline and floorplan
 =======================
 
@@ -217,7 +224,7 @@ Clock         Frequency  Source                                  Notes
 ``ref_clk``   25 MHz     Chip reference                          PLL reference, core clock in bypass mode
 ``ring_clk``  20 MHz     Ring master                             Asynchronous to the core, must run during a
                                                                  ring reset, and may stop between frames at
-                                                                 other times
+                                                                 other times from release 2.0 (section 1)
 ``scan_clk``  25 MHz     Test controller                         Every register in test mode
 ``llr_clk``   core       Output, forwarded beside the LLR pins   120 MHz in func mode, ``ref_clk`` in
                                                                  bypass, ``scan_clk`` in test mode
