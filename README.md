@@ -204,8 +204,9 @@ in bypass (`make check-lock-bypass`, which also runs on a bad copy of
 the flat sessions' reset exception (`make check-reset-release`), the sign-off
 command's lock, design, bench, mutants and coverage checks on both levels, the
 lane latency bench (which must pass on the RTL and fail with `u_lane0` at
-three stages) and the credit return bench (which must pass, and fail with its
-case held off), takes the engine through global placement with the flow gate
+three stages), the credit return bench (which must pass, and fail with its
+case held off) and the register ring bench (which must pass, and fail on the
+ring crossings of commit 5dd8b42), takes the engine through global placement with the flow gate
 and the floorplan check (which must also fail on a bad input), places the
 engine, synthesizes the top and runs `signoff --early` on both levels. The
 routed flow, the full sign-off runs and the project's own checks (`make
@@ -218,9 +219,9 @@ a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
 SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. A clean clone of commit 4fb6115 passed `.ci/run` with an
-empty HOME in 13 min 26 s, beside the fifth pass's seventh ECO round and
-the start of its second sign-off run (20 min 1 s at 16e7763). Other targets:
+engine's checks. A clean clone of commit a05029d passed `.ci/run` with an
+empty HOME in 14 min 2 s, beside the sixth pass's routing stage. Other
+targets:
 
 | Target | What it does |
 |---|---|
@@ -236,6 +237,8 @@ the start of its second sign-off run (20 min 1 s at 16e7763). Other targets:
 | `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
+| `make ring`, `make ring-fault` | The register ring bench: frames, fields, both crossings against close frame errors, core and ring resets and a stopped `ring_clk` (must pass), and on the ring crossings of commit 5dd8b42 (must fail) |
+| `make frame-reset`, `make frame-return`, `make sustained` | Pool benches that print how soon after a frame error's last beat a core reset keeps it, when `u_engine0`'s buffer counts free again after a frame error, and the codeword rate of 240 codewords at exactly 8 iterations |
 | `python3 model/find_directed.py` | Search for the directed codewords of `make cases` |
 | `openroad -python -no_init -exit scripts/lane_hops.py build/ldpc_pool/final.odb` | Longest hop of each lane stage on a routed top, from which the lane depths are derived |
 | `make signoff` | Both levels to GDS, the sign-off command on the engine and the top, the hand-off views, then the project's own checks (`make signoff-own`) |
