@@ -129,6 +129,13 @@ top       r2 pass 5    final stage (seven    -0.13      -0.18       -0.06     0 
                        rounds)
 top       r2 pass 5    sign-off run (seven   +0.23      0.00        +0.069    0          0     707,420       release 2.0 fifth pass record
                        rounds)
+engine    r2 pass 6    final stage           +0.60      0.00        -0.00     0          --    see record    release 2.0 sixth pass record
+engine    r2 pass 6    sign-off run          +0.60      0.00        +0.056    0          0     1,061,600     release 2.0 sixth pass record
+top       r2 pass 6    global route          -0.10      -0.10       +0.08     0          --    see record    release 2.0 sixth pass record
+top       r2 pass 6    final stage (seven    +0.16      0.00        +0.01     0          --    see record    release 2.0 sixth pass record
+                       rounds)
+top       r2 pass 6    sign-off run (seven   +0.16      0.00        +0.054    0          0     714,850       release 2.0 sixth pass record
+                       rounds)
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

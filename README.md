@@ -67,70 +67,76 @@ vectors, the specification of the engine at 12 and its design review
 (section 4), the engine RTL (616 cycles per iteration), the intake with two
 more pipeline stages, the trial synthesis (41,841 logic cells per engine
 against 46,210; run record of the trial synthesis at 12), the outlines and
-the floorplan review (design review, section 4.1). The RTL of release 2.0
-is frozen at commit 8ce3b3b, the last change to `rtl/` and `designs/`,
-which took `u_lane1` and `u_lane2` to one stage for the first pass's
-outline; the passes since have changed only the flow, constraints, checks
-and documents.
+the floorplan review (design review, section 4.1). The engine RTL of
+release 2.0 last changed at commit 8ce3b3b, which took `u_lane1` and
+`u_lane2` to one stage for the first pass's outline. The top's RTL last
+changed at commit 5bde8ac, in the register ring's two crossings: a frame
+error now sets `FRAME_ERR` however closely errors follow each other and
+whatever core reset follows it, also with `ring_clk` stopped, and after a
+core reset the core takes its cap only from an exchange made after the
+reset (interface document, sections 2 and 8; `make ring`). The RTL freeze
+of release 2.0 is declared once a pass on this RTL is signed off.
 
-Its fifth flow pass (flow of commit 4fb6115, run record of the fifth flow
-pass of release 2.0) laid the top out again from its floorplan on new views
-of the third pass's engine (flow of 4ee3dce, run record of the third flow
-pass of release 2.0): timing views whose setup and hold arcs are tables
-over the pin's transition (commit b60e086), an abstract that obstructs each
-pin's own wire (commit 1ba0437), and a seventh ECO round that sizes up the
-gate of each pin that breaks an antenna rule (commit 4fb6115):
+Its sixth flow pass (flow of commit 5bde8ac for the engine, which builds the
+third pass's engine again, and of 4fb6115 for the top; run record of the
+sixth flow pass of release 2.0) laid the top out from synthesis on that RTL:
 
-- Engine (third pass): `SIGNOFF OPEN ldpc_engine`, 25 checks passing and
+- Engine: `SIGNOFF OPEN ldpc_engine` at 5bde8ac, 25 checks passing and
   none failing, among them slack in every mode and corner (+0.597 / +0.056
   ns), electrical limits, DRC, LVS, IR drop and the die-area goal
-  (3,024,800 um2). The fill is 51.7% against at most 52% (`make
-  check-partitions`). Open are the pending rows: the bench runs below, the
-  coverage and mutants that they block, and the record.
-- Top (fifth pass): its second sign-off run ended `SIGNOFF OPEN
-  ldpc_pool` with 25 checks passing and none failing, among them slack in
-  every mode and corner (+0.234 / +0.069 ns), port skew (0.353 ns), clock
-  slew (104.9 ps), electrical limits, antenna, DRC (0), LVS, routing, IR
-  drop (VDD 0.136%, VSS 0.148%, PLL supply 0.017%) and the die-area goal
-  (20,213,340 um2); 324.8 mW. Its first run, after six rounds, had failed
-  only the antenna check (one net, 408.2 against 200 on Metal2), which the
-  seventh round repaired. Open are the bench runs below, coverage,
-  mutants, the levels check, which follows the engine, and the record.
-- Own checks on that pass: flat timing (+0.234 / +0.056 ns), insertion
-  (4.138 ns against 4.8), forwarded clocks (`llr_clk` +0.026 ns and
-  `dec_clk` +0.137 ns from their port registers' means, against 0.3 ns),
-  IR shares, the floorplan check with its fence and its three fault plans,
-  partitions (engine fill 51.7%), scan shift, four-state, engine abstract,
-  notch, lock and reset proofs pass, and `make handoff` built the hand-off
-  views from this pass. Every engine pin that is checked against a clock
-  reads within 0.014 ns of flat timing through the engine views (0.164 ns
-  on the third pass's views). The clock slew check measures nothing here
-  (no SDC clock path limit) and says SKIP.
+  (3,024,800 um2). Every bench run passes on the RTL and both netlists but
+  the locked testbench's channel run; open are that run, the coverage and
+  mutants that it blocks, and the record.
+- Top (sixth pass): its sign-off run ended `SIGNOFF OPEN ldpc_pool` with
+  25 checks passing and none failing, among them bench and gatesim on every
+  run but the channel run, crossings (12 of 12), slack in every mode and
+  corner (+0.159 / +0.054 ns), port skew (0.343 ns), clock slew (91.6 ps),
+  electrical limits, antenna, DRC, LVS, routing, IR drop (VDD 0.129%, VSS
+  0.139%, PLL supply 0.017%) and the die-area goal (20,213,340 um2); 324.7
+  mW. Open are the channel run, coverage, mutants, the levels check, which
+  follows the engine, and the record. The seventh (antenna) round found no
+  miss on this top and changed no cell.
+- Own checks on that pass: flat timing (+0.159 / +0.053 ns), insertion
+  (4.240 ns against 4.8), IR shares, the floorplan check with its fence and
+  its three fault plans, partitions (engine fill 51.7%), scan shift,
+  four-state, engine abstract, notch, lock and reset proofs pass, and `make
+  handoff` built the hand-off views from this pass. Every engine pin that
+  is checked against a clock reads within 0.009 ns of flat timing through
+  the engine views. The forwarded-clock check fails: `llr_clk` lies 0.119
+  ns before and `dec_clk` 0.166 ns after their port registers' means
+  (within 0.3 ns), but 10 of `dec_clk`'s 81 port registers lie over 0.3 ns
+  from their mean at the slow corner, worst `u_dec_port/store_read_q[0]` at
+  +0.348 ns, in the decoded port (whose FIFO clock gates review fault N8
+  concerns; the cause was not traced). The
+  sign-off command's port skew check (0.343 ns against 0.5 ns) passes. The
+  clock slew check measures nothing here (no SDC clock path limit) and says
+  SKIP.
 
-The fourth pass (flow of commit 16e7763, run record of the fourth flow pass
-of release 2.0) had passed the top's sign-off run in every check but the
-stale IR pending row (+0.262 / +0.043 ns), on the older views.
-
-The second pass (flow of commit 776f87d, run record of the second flow pass
-of release 2.0) had ended the top's sign-off run with no failing check
+The fifth pass (flow of commit 4fb6115 on the RTL of 8ce3b3b, run record of
+the fifth flow pass of release 2.0) had ended the top's sign-off run with
+no failing check (+0.234 / +0.069 ns, DRC 0, IR 0.148%); its layout holds
+the ring crossings of 8ce3b3b. The fourth pass (flow of commit 16e7763) had
+passed the top's sign-off run in every check but the stale IR pending row
+(+0.262 / +0.043 ns), on older views. The second pass (flow of commit
+776f87d) had ended the top's sign-off run with no failing check
 (`SIGNOFF OPEN`, +0.123 / +0.045 ns) on engines of 415 rows, and failed
-only the partition check (52.15%). The
-engine's timing views carry derated setup and hold arcs, since
-`write_timing_model` leaves the SDC's derates out (that record, section 2).
+only the partition check (52.15%). The engine's timing views carry derated
+setup and hold arcs, since `write_timing_model` leaves the SDC's derates out
+(run record of the second flow pass of release 2.0, section 2).
 
-Open: the floorplan review's open fault N10 (the PLL's reference input 337
-um from its pin along the axes), sign-off of both levels, the record and the
-clean-checkout build. The engine views' gap to flat timing, traced to the
-views' 0 ns input transition (run record of the fourth flow pass, section
-4), and the abstract's missing 0.42 um of each pin's own wire, behind the
-fourth top's M5.b notch, are both fixed and laid out in the fifth pass. The
-timing ECO rounds (`flow/tcl/eco.tcl`) report an antenna miss that their
-diode repair leaves but do not fail on it; the seventh round fails on one
-(run record of the fifth flow pass, section 6). The top-level testbench's channel run expects the
-iteration counts of `NM` = 16 and fails at 12, and the sign-off command
-then measures neither coverage nor mutants; the engine configuration's
-`test=core_reset` run reads BUSY at the ring edge at which it falls. Each
-miss is listed in `signoff/pending` with its figure.
+Open: the forwarded-clock check's miss on the sixth top (above), the
+floorplan review's open fault N10 (the PLL's reference input 337 um from
+its pin along the axes), sign-off of both levels, the record and the
+clean-checkout build. The timing ECO rounds (`flow/tcl/eco.tcl`) report an
+antenna miss that their diode repair leaves but do not fail on it; the
+seventh round fails on one (run record of the fifth flow pass, section 6).
+The top-level testbench's channel run expects the iteration counts of `NM`
+= 16 and fails at 12, and the sign-off command then measures neither
+coverage nor mutants. Each miss is listed in `signoff/pending` with its
+figure. The engine configuration's `test=core_reset` run, which read
+`BUSY` at the ring edge at which it fell, passes since the cap exchange
+after a core reset ends later; the read race that it showed is the one
+that the interface document describes (section 8), not removed.
 
 **Release 1.0** is made from commit 5c968e6 (flow, constraints, checks and
 hand-off scripts; later commits change only documents, records and the
@@ -285,7 +291,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout figures from the third flow pass, flow of 4ee3dce; the top's and the own checks' from the fifth, flow of 4fb6115):
+Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow pass (the engine built by the flow of 5bde8ac, which is the third pass's engine again; the top by the flow of 4fb6115):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -294,14 +300,15 @@ Release 2.0's figures so far, on the RTL of commit 8ce3b3b (the engine's layout 
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.234 / +0.069 ns | engine sign-off run of the third pass, top's second sign-off run of the fifth pass of release 2.0 |
-| Flat timing across both levels | met | +0.234 ns (func, slow); +0.056 ns hold (func, fast) | `make check-flat-timing`, fifth pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.138 ns | `make check-insertion`, fifth pass of release 2.0 |
-| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, third pass's engine, run again on the fifth pass |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the third pass's engine and the fifth pass's top sign-off runs |
-| Static IR drop, top | 1.5% | VDD 0.136%, VSS 0.148%, PLL supply 0.017% (VSS 3.050% on the third pass, whose hub's top row had no VSS rail) | top's second sign-off run, fifth pass of release 2.0 |
-| Port skew, top, func | 0.5 ns | 0.353 ns | top's second sign-off run, fifth pass of release 2.0 |
-| Power, workload | -- | engine 67.8 mW; top 324.8 mW | engine sign-off run of the third pass, top's second sign-off run of the fifth pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.159 / +0.054 ns | engine and top sign-off runs of the sixth pass of release 2.0 |
+| Flat timing across both levels | met | +0.159 ns (func, slow); +0.053 ns hold (bypass, fast) | `make check-flat-timing`, sixth pass of release 2.0 |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.240 ns | `make check-insertion`, sixth pass of release 2.0 |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` -0.119 ns, `dec_clk` +0.166 ns from their port registers' means; 10 of `dec_clk`'s 81 port registers over 0.3 ns from their mean (worst +0.348 ns), not met | `make check-forwarded-clocks`, sixth pass of release 2.0 |
+| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, sixth pass |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the sixth pass's sign-off runs |
+| Static IR drop, top | 1.5% | VDD 0.129%, VSS 0.139%, PLL supply 0.017% | top sign-off run, sixth pass of release 2.0, and `make check-ir` on it |
+| Port skew, top, func | 0.5 ns | 0.343 ns | top sign-off run, sixth pass of release 2.0 |
+| Power, workload | -- | engine 67.8 mW; top 324.7 mW | engine and top sign-off runs, sixth pass of release 2.0 |
 
 ## Layout of the repository
 
