@@ -225,9 +225,9 @@ a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
 SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. A clean clone of commit a05029d passed `.ci/run` with an
-empty HOME in 14 min 2 s, beside the sixth pass's routing stage. Other
-targets:
+engine's checks. A clean clone of commit b2727ac passed `.ci/run` with an
+empty HOME in 13 min 30 s (a05029d in 14 min 2 s, beside the sixth pass's
+routing stage). Other targets:
 
 | Target | What it does |
 |---|---|
