@@ -136,6 +136,13 @@ top       r2 pass 6    final stage (seven    +0.16      0.00        +0.01     0 
                        rounds)
 top       r2 pass 6    sign-off run (seven   +0.16      0.00        +0.054    0          0     714,850       release 2.0 sixth pass record
                        rounds)
+top       r2 pass 6    sign-off run (first   +0.16      0.00        pass      0          --    not kept      release 2.0 sixth pass record
+                       eighth round; fanout
+                       fails, stopped)
+top       r2 pass 6    final stage (eight    +0.16      0.00        +0.01     0          --    see record    release 2.0 sixth pass record
+                       rounds)
+top       r2 pass 6    sign-off run (eight   +0.16      0.00        +0.053    0          0     715,100       release 2.0 sixth pass record
+                       rounds)
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

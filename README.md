@@ -78,8 +78,10 @@ reset (interface document, sections 2 and 8; `make ring`). The RTL freeze
 of release 2.0 is declared once a pass on this RTL is signed off.
 
 Its sixth flow pass (flow of commit 5bde8ac for the engine, which builds the
-third pass's engine again, and of 4fb6115 for the top; run record of the
-sixth flow pass of release 2.0) laid the top out from synthesis on that RTL:
+third pass's engine again, and of 4fb6115 for the top, with an eighth ECO
+round added at b61e964; run record of the sixth flow pass of release 2.0)
+laid the top out from synthesis on that RTL. The figures below are those
+of its eight-round top (sections 7 and 8 of the record):
 
 - Engine: `SIGNOFF OPEN ldpc_engine` at 5bde8ac, 25 checks passing and
   none failing, among them slack in every mode and corner (+0.597 / +0.056
@@ -87,30 +89,33 @@ sixth flow pass of release 2.0) laid the top out from synthesis on that RTL:
   (3,024,800 um2). Every bench run passes on the RTL and both netlists but
   the locked testbench's channel run; open are that run, the coverage and
   mutants that it blocks, and the record.
-- Top (sixth pass): its sign-off run ended `SIGNOFF OPEN ldpc_pool` with
-  25 checks passing and none failing, among them bench and gatesim on every
-  run but the channel run, crossings (12 of 12), slack in every mode and
-  corner (+0.159 / +0.054 ns), port skew (0.343 ns), clock slew (91.6 ps),
-  electrical limits, antenna, DRC, LVS, routing, IR drop (VDD 0.129%, VSS
-  0.139%, PLL supply 0.017%) and the die-area goal (20,213,340 um2); 324.7
-  mW. Open are the channel run, coverage, mutants, the levels check, which
-  follows the engine, and the record. The seventh (antenna) round found no
-  miss on this top and changed no cell.
+- Top (sixth pass, eight rounds): its sign-off run ended `SIGNOFF OPEN
+  ldpc_pool` with 25 checks passing and none failing, among them bench and
+  gatesim on every run but the channel run, crossings (12 of 12), slack in
+  every mode and corner (+0.159 / +0.053 ns), port skew (0.292 ns), clock
+  slew (91.6 ps), electrical limits, antenna, DRC, LVS, routing, IR drop
+  (VDD 0.129%, VSS 0.139%, PLL supply 0.017%) and the die-area goal
+  (20,213,340 um2); 324.8 mW. Open are the channel run, coverage, mutants,
+  the levels check, which follows the engine, and the record. The seventh
+  (antenna) round found no miss on this top and changed no cell. The eighth
+  round (`eco_port_clock.tcl`) moved the decoded port's 10 control
+  registers, which the clock tree had hung on leaves at the end of a 1.3 mm
+  branch, to an ungated branch of 7 chain and 3 leaf buffers beside the
+  port's clock gate.
 - Own checks on that pass: flat timing (+0.159 / +0.053 ns), insertion
-  (4.240 ns against 4.8), IR shares, the floorplan check with its fence and
-  its three fault plans, partitions (engine fill 51.7%), scan shift,
-  four-state, engine abstract, notch, lock and reset proofs pass, and `make
-  handoff` built the hand-off views from this pass. Every engine pin that
-  is checked against a clock reads within 0.009 ns of flat timing through
-  the engine views. The forwarded-clock check fails: `llr_clk` lies 0.119
-  ns before and `dec_clk` 0.166 ns after their port registers' means
-  (within 0.3 ns), but 10 of `dec_clk`'s 81 port registers lie over 0.3 ns
-  from their mean at the slow corner, worst `u_dec_port/store_read_q[0]` at
-  +0.348 ns, in the decoded port (whose FIFO clock gates review fault N8
-  concerns; the cause was not traced). The
-  sign-off command's port skew check (0.343 ns against 0.5 ns) passes. The
-  clock slew check measures nothing here (no SDC clock path limit) and says
-  SKIP.
+  (4.240 ns against 4.8), forwarded clocks (`llr_clk` 0.119 ns before and
+  `dec_clk` 0.174 ns after their port registers' means at slow, every port
+  register within 0.105 ns of its mean), IR shares, partitions (engine fill
+  51.7%), scan shift, four-state and the hand-off views (`make handoff`,
+  `handoff-check`) pass on the eight-round top; the floorplan check with
+  its fence and its three fault plans, the engine's scan, four-state and
+  abstract, notch and the lock and reset proofs passed on the same placed
+  top, engine and RTL. Every engine pin that is checked against a clock
+  reads within 0.009 ns of flat timing through the engine views. The clock
+  slew check measures nothing here (no SDC clock path limit) and says SKIP.
+  On the seven-round top the forwarded-clock check had failed (10 of
+  `dec_clk`'s 81 port registers up to 0.348 ns after their mean); the
+  eighth round mends it.
 
 The fifth pass (flow of commit 4fb6115 on the RTL of 8ce3b3b, run record of
 the fifth flow pass of release 2.0) had ended the top's sign-off run with
@@ -124,8 +129,7 @@ only the partition check (52.15%). The engine's timing views carry derated
 setup and hold arcs, since `write_timing_model` leaves the SDC's derates out
 (run record of the second flow pass of release 2.0, section 2).
 
-Open: the forwarded-clock check's miss on the sixth top (above), the
-floorplan review's open fault N10 (the PLL's reference input 337 um from
+Open: the floorplan review's open fault N10 (the PLL's reference input 337 um from
 its pin along the axes), sign-off of both levels, the record and the
 clean-checkout build. The timing ECO rounds (`flow/tcl/eco.tcl`) report an
 antenna miss that their diode repair leaves but do not fail on it; the
@@ -239,7 +243,7 @@ routing stage). Other targets:
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF (each pin's own wire obstructed as drawn), Liberty views one corner a session (setup and hold as tables over the pin's transition), GDS |
 | `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), a seventh round that sizes up the gate of each pin that breaks an antenna rule and fails if a miss is left (`eco_antenna.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
+| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), a seventh round that sizes up the gate of each pin that breaks an antenna rule and fails if a miss is left (`eco_antenna.tcl`), an eighth round that moves a forwarded clock's late port registers to an ungated branch beside their clock gate and repairs hold (`eco_port_clock.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
 | `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
@@ -291,7 +295,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow pass (the engine built by the flow of 5bde8ac, which is the third pass's engine again; the top by the flow of 4fb6115):
+Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow pass (the engine built by the flow of 5bde8ac, which is the third pass's engine again; the top by the flow of 4fb6115 with the eighth ECO round of b61e964, the eight-round top):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -300,15 +304,15 @@ Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow 
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.159 / +0.054 ns | engine and top sign-off runs of the sixth pass of release 2.0 |
-| Flat timing across both levels | met | +0.159 ns (func, slow); +0.053 ns hold (bypass, fast) | `make check-flat-timing`, sixth pass of release 2.0 |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.240 ns | `make check-insertion`, sixth pass of release 2.0 |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` -0.119 ns, `dec_clk` +0.166 ns from their port registers' means; 10 of `dec_clk`'s 81 port registers over 0.3 ns from their mean (worst +0.348 ns), not met | `make check-forwarded-clocks`, sixth pass of release 2.0 |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.159 / +0.053 ns | engine sign-off run of the sixth pass of release 2.0; top sign-off run of its eight-round top |
+| Flat timing across both levels | met | +0.159 ns (func, slow); +0.053 ns hold (bypass, fast) | `make check-flat-timing`, sixth pass of release 2.0, eight-round top |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.240 ns | `make check-insertion`, sixth pass of release 2.0, eight-round top |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` -0.119 ns, `dec_clk` +0.174 ns from their port registers' means (slow); every port register within 0.105 ns of its mean | `make check-forwarded-clocks`, sixth pass of release 2.0, eight-round top |
 | Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, sixth pass |
 | Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the sixth pass's sign-off runs |
-| Static IR drop, top | 1.5% | VDD 0.129%, VSS 0.139%, PLL supply 0.017% | top sign-off run, sixth pass of release 2.0, and `make check-ir` on it |
-| Port skew, top, func | 0.5 ns | 0.343 ns | top sign-off run, sixth pass of release 2.0 |
-| Power, workload | -- | engine 67.8 mW; top 324.7 mW | engine and top sign-off runs, sixth pass of release 2.0 |
+| Static IR drop, top | 1.5% | VDD 0.129%, VSS 0.139%, PLL supply 0.017% | top sign-off run, sixth pass of release 2.0, eight-round top, and `make check-ir` on it |
+| Port skew, top, func | 0.5 ns | 0.292 ns | top sign-off run, sixth pass of release 2.0, eight-round top |
+| Power, workload | -- | engine 67.8 mW; top 324.8 mW | engine and top sign-off runs, sixth pass of release 2.0 (top: eight rounds) |
 
 ## Layout of the repository
 
