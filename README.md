@@ -129,9 +129,9 @@ only the partition check (52.15%). The engine's timing views carry derated
 setup and hold arcs, since `write_timing_model` leaves the SDC's derates out
 (run record of the second flow pass of release 2.0, section 2).
 
-Open: the floorplan review's open fault N10 (the PLL's reference input 337 um from
-its pin along the axes), sign-off of both levels, the record and the
-clean-checkout build. The timing ECO rounds (`flow/tcl/eco.tcl`) report an
+Open: the floorplan review's open fault N10 (the PLL's reference input 337
+um from its pin along the axes), sign-off of both levels, the record and
+the clean-checkout build. The timing ECO rounds (`flow/tcl/eco.tcl`) report an
 antenna miss that their diode repair leaves but do not fail on it; the
 seventh round fails on one (run record of the fifth flow pass, section 6).
 The top-level testbench's channel run expects the iteration counts of `NM`
@@ -229,9 +229,8 @@ a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
 SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. A clean clone of commit b2727ac passed `.ci/run` with an
-empty HOME in 13 min 30 s (a05029d in 14 min 2 s, beside the sixth pass's
-routing stage). Other targets:
+engine's checks. A clean clone of commit b7c5aa9 passed `.ci/run` with an
+empty HOME in 13 min 48 s (b2727ac in 13 min 30 s). Other targets:
 
 | Target | What it does |
 |---|---|
