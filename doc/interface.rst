@@ -73,9 +73,10 @@ asserts after the first core clock edge following the edge that takes the
 erroneous codeword's last beat keeps the error, also while ``ring_clk`` is
 stopped, and ``FRAME_ERR`` is set once ``ring_clk`` runs (bench ``make
 frame-reset`` on the RTL). An error whose last beat is taken during a ring
-reset, or within the two core clock edges of its release, is not kept. In func
-mode a PLL reset (``PLL_RST`` or a lost lock) also clears an error that has
-not yet crossed, which takes about three ``ring_clk`` cycles.
+reset, or at the first core clock edge after its release, is not kept, and
+one taken at the second edge may be lost. In func mode a PLL reset
+(``PLL_RST`` or a lost lock) also clears an error that has not yet crossed,
+which takes about three ``ring_clk`` cycles.
 
 ``llr_ready`` is driven from a register. It is low during a core reset, until
 the core holds the current iteration cap, and at a codeword boundary while no

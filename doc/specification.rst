@@ -532,7 +532,7 @@ low in reset. ``LOCK`` rises 64 reference cycles after reset is released and
 falls at once when reset is asserted.
 
 The divider fields change only while the PLL is held in reset, so they are
-timed as quasi-static (section 8 of the interface document gives the ring
+timed as quasi-static (section 7.2 of the interface document gives the ring
 rules that ensure this).
 
 7.4 Resets

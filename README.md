@@ -264,7 +264,7 @@ views or the engines' own runs (E) and the PLL's estimated views (P).
 
 | Target | Limit | Measured | Run | Rests on |
 |---|---|---|---|---|
-| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
+| Cycles per codeword, mean of 8 iterations | 1,650 | 1,506 in the workload run of 24 codewords, from its fifth release (not a sustained figure: at that workload's mean of 7.833 iterations of 792 cycles, four engines release a codeword no faster than every 1,551 cycles in a sustained run) | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
 | Cycles per iteration | 800 | 793 | bench `test=workload` (engine sign-off run of the fifth pass, top sign-off run of the seventh pass) | -- |
 | Engine logic cells (size check) | 51,000; the limits' cell ceiling 34,000 (twice the estimate), the plan 17,000 | 46,210 (49,344 after synthesis, buffers and ties included) | engine sign-off run, fifth pass | -- |
 | Top logic cells (size check) | 45,000; the limits' cell ceiling 30,000 (twice the estimate), the plan 15,000 | 26,797 (29,326 after synthesis) | ECO 1 sign-off run | -- |
