@@ -55,7 +55,7 @@ include tests/unit/top/top.mk
 .PHONY: ci-function-engine-benches ci-function-benches
 
 ci:
-	$(MAKE) check-lock-bypass check-reset-release
+	$(MAKE) check-lock-bypass check-reset-release check-antenna-fault
 	$(MAKE) -j3 ci-function-pool ci-function-engine-benches ci-flow
 
 ci-function: ci-function-pool ci-function-engine
@@ -142,7 +142,7 @@ signoff:
 # also run on a bad input that must fail
 signoff-own: check-flat-timing check-insertion check-partitions check-ir check-clock-slew \
              check-forwarded-clocks check-reset-release gates-scan gates-xprop engine-abstract-check \
-             check-lock-bypass handoff-check
+             check-lock-bypass handoff-check check-antenna-gds
 
 signoff-engine: engine-final engine-views
 	$(SIGNOFF) run signoff/ldpc_engine.toml -j $(JOBS)

@@ -127,7 +127,8 @@ $(eval $(call flow_stage,ldpc_engine,gpl,pins.odb,$(FLOW_ROOT)/flow/tcl/global_p
 $(eval $(call flow_stage,ldpc_engine,place,gpl.odb,$(FLOW_ROOT)/flow/tcl/detail_place.tcl,$(REPORT_TCL) $(READ_TCL)))
 
 $(eval $(call flow_late_stage,ldpc_engine,cts,place.odb,$(FLOW_ROOT)/flow/tcl/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl))
-$(eval $(call flow_late_stage,ldpc_engine,grt,cts.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,diodes,cts.odb,$(ENGINE_FLOW)/diodes.tcl,$(FLOW_ROOT)/flow/tcl/macro_diodes.tcl))
+$(eval $(call flow_late_stage,ldpc_engine,grt,diodes.odb,$(FLOW_ROOT)/flow/tcl/grt.tcl,$(FLOW_ROOT)/flow/tcl/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_engine,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_late_stage,ldpc_engine,final,route.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_engine))
@@ -223,7 +224,7 @@ $(eval $(call flow_stage,ldpc_pool,place,anchor.odb,$(FLOW_ROOT)/flow/tcl/detail
 
 $(eval $(call flow_late_stage,ldpc_pool,cts,place.odb,$(POOL_FLOW)/cts.tcl,$(REPORT_TCL) $(FLOW_ROOT)/flow/tcl/clock_fanout.tcl $(POOL_FLOW)/engine_clock.tcl $(POOL_FLOW)/gate_balance.tcl $(POOL_FLOW)/forward_tap.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,shift,cts.odb,$(POOL_FLOW)/shift_hold.tcl,$(FLOW_ROOT)/flow/tcl/load.tcl))
-$(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl))
+$(eval $(call flow_late_stage,ldpc_pool,diodes,shift.odb,$(POOL_FLOW)/diodes.tcl,$(FLOW_ROOT)/flow/tcl/macro_diodes.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,grt,diodes.odb,$(POOL_FLOW)/grt.tcl,$(FLOW_ROOT)/flow/tcl/grt.tcl $(POOL_FLOW)/fastroute.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,route,grt.odb,$(FLOW_ROOT)/flow/tcl/route.tcl))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics,route.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl))

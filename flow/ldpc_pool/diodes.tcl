@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(PROJECT_ROOT)/flow/tcl/load.tcl
+source $::env(PROJECT_ROOT)/flow/tcl/macro_diodes.tcl
 
 # The engine's abstract carries no antenna areas, so check_antennas cannot see
 # a top wire that ends on an engine input, or one that an engine output
@@ -56,6 +57,21 @@ foreach inst [$block getInsts] {
     }
 }
 puts "diodes.tcl: $added diodes at engine pins and the gates they drive"
+
+# The reorder SRAM and the PLL get theirs as the engine's SRAMs do
+# (macro_diodes.tcl): beside each input and beside each gate an output drives.
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "ldpc_engine"} {
+        lappend macros $inst
+    }
+}
+if {[llength $macros] != 2} {
+    error "diodes.tcl: expected the SRAM and the PLL, found [llength $macros] other macros"
+}
+set added [macro_diodes $block $diode macro_diode_ $macros $::env(MACRO_HALO)]
+puts "diodes.tcl: $added diodes at the SRAM's and the PLL's inputs and the gates their outputs drive"
 
 global_connect
 detailed_placement

@@ -185,3 +185,44 @@ check-reset-release:
 	sed 's|rtl/common/reset_sync.sv|$(CHECK_OUT)/reset_release/reset_sync_bad.sv|' $(CHECK_SCRIPTS)/reset_release.ys \
 	    > $(CHECK_OUT)/reset_release/bad.ys
 	$(call check_must_fail,yosys -s $(CHECK_OUT)/reset_release/bad.ys,$(CHECK_OUT)/faults/reset_release.log,proof did fail)
+
+# ------------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ------------------------------------------------------------------------------
+
+# The kit's antenna deck, changed so that a driver or diode counts only from
+# the metal that joins it, on each level's GDS with the macros' own metal and
+# gates (antenna_gds.py). The deck is written at run time outside the
+# repository. The bad input is a gate under a Metal4 plate with no diode.
+CHECK_ENGINE_GDS     ?= build/ldpc_engine/final.gds
+CHECK_TOP_GDS        ?= build/ldpc_pool/final.gds
+CHECK_ANTENNA_JOBS   ?= 4
+CHECK_ANTENNA_DECK   := $(CHECK_OUT)/antenna/strict.drc
+
+.PHONY: check-antenna-gds check-antenna-fault check-antenna-engine-fault check-antenna-engine check-antenna-pool \
+        check-antenna-deck
+
+check-antenna-gds: check-antenna-fault check-antenna-engine-fault check-antenna-engine check-antenna-pool
+
+check-antenna-deck:
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/antenna_gds.py deck --out $(CHECK_ANTENNA_DECK)
+
+check-antenna-fault: check-antenna-deck
+	$(PYTHON_EXE) $(CHECK_FAULTS)/antenna_plate.py $(CHECK_OUT)/antenna/plate.gds
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/antenna_gds.py run --deck $(CHECK_ANTENNA_DECK) \
+	    --gds $(CHECK_OUT)/antenna/plate.gds --top antenna_plate --out $(CHECK_OUT)/antenna/plate --threads 1,$(CHECK_OUT)/faults/antenna_plate.log,Ant.b_Metal4: 1 items)
+
+# The routed engine without its diodes must fail as well
+check-antenna-engine-fault: check-antenna-deck
+	$(PYTHON_EXE) $(CHECK_FAULTS)/strip_diodes.py $(CHECK_ENGINE_GDS) ldpc_engine $(CHECK_OUT)/antenna/engine_no_diodes.gds
+	$(call check_must_fail,$(CHECK_PYTHON) $(CHECK_SCRIPTS)/antenna_gds.py run --deck $(CHECK_ANTENNA_DECK) \
+	    --gds $(CHECK_OUT)/antenna/engine_no_diodes.gds --top ldpc_engine --out $(CHECK_OUT)/antenna/engine_no_diodes \
+	    --threads $(CHECK_ANTENNA_JOBS),$(CHECK_OUT)/faults/antenna_engine_no_diodes.log,Ant.b_Metal4: [1-9])
+
+check-antenna-engine: check-antenna-deck
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/antenna_gds.py run --deck $(CHECK_ANTENNA_DECK) --gds $(CHECK_ENGINE_GDS) \
+	    --top ldpc_engine --out $(CHECK_OUT)/antenna/ldpc_engine --threads $(CHECK_ANTENNA_JOBS)
+
+check-antenna-pool: check-antenna-deck
+	$(CHECK_PYTHON) $(CHECK_SCRIPTS)/antenna_gds.py run --deck $(CHECK_ANTENNA_DECK) --gds $(CHECK_TOP_GDS) \
+	    --top ldpc_pool --out $(CHECK_OUT)/antenna/ldpc_pool --threads $(CHECK_ANTENNA_JOBS)
