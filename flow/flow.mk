@@ -243,7 +243,9 @@ $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics7,eco6.odb,$(FLOW_ROOT)/flo
 $(eval $(call flow_eco_stage,ldpc_pool,eco7,eco6.odb,$(POOL_FLOW)/eco_antenna.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk $(POOL_FLOW)/eco5.mk $(POOL_FLOW)/eco6.mk,eco7.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics8,eco7.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco8.mk))
 $(eval $(call flow_eco_stage,ldpc_pool,eco8,eco7.odb,$(POOL_FLOW)/eco_port_clock.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk $(POOL_FLOW)/eco5.mk $(POOL_FLOW)/eco6.mk $(POOL_FLOW)/eco7.mk,eco8.mk))
-$(eval $(call flow_late_stage,ldpc_pool,straps,eco8.odb,$(POOL_FLOW)/strap_clear.tcl))
+$(eval $(call flow_eco_stage,ldpc_pool,eco_parasitics9,eco8.odb,$(FLOW_ROOT)/flow/tcl/eco_parasitics.tcl,,eco9.mk))
+$(eval $(call flow_eco_stage,ldpc_pool,eco9,eco8.odb,$(POOL_FLOW)/eco_diode.tcl,$(FLOW_ROOT)/flow/tcl/eco.tcl $(POOL_FLOW)/fastroute.tcl $(POOL_FLOW)/eco2.mk $(POOL_FLOW)/eco3.mk $(POOL_FLOW)/eco4.mk $(POOL_FLOW)/eco5.mk $(POOL_FLOW)/eco6.mk $(POOL_FLOW)/eco7.mk $(POOL_FLOW)/eco8.mk,eco9.mk))
+$(eval $(call flow_late_stage,ldpc_pool,straps,eco9.odb,$(POOL_FLOW)/strap_clear.tcl))
 $(eval $(call flow_late_stage,ldpc_pool,final,straps.odb,$(FLOW_ROOT)/flow/tcl/final.tcl))
 $(eval $(call flow_gds,ldpc_pool,GDS_ALLOW_EMPTY='$(POOL_GDS_EMPTY)'))
 
@@ -256,6 +258,7 @@ $(POOL)/eco5.odb: $(POOL)/eco_parasitics5.odb
 $(POOL)/eco6.odb: $(POOL)/eco_parasitics6.odb
 $(POOL)/eco7.odb: $(POOL)/eco_parasitics7.odb
 $(POOL)/eco8.odb: $(POOL)/eco_parasitics8.odb
+$(POOL)/eco9.odb: $(POOL)/eco_parasitics9.odb
 $(POOL)/final.gds: $(ENGINE_VIEWS)/ldpc_engine.gds
 
 pool-synth: $(POOL)/synth.v
