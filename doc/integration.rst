@@ -157,6 +157,13 @@ stays open on TopMetal1, where the supply straps enter. The partition check
 judges the keep-out; on the seventh pass's routed top it found no cell and no
 foreign signal wire in it (run record of the seventh pass, section 4).
 
+Each PLL signal input has an antenna diode on its net just outside the
+keep-out, and each gate that a PLL output drives has one beside it, as at
+every hard macro of the block. The abstract carries no antenna areas and the
+block's GDS holds no PLL layout, so no check of the block measures the
+PLL's own wire and gates, for which the PLL's layout must meet the kit's
+antenna rules itself.
+
 5.2 Supply straps
 -----------------
 

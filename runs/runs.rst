@@ -143,6 +143,17 @@ top       r2 pass 6    final stage (eight    +0.16      0.00        +0.01     0 
                        rounds)
 top       r2 pass 6    sign-off run (eight   +0.16      0.00        +0.053    0          0     715,100       release 2.0 sixth pass record
                        rounds)
+engine    r2 pass 7    global route          +0.12      0.00        +0.07     0          --    1,069,149     release 2.0 seventh pass record
+engine    r2 pass 7    final stage           +0.60      0.00        +0.02     0          --    1,069,149     release 2.0 seventh pass record
+engine    r2 pass 7    sign-off run          +0.60      0.00        +0.052    0          0     1,069,200     release 2.0 seventh pass record
+top       r2 pass 7    global route          -0.05      -0.05       +0.08     0          --    see record    release 2.0 seventh pass record
+top       r2 pass 7    sign-off run (eight   +0.16      0.00        +0.046    0          0     717,750       release 2.0 seventh pass record
+                       rounds)
+top       r2 pass 7    final stage (nine     -0.14      -0.57       +0.07     0          --    see record    release 2.0 seventh pass record
+                       rounds; SDC read
+                       before extraction)
+top       r2 pass 7    sign-off run (nine    +0.16      0.00        +0.046    0          0     717,760       release 2.0 seventh pass record
+                       rounds)
 ========  ===========  ====================  =========  ==========  ========  =========  ====  ============  ==============================
 
 The first engine run at ``NM`` = 12 on release 1.1's outline failed the

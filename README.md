@@ -77,45 +77,56 @@ core reset the core takes its cap only from an exchange made after the
 reset (interface document, sections 2 and 8; `make ring`). The RTL freeze
 of release 2.0 is declared once a pass on this RTL is signed off.
 
-Its sixth flow pass (flow of commit 5bde8ac for the engine, which builds the
-third pass's engine again, and of 4fb6115 for the top, with an eighth ECO
-round added at b61e964; run record of the sixth flow pass of release 2.0)
-laid the top out from synthesis on that RTL. The figures below are those
-of its eight-round top (sections 7 and 8 of the record):
+Its seventh flow pass (flow of commit 359551c, with a ninth ECO round on
+the top added at e06408f; run record of the seventh flow pass of release
+2.0) laid out both levels from synthesis on that RTL. Its flow puts an
+antenna diode beside every signal input of each hard macro (the engine's
+SRAMs; at the top the engines, the reorder SRAM and the PLL) and beside
+every gate that a macro output drives, and `make check-antenna-gds` runs
+the kit's antenna deck on each level's GDS, the SRAMs' own metal and gates
+included, with a driver or diode counted only from the metal that joins it.
+The figures below are those of its nine-round top (sections 3, 7 and 8 of
+the record):
 
-- Engine: `SIGNOFF OPEN ldpc_engine` at 5bde8ac, 25 checks passing and
-  none failing, among them slack in every mode and corner (+0.597 / +0.056
-  ns), electrical limits, DRC, LVS, IR drop and the die-area goal
-  (3,024,800 um2). Every bench run passes on the RTL and both netlists but
-  the locked testbench's channel run; open are that run, the coverage and
-  mutants that it blocks, and the record.
-- Top (sixth pass, eight rounds): its sign-off run ended `SIGNOFF OPEN
+- Engine: `SIGNOFF OPEN ldpc_engine`, 25 checks passing and none failing,
+  among them slack in every mode and corner (+0.597 / +0.052 ns),
+  electrical limits, antenna, DRC, LVS, IR drop (VDD 0.082%, VSS 0.089%)
+  and the die-area goal (3,024,800 um2); 67.8 mW. Every bench run passes on
+  the RTL and both netlists but the locked testbench's channel run; open are
+  that run, the coverage and mutants that it blocks, and the record. The
+  GDS antenna check reads no item over the ratio of 200 (with the 1,387
+  diodes removed from the GDS it reads 88, up to 464.8, inside three
+  SRAMs).
+- Top (seventh pass, nine rounds): its sign-off run ended `SIGNOFF OPEN
   ldpc_pool` with 25 checks passing and none failing, among them bench and
   gatesim on every run but the channel run, crossings (12 of 12), slack in
-  every mode and corner (+0.159 / +0.053 ns), port skew (0.292 ns), clock
-  slew (91.6 ps), electrical limits, antenna, DRC, LVS, routing, IR drop
-  (VDD 0.129%, VSS 0.139%, PLL supply 0.017%) and the die-area goal
-  (20,213,340 um2); 324.8 mW. Open are the channel run, coverage, mutants,
-  the levels check, which follows the engine, and the record. The seventh
-  (antenna) round found no miss on this top and changed no cell. The eighth
-  round (`eco_port_clock.tcl`) moved the decoded port's 10 control
-  registers, which the clock tree had hung on leaves at the end of a 1.3 mm
-  branch, to an ungated branch of 7 chain and 3 leaf buffers beside the
-  port's clock gate.
-- Own checks on that pass: flat timing (+0.159 / +0.053 ns), insertion
-  (4.240 ns against 4.8), forwarded clocks (`llr_clk` 0.119 ns before and
-  `dec_clk` 0.174 ns after their port registers' means at slow, every port
-  register within 0.105 ns of its mean), IR shares, partitions (engine fill
-  51.7%), scan shift, four-state and the hand-off views (`make handoff`,
-  `handoff-check`) pass on the eight-round top; the floorplan check with
-  its fence and its three fault plans, the engine's scan, four-state and
-  abstract, notch and the lock and reset proofs passed on the same placed
-  top, engine and RTL. Every engine pin that is checked against a clock
-  reads within 0.009 ns of flat timing through the engine views. The clock
-  slew check measures nothing here (no SDC clock path limit) and says SKIP.
-  On the seven-round top the forwarded-clock check had failed (10 of
-  `dec_clk`'s 81 port registers up to 0.348 ns after their mean); the
-  eighth round mends it.
+  every mode and corner (+0.159 / +0.046 ns), port skew (0.227 ns), clock
+  slew (72.9 ps), electrical limits, antenna, DRC, LVS, routing, IR drop
+  (VDD 0.111%, VSS 0.133%, PLL supply 0.017%) and the die-area goal
+  (20,213,340 um2); 324.7 mW. Open are the channel run, coverage, mutants,
+  the levels check, which follows the engine, and the record. The GDS
+  antenna check reads no item over 200. On the eight-round top it had read
+  one gate pair at 200.8 (the `D` input of `u_intake/pair_part_q[4][186]`,
+  an ordinary net that the flow's `check_antennas` passes); the ninth round
+  (`eco_diode.tcl`) put a diode beside that pin.
+- Own checks on the nine-round top: flat timing (+0.159 / +0.046 ns),
+  insertion (4.212 ns against 4.8), forwarded clocks (`llr_clk` +0.073 and
+  `dec_clk` +0.157 ns from their port registers' means at slow, every port
+  register within 0.156 ns of both means), IR shares, partitions (engine
+  fill 51.996% against 52%), scan shift, four-state and the hand-off views
+  (`make handoff`, `handoff-check`) pass; the floorplan check with its three
+  fault plans, the engine's scan, four-state and abstract checks and the
+  lock and reset proofs pass on this pass's placed top, engine and RTL.
+  Every engine pin that is checked against a clock reads within 0.010 ns of
+  flat timing through the engine views. The clock slew check measures
+  nothing here (no SDC clock path limit) and says SKIP.
+
+The sixth pass (flow of commit 5bde8ac for the engine and 4fb6115 for the
+top, with the eighth round of b61e964; run record of the sixth flow pass of
+release 2.0) had ended both sign-off runs with no failing check (top
++0.159 / +0.053 ns); its engine has no diodes at the SRAMs' pins, and a
+gate inside `u_mstore/g_sram[0].u_sram`, on `A_ADDR[8]`, stands at a ratio
+of 251 against 200 at Metal4 on its GDS.
 
 The fifth pass (flow of commit 4fb6115 on the RTL of 8ce3b3b, run record of
 the fifth flow pass of release 2.0) had ended the top's sign-off run with
@@ -131,7 +142,13 @@ setup and hold arcs, since `write_timing_model` leaves the SDC's derates out
 
 Open: the floorplan review's open fault N10 (the PLL's reference input 337
 um from its pin along the axes), sign-off of both levels, the record and
-the clean-checkout build. The timing ECO rounds (`flow/tcl/eco.tcl`) report an
+the clean-checkout build. The engine fill is 51.996% against the partition
+check's 52%, so the engine has almost no room left for cells. The ninth
+round's pin list names the one gate that the GDS antenna check found on
+this pass's eight-round top: a top routed anew needs that check on its GDS
+and the list written anew from what it names. No check of the block
+measures the PLL's own wire and gates (interface document, section 5.1).
+The timing ECO rounds (`flow/tcl/eco.tcl`) report an
 antenna miss that their diode repair leaves but do not fail on it; the
 seventh round fails on one (run record of the fifth flow pass, section 6).
 The top-level testbench's channel run expects the iteration counts of `NM`
@@ -198,7 +215,8 @@ its last RTL change.
 
 The project needs the machine's sign-off command `signoff` (version 1.6d),
 which judges every level, together with OpenROAD-flow-scripts (`$FLOW_HOME`),
-OpenROAD, Yosys with `read_slang`, Verilator 5, Python 3.11 and the IHP
+OpenROAD, Yosys with `read_slang`, Verilator 5, KLayout (the `klayout`
+command, and the Python module in `$PYTHON_EXE`), Python 3.11 and the IHP
 SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 `rumur`), and `make fer` needs NumPy.
 
@@ -210,8 +228,10 @@ SG13G2 kit in `$PDK_ROOT`. `make model` also needs Rumur (Debian package
 
 `make ci` runs the lock synchronizer proof behind the SDC's LOCK exception
 in bypass (`make check-lock-bypass`, which also runs on a bad copy of
-`clkrst.sv` that must fail) and the reset synchronizer release proof behind
-the flat sessions' reset exception (`make check-reset-release`), the sign-off
+`clkrst.sv` that must fail), the reset synchronizer release proof behind
+the flat sessions' reset exception (`make check-reset-release`), the GDS
+antenna check on its bad input, a gate under a Metal4 plate, which must fail
+(`make check-antenna-fault`), the sign-off
 command's lock, design, bench, mutants and coverage checks on both levels, the
 lane latency bench (which must pass on the RTL and fail with `u_lane0` at
 three stages), the credit return bench (which must pass, and fail with its
@@ -220,17 +240,18 @@ ring crossings of commit 5dd8b42), takes the engine through global placement wit
 and the floorplan check (which must also fail on a bad input), places the
 engine, synthesizes the top and runs `signoff --early` on both levels. The
 routed flow, the full sign-off runs and the project's own checks (`make
-signoff-own`: flat timing, insertion delay, partitions, IR share, clock slew
-and the lock proof in `scripts/checks`, scan shift and four-state netlist
-simulations in `tests/gates`, the engine abstract check) are outside CI, the
-lock and reset proofs aside, because they take hours. Each of the own checks
+signoff-own`: flat timing, insertion delay, partitions, IR share, clock slew,
+the antenna ratios on each level's GDS and the lock proof in
+`scripts/checks`, scan shift and four-state netlist simulations in
+`tests/gates`, the engine abstract check) are outside CI, the lock and reset
+proofs and the antenna check's plate aside, because they take hours. Each of the own checks
 also runs on a bad input that must fail. The clock slew check judges only
 a clock path slew limit set in an SDC. Neither SDC sets one, so it reports
 SKIP and measures nothing, and the sign-off command's clock slew check
 (150 ps at typical) judges clock slew. CI runs the top's and the engine's
 function checks beside the engine flow, and the top's benches after the
-engine's checks. A clean clone of commit b7c5aa9 passed `.ci/run` with an
-empty HOME in 13 min 48 s (b2727ac in 13 min 30 s). Other targets:
+engine's checks. A clean clone of commit e06408f passed `.ci/run` with an
+empty HOME in 16 min 12 s (b7c5aa9 in 13 min 48 s). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -241,8 +262,8 @@ empty HOME in 13 min 48 s (b2727ac in 13 min 30 s). Other targets:
 | `make model` | Murphi models of the dispatch protocol (outside CI) |
 | `make engine-place`, `make pool-place` | Flow of each level through detailed placement |
 | `make engine-views` | Routed engine: own abstract LEF (each pin's own wire obstructed as drawn), Liberty views one corner a session (setup and hold as tables over the pin's transition), GDS |
-| `make engine-route`, `make pool-route` | Flow of each level through detailed routing |
-| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), a seventh round that sizes up the gate of each pin that breaks an antenna rule and fails if a miss is left (`eco_antenna.tcl`), an eighth round that moves a forwarded clock's late port registers to an ungated branch beside their clock gate and repairs hold (`eco_port_clock.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
+| `make engine-route`, `make pool-route` | Flow of each level through detailed routing; after the clock tree, a diodes stage puts an antenna diode beside every signal input of each hard macro (the engine's four SRAMs; at the top the engines, the reorder SRAM and the PLL) and beside every gate that a macro output drives (`flow/tcl/macro_diodes.tcl`) |
+| `make pool-final` | Top through the shift-mode hold stage, routing, six timing ECO rounds on the routed database (`eco_parasitics.tcl`, `eco.tcl`; the third of useful skew and hold buffers only, `eco_skew.tcl`; the fourth sizes the forwarded clocks' port buffers and repairs hold, `eco_forward.tcl`; the fifth sizes the drivers of slew misses and buffers slow clock pins, `eco_slew.tcl`; the sixth repairs hold in the shift mode, with guards at the engines' pins while it routes, `eco_shift.tcl`), a seventh round that sizes up the gate of each pin that breaks an antenna rule and fails if a miss is left (`eco_antenna.tcl`), an eighth round that moves a forwarded clock's late port registers to an ungated branch beside their clock gate and repairs hold (`eco_port_clock.tcl`), a ninth round that puts an antenna diode beside each gate input that `ECO_DIODE_PINS` in `eco9.mk` names, from the GDS antenna check (`eco_diode.tcl`), the strap stage (`strap_clear.tcl`) and the final stage |
 | `make pool-check`, `make pool-check-faults` | Floorplan check of the placed top (pins, macros, fence, keep-out, notch, chains, layers), and the same check on three wrong plans, each of which must fail on its own item |
 | `make latency`, `make latency-fault` | The lane latency bench on the RTL (must pass) and on a copy with `u_lane0` at three stages (must fail) |
 | `make credit`, `make credit-late` | The credit return bench, which starts codewords in the cycle their engine's credit returns (must pass), and with the case held off (must fail) |
@@ -250,6 +271,7 @@ empty HOME in 13 min 48 s (b2727ac in 13 min 30 s). Other targets:
 | `make frame-reset`, `make frame-return`, `make sustained` | Pool benches that print how soon after a frame error's last beat a core reset keeps it, when `u_engine0`'s buffer counts free again after a frame error, and the codeword rate of 240 codewords at exactly 8 iterations |
 | `python3 model/find_directed.py` | Search for the directed codewords of `make cases` |
 | `openroad -python -no_init -exit scripts/lane_hops.py build/ldpc_pool/final.odb` | Longest hop of each lane stage on a routed top, from which the lane depths are derived |
+| `make check-antenna-gds` | Antenna ratios on each level's `final.gds`, the SRAMs' own metal and gates included, by the kit's antenna deck changed so that a driver or diode counts only from the metal that joins it (`scripts/checks/antenna_gds.py`); also on a gate under a Metal4 plate and on the routed engine with its diodes stripped, which must fail |
 | `make signoff` | Both levels to GDS, the sign-off command on the engine and the top, the hand-off views, then the project's own checks (`make signoff-own`) |
 | `make` | Vectors and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in `build/handoff` |
 
@@ -294,7 +316,7 @@ on the engines' timing views, the PLL's estimated views and the SRAMs'
 Liberty views; the flat check times the engines from their netlists and
 parasitics.
 
-Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow pass (the engine built by the flow of 5bde8ac, which is the third pass's engine again; the top by the flow of 4fb6115 with the eighth ECO round of b61e964, the eight-round top):
+Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its seventh flow pass (flow of 359551c; the top with the ninth ECO round of e06408f, the nine-round top):
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -303,15 +325,16 @@ Release 2.0's figures so far, on the RTL of commit 5bde8ac, from its sixth flow 
 | Engine logic cells (size check) | 51,000; ceiling 34,000, plan 17,000 | 41,841 (44,771 after synthesis) | `signoff run signoff/ldpc_engine.toml --only size` on the trial synthesis |
 | Dispatch to `u_engine0`: input register, intrinsic SRAM, reorder buffer | 4 cycles each | 3, 4, 3 | `make latency` (`make latency-fault` fails at 5) |
 | Frame error rate at 5.0 dB, `NM` = 12 / 16 | -- | 0.0145 / 0.0145 | `make fer` (run record of the model's frame error rate) |
-| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.056 ns; +0.159 / +0.053 ns | engine sign-off run of the sixth pass of release 2.0; top sign-off run of its eight-round top |
-| Flat timing across both levels | met | +0.159 ns (func, slow); +0.053 ns hold (bypass, fast) | `make check-flat-timing`, sixth pass of release 2.0, eight-round top |
-| Insertion delay | 5.1 ns (4.8 with margin) | 4.240 ns | `make check-insertion`, sixth pass of release 2.0, eight-round top |
-| Forwarded clocks and port registers | 300 ps | `llr_clk` -0.119 ns, `dec_clk` +0.174 ns from their port registers' means (slow); every port register within 0.105 ns of its mean | `make check-forwarded-clocks`, sixth pass of release 2.0, eight-round top |
-| Partition utilization | 52% | 51.7% on 418 rows (1,549,252 um2 of cells and SRAMs; 52.15% on 415 rows in the second pass) | `make check-partitions`, sixth pass |
-| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the sixth pass's sign-off runs |
-| Static IR drop, top | 1.5% | VDD 0.129%, VSS 0.139%, PLL supply 0.017% | top sign-off run, sixth pass of release 2.0, eight-round top, and `make check-ir` on it |
-| Port skew, top, func | 0.5 ns | 0.292 ns | top sign-off run, sixth pass of release 2.0, eight-round top |
-| Power, workload | -- | engine 67.8 mW; top 324.8 mW | engine and top sign-off runs, sixth pass of release 2.0 (top: eight rounds) |
+| Setup and hold, engine / top, every mode and corner | 0 ns | +0.597 / +0.052 ns; +0.159 / +0.046 ns | engine sign-off run of the seventh pass of release 2.0; top sign-off run of its nine-round top |
+| Flat timing across both levels | met | +0.159 ns (func, slow); +0.046 ns hold (bypass, fast) | `make check-flat-timing`, seventh pass of release 2.0, nine-round top |
+| Insertion delay | 5.1 ns (4.8 with margin) | 4.212 ns | `make check-insertion`, seventh pass of release 2.0, nine-round top |
+| Forwarded clocks and port registers | 300 ps | `llr_clk` +0.073 ns, `dec_clk` +0.157 ns from their port registers' means (slow); every port register within 0.156 ns of both means | `make check-forwarded-clocks`, seventh pass of release 2.0, nine-round top |
+| Partition utilization | 52% | 51.996% on 418 rows (1,069,222 um2 of cells and 487,661 of SRAMs over 2,994,239 of core) | `make check-partitions`, seventh pass |
+| Antenna ratio on the GDS, engine / top | 200 | no item over 200 in 31 categories / no item over 200 | `make check-antenna-gds`, seventh pass (engine; nine-round top) |
+| Die area, engine / top bounding box | 3,258,500 / 21,685,650 um2 | 3,024,800 / 20,213,340 um2 | goals check of the seventh pass's sign-off runs |
+| Static IR drop, engine / top | 1.5% | engine VDD 0.082%, VSS 0.089%; top VDD 0.111%, VSS 0.133%, PLL supply 0.017% | sign-off runs of the seventh pass of release 2.0 (top: nine rounds), and `make check-ir` on them |
+| Port skew, top, func | 0.5 ns | 0.227 ns | top sign-off run, seventh pass of release 2.0, nine-round top |
+| Power, workload | -- | engine 67.8 mW; top 324.7 mW | engine and top sign-off runs, seventh pass of release 2.0 (top: nine rounds) |
 
 ## Layout of the repository
 
